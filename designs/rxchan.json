@@ -1,0 +1,25 @@
+{
+  "top": "rxchan",
+  "files": ["rtl/pkg/*.sv", "rtl/common/*.sv", "rtl/rxchan/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.35, "target_ns": 7.35}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "rxfe_tb",
+    "files": ["rtl/pkg/*.sv", "rtl/common/*.sv", "rtl/rxfe/*.sv", "tb/rxfe_tb_pkg.sv", "tb/rxfe_tb.sv"],
+    "inc": [],
+    "data": ["tb/vectors"],
+    "seconds": 40,
+    "instance": "dut.u_chan0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rxfe_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

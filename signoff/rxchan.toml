@@ -1,0 +1,2 @@
+include = "signoff/rxchan.limits.toml"
+design  = "designs/rxchan.json"
