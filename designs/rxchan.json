@@ -10,7 +10,7 @@
     "top": "rxfe_tb",
     "files": ["rtl/pkg/*.sv", "rtl/common/*.sv", "rtl/rxfe/*.sv", "tb/rxfe_tb_pkg.sv", "tb/rxfe_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_chan0",
     "plusargs": ["+test=workload"]

@@ -16,7 +16,7 @@
     "top": "rxfe_tb",
     "files": ["tb/rxfe_tb_pkg.sv", "tb/rxfe_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload"]
   },
