@@ -1,0 +1,152 @@
+# =============================================================================
+# Makefile : rxfe implementation flow by level and stage
+# =============================================================================
+
+THREADS ?= 4
+BUILD   ?= build
+LEVELS  := rxchan rxfe
+
+include tools/tools.mk
+
+ifeq ($(LEVEL),)
+
+# =============================================================================
+# Level targets
+# =============================================================================
+
+STAGES := synth floorplan place_gp place equiv check early clean
+
+define level_stage
+$(1).$(2):
+	+$$(MAKE) --no-print-directory LEVEL=$(1) $(2)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
+
+.PHONY: all synth ci fresh versions
+
+all: rxchan.place rxfe.synth
+
+synth: $(addsuffix .synth,$(LEVELS))
+
+# The partition is taken through global placement, proved equal to its RTL
+# and held to its floorplan. Each level's constraints are checked early, the
+# top on its synthesized netlist until it is placed.
+ci:
+	+$(MAKE) --no-print-directory LEVEL=rxchan place_gp equiv check early
+	+$(MAKE) --no-print-directory LEVEL=rxfe synth early
+
+# Rebuild every level from the committed files alone.
+fresh:
+	rm -rf $(BUILD)/fresh
+	mkdir -p $(BUILD)/fresh
+	git archive HEAD | tar -x -C $(BUILD)/fresh
+	+$(MAKE) -C $(BUILD)/fresh BUILD=build THREADS=$(THREADS) all
+
+versions:
+	@$(TOOL_VERSIONS)
+
+else
+
+# =============================================================================
+# Stages of one level
+# =============================================================================
+
+include flow/$(LEVEL)/settings.mk
+SETTING_NAMES := $(shell sed -n 's/^\(export \)*\([A-Za-z_0-9]*\) *[:?+]*=.*/\2/p' flow/$(LEVEL)/settings.mk)
+SETTINGS      := $(foreach name,$(SETTING_NAMES),$(name)=$($(name)))
+
+.EXPORT_ALL_VARIABLES:
+
+DESIGN_VARIABLES := $(BUILD)/$(LEVEL)/design.mk
+$(DESIGN_VARIABLES): designs/$(LEVEL).json flow/common/design.py $(wildcard rtl/*/)
+	@mkdir -p $(@D)
+	python3 flow/common/design.py $< > $@
+include $(DESIGN_VARIABLES)
+
+# The partition is hardened and stays a black box above its own level.
+HARDENED   := $(filter-out $(LEVEL),rxchan)
+BLOCK_LEFS ?=
+BLOCK_LIBS ?=
+
+BUILD_DIR := $(BUILD)/$(LEVEL)
+FLOW_SDC  := constraints/$(LEVEL)/func.sdc
+NETLIST   := $(BUILD_DIR)/synth/synth.v
+STAMPS    := $(BUILD_DIR)/stamps
+LOGS      := $(BUILD_DIR)/logs
+
+SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
+LOAD      := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl \
+             flow/$(LEVEL)/settings.mk $(SDC_FILES)
+
+SYNTH_INPUTS     := $(RTL_FILES) designs/$(LEVEL).json tools/synth.tcl $(SDC_FILES)
+FLOORPLAN_INPUTS := $(NETLIST) $(LOAD) flow/common/floorplan.tcl flow/common/tracks.tcl \
+                    flow/common/scan_cells.tcl flow/common/scan_swap.tcl \
+                    $(wildcard flow/$(LEVEL)/*.tcl)
+PLACE_GP_INPUTS  := $(BUILD_DIR)/2_floorplan.odb $(LOAD) flow/common/place_gp.tcl \
+                    flow/common/scan_stitch.tcl
+PLACE_INPUTS     := $(BUILD_DIR)/3_1_place_gp.odb $(LOAD) flow/common/place.tcl
+
+.PHONY: FORCE synth floorplan place_gp place equiv check early clean
+
+# A stage runs again only when the content of its inputs or settings changes.
+# Each stamp holds their checksums and is rewritten only when these differ.
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D) $(LOGS)
+	@{ sha256sum $(2); echo '$(SETTINGS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,place_gp,$(PLACE_GP_INPUTS)))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sha
+	$(call run_synth,$(LEVEL),$(TOP),$(BUILD_DIR)/synth,$(FLOW_SDC),$(RTL_FILES),$(MACROS),$(HARDENED))
+
+# -----------------------------------------------------------------------------
+# Floorplan and placement
+# -----------------------------------------------------------------------------
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_pnr,flow/common/floorplan.tcl,$(LOGS)/2_floorplan.log)
+
+place_gp: $(BUILD_DIR)/3_1_place_gp.odb
+
+$(BUILD_DIR)/3_1_place_gp.odb: $(STAMPS)/place_gp.sha
+	$(call run_pnr,flow/common/place_gp.tcl,$(LOGS)/3_1_place_gp.log)
+
+place: $(BUILD_DIR)/3_2_place.odb
+
+$(BUILD_DIR)/3_2_place.odb: $(STAMPS)/place.sha
+	$(call run_pnr,flow/common/place.tcl,$(LOGS)/3_2_place.log)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# The last netlist through global placement against the RTL
+equiv: $(BUILD_DIR)/3_1_place_gp.odb
+	$(call run_equiv,$(TOP),$(BUILD_DIR)/3_1_place_gp.v,$(BUILD_DIR)/equiv,$(RTL_FILES),$(MACROS),$(CLOCKS),$(BUILD_DIR)/synth/stages)
+
+LAST_DEF = $(lastword $(wildcard $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/3_1_place_gp.def $(BUILD_DIR)/3_2_place.def))
+
+check:
+	$(call run_pnr,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+
+early:
+	signoff run signoff/$(LEVEL).toml --early $(or $(LAST_DEF),$(NETLIST)) --out $(BUILD)/flow/early_$(LEVEL)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+endif

@@ -1,0 +1,55 @@
+# =============================================================================
+# common.sdc : rxchan clock margins, port budgets and reset bound
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock clk
+# -----------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Port electrical environment
+# -----------------------------------------------------------------------------
+
+set data_inputs  [get_ports {adc_* cfg_* scan_in*}]
+set data_outputs [get_ports {res_* sts_* scan_out*}]
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Level-to-level ports
+# -----------------------------------------------------------------------------
+
+# Each partition port is one wire between a register of the top and a register
+# here. The outside gets 40% of the period each way, which holds a top register
+# and up to 1 mm of channel wire, and the inside keeps 60% for the wire from
+# the pin to its port register.
+set port_budget [expr {0.40 * $clock_period}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max $port_budget $data_inputs
+set_input_delay  {*}$outside -min 0.0          $data_inputs
+set_output_delay {*}$outside -max $port_budget $data_outputs
+set_output_delay {*}$outside -min 0.0          $data_outputs
+
+# -----------------------------------------------------------------------------
+# Reset rst_n
+# -----------------------------------------------------------------------------
+
+# rst_n is asynchronous and released through the partition's own synchronizer.
+# Its wire is bounded to one period instead of being cut, so that a long reset
+# route still shows. The input delay only places it in the clk domain.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
+# no hold check on an asynchronous input
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,41 @@
+# =============================================================================
+# load.tcl : libraries, design and constraints of one stage
+# =============================================================================
+
+set level   $::env(LEVEL)
+set build   $::env(BUILD_DIR)
+set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set reports $build/reports
+file mkdir $reports
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach block $::env(BLOCK_LEFS) {
+    read_lef $block
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $::env(MACROS) {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+foreach block $::env(BLOCK_LIBS) {
+    read_liberty $block
+}
+
+if {[info exists stage_input] && [file extension $stage_input] eq ".odb"} {
+    read_db $stage_input
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $::env(TOP)
+}
+
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Routing layers need tracks, which the floorplan step makes.
+if {[info exists stage_input]} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS)
+}
