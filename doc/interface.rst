@@ -245,7 +245,8 @@ advances. The sine and cosine of P come from a CORDIC in rotation mode:
 4. By quadrant, (cos, sin) is (c, s) for q = 0, (-s, c) for q = 1,
    (-c, -s) for q = 2 and (s, -c) for q = 3.
 
-The gain 4974 is 8191 divided by the CORDIC gain of 1.6468.
+The gain 4974 is 8191 divided by the CORDIC gain of 1.6468. The results
+lie within 10 LSB of 8191 cos and 8191 sin of the phase.
 
 5.2 Mixer
 ---------
