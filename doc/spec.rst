@@ -1,0 +1,845 @@
+.. =====================================================================
+.. spec.rst : rxfe design specification
+.. =====================================================================
+
+=========================
+rxfe Design Specification
+=========================
+
+1 Design
+========
+
+rxfe is the receive front end of a row-column ultrasound probe ASIC in
+IHP SG13G2. It takes 32 ADC channels, mixes each to complex baseband
+with its own NCO, decimates by four and writes the results into a
+double-buffered frame store of 16 SRAM banks. Frames of 32 channels by
+128 time steps leave in aperture order (row or column) on a 32-bit
+valid/ready stream. A 128-bit transmit pattern bus passes through the
+block on the core clock.
+
+The block is built on two levels. The channel partition ``rxchan``
+holds eight channels and is hardened once and placed four times
+(``u_chan0`` to ``u_chan3``). The top ``rxfe`` holds everything else:
+result queues, bank arbiters, the frame store, the drain, the downlink,
+configuration and status, the JTAG TAP, memory BIST and the
+pass-through bus. Ports, registers, the packet format, the arithmetic
+and the frame rules are defined in the rxfe Interface Specification.
+This document describes how the design meets them.
+
+1.1 Data flow
+-------------
+
+Each partition receives one 12-bit sample per cycle, slot 0 to 7 in
+turn, so every channel is sampled once every 8 cycles. The partition
+demodulates and filters every slot in one time-multiplexed pipeline and
+presents the eight results of a decimation window on its ``res_`` port
+in eight consecutive cycles. At the top, each result is tagged with its
+frame, time step and bank address, queued, and written into the fill
+set of the frame store. When a frame is complete the sets swap, and the
+drain reads the full set in aperture order into the output stream while
+the next frame fills the other set.
+
+1.2 Rates
+---------
+
+The core clock runs at 136 MHz and sets every rate in the data path.
+The following table derives them.
+
+==================================  ===========================  ==============
+Quantity                            Derivation                   Value
+==================================  ===========================  ==============
+Sample rate per channel             136 MHz / 8 slots            17 MS/s
+Result rate per channel             17 MS/s / 4                  4.25 MS/s
+Results per partition               8 per window of 32 cycles    0.25 per cycle
+Results at the top                  4 partitions x 0.25          1 per cycle
+Frame size                          32 channels x 128 steps      4,096 samples
+Frame fill time                     4,096 samples at 1/cycle     4,096 cycles
+Frame period                        4,096 x 7.35 ns              30.1 us
+Output rate                         one 32-bit word per cycle    1 per cycle
+==================================  ===========================  ==============
+
+The output has exactly the rate of the input, with no spare cycle.
+Section 5 shows what that means for stalls. The filter length does not
+change any of these rates.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clock domains
+-----------------
+
+The block has three clocks, asynchronous to each other. Their periods
+are given in the rxfe Interface Specification, section 2. The following
+table lists what each clock drives.
+
+==========  ============================================================
+Clock       Units
+==========  ============================================================
+clk         partitions, result queues, arbiters, bank collars, frame
+            controller, drain, FIFO read side, configuration registers,
+            status, MBIST controller, pass-through bus
+dl_clk      downlink receiver, FIFO write side
+tck         JTAG TAP, MBIST request side, status snapshot read side
+==========  ============================================================
+
+Every signal that leaves its domain goes through one of the crossings
+in the following table. No other path crosses between clocks.
+
+==================  ============  =========================================
+Crossing            Direction     Scheme
+==================  ============  =========================================
+Register writes     dl_clk > clk  Gray-pointer FIFO of 4 entries
+                                  (``rxfe_cdc_fifo``) with a flush
+                                  handshake
+MBIST start         tck > clk     level request and acknowledge through
+                                  two-stage synchronizers
+                                  (``rxfe_crossing_jtag``), with a flush
+                                  handshake
+Status snapshot     clk > tck     toggle request to clk, then a copy held
+                                  stable until the TAP captures it
+Reset ports         port > each   two-stage reset synchronizer
+                                  (``reset_sync``), bypassed in test mode
+==================  ============  =========================================
+
+The status snapshot is taken in the clk domain when Update-IR selects
+MBIST_STATUS or STATUS and is read at Capture-DR. The copy is quasi-static
+by the time it is captured because of the Run-Test/Idle wait stated in
+the rxfe Interface Specification, section 8.
+
+2.2 Resets
+----------
+
+Each domain has its own reset port, asserted asynchronously and
+released through its own synchronizer. A reset of one domain alone
+returns that domain to its reset values and leaves the others running.
+The result of each reset is listed in the rxfe Interface Specification,
+section 2.1. In short, ``rst_n`` stops acquisition and clears the frame
+store control, ``dl_rst_n`` drops the packet in progress, and ``trst_n``
+resets the TAP while a BIST run already started completes.
+
+The partitions receive the top's synchronized core reset and
+synchronize it again inside ``rxchan``, so they leave reset two clk
+cycles after the top's clk domain. Acquisition is off after reset, so
+the difference is not visible at the ports.
+
+No flop is cleared asynchronously by the reset of another domain. A
+reset in one domain could otherwise clear a pointer or request while the
+other side is reading it, for example the FIFO read side in the middle
+of a register load. Each crossing is instead flushed as a whole through
+a request and acknowledge handshake (``rxfe_crossing_flush``, one
+instance on each side):
+
+1. A reset on one side raises that side's flush request and closes it.
+2. The other side sees the request through a two-stage synchronizer,
+   closes in the same cycle, clears its own half and returns an
+   acknowledge.
+3. The first side sees the acknowledge and only then drops its request,
+   with its own pointer or request already clear.
+4. Each side reopens when its own request and acknowledge and those of
+   the other side are all low.
+
+The FIFO's pointer path is two stages longer than the request path, so a
+side always sees the other side's flush request before the pointer jump
+that the reset caused. An MBIST request standing in the TAP while the
+clk side closes is acknowledged in the flush and never started. No write
+or request is replayed after a reset of either side, and a transfer in
+flight at the reset is lost.
+
+2.3 Modes
+---------
+
+The block is timed in three modes. Each mode's constraints set
+``test_mode`` and ``scan_en`` by case analysis to the values given in the
+rxfe Interface Specification, section 2.2. The following table lists
+what each mode covers.
+
+=======  =================  ===============================================
+Mode     Clocks             Paths timed
+=======  =================  ===============================================
+func     functional         every functional path, reset synchronizers in
+                            use, clock gates driven by their enables
+mbist    functional         the same paths with the banks' BIST pins live,
+                            from the MBIST controller through each collar
+                            to the comparators
+shift    shift period       scan chains and ``scan_en`` fan-out, resets
+                            from the ports, every clock gate open
+=======  =================  ===============================================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 50 ps on every clock
+in every mode. Capture cycles of scan test run at the shift period with
+``scan_en`` low and are not timed as a mode of their own.
+
+3 Channel partition (rxchan)
+============================
+
+3.1 Pipeline
+------------
+
+The partition is one pipeline shared by its eight slots. Every stage
+advances every cycle, and the per-slot state (phase accumulators and
+partial sums) lives in rings of eight registers that bring each slot's
+value to the head once every eight cycles, in step with that slot's next
+sample. A sample travels with a tag of its slot, decimation phase,
+restart flag and first-window flag, so no unit needs a slot counter of
+its own.
+
+The following table gives the pipeline stages, counted as the cycle in
+which the register of the stage is loaded after ``adc_data`` is sampled.
+
+=======  ====================  ===============================================
+Cycle    Module                Work
+=======  ====================  ===============================================
+1        rxchan_deframer       port register of ``adc_data`` and
+                               ``adc_sync``
+2        rxchan_deframer       slot label, realignment, START and STOP,
+                               tagged sample
+3        rxchan_nco            phase ring update, angle register
+4 to 8   rxchan_cordic         iterations 0 to 10, two per stage (the first
+                               stage also takes iteration 0)
+9        rxchan_cordic         iteration 11, limit to 14 bits, quadrant
+10       rxchan_mixer          operand select by quadrant
+11       rxchan_mixer          two partial products per rail, on the low and
+                               high 7 bits of the sine or cosine
+12       rxchan_mixer          sum and round to 15 bits
+13       rxchan_decimator      partial products of every group, 15 x 8 bits
+14       rxchan_decimator      partial-sum ring update, window output
+15       rxchan_result         round, saturate, ``res_`` port register
+=======  ====================  ===============================================
+
+The latency from ``adc_data`` to ``res_data`` is 15 cycles
+(``RESULT_LATENCY`` in ``rxfe_pkg``), and the partition asserts it. No
+stage holds more than one multiplier partial product and one adder, so
+every stage fits well inside the clock period at the slow corner.
+
+3.2 Deframer
+------------
+
+``rxchan_deframer`` registers the ADC port, labels each sample with its
+slot and checks ``adc_sync`` against the slot counter, as described in
+the rxfe Interface Specification, section 4.1. ``sts_slot0`` is
+registered from the slot label.
+
+START and STOP from the command decoder are held pending until the next
+slot 0 sample and take effect there (the restart sample). At the restart
+sample the deframer raises ``flush`` for one cycle, which clears every
+valid flag in flight, and tags the restart period with a clear flag. As
+each slot of the restart period passes, the NCO loads 0 instead of that
+slot's accumulator and the decimator starts that slot's partial sums from
+0. Every channel of the partition therefore starts at phase 0 and
+sample n = 0 on the same ADC sample period, and channels of different
+partitions are phase aligned because START reaches all four partitions
+in one cycle and their ``adc_sync`` inputs mark slot 0 in the same
+cycle. The top checks the second condition (section 4.4).
+
+A realignment (an ``adc_sync`` on a sample that the counter does not
+take as slot 0) moves the slot labels against the per-slot rings. The
+deframer therefore stops the partition at that period: no result is
+produced until the next START clears the rings. A realignment before
+the first START has no visible effect.
+
+3.3 NCO
+-------
+
+``rxchan_nco`` keeps the eight 24-bit phase accumulators in a ring. The
+head of the ring is the accumulator of the slot entering the stage. The
+stage adds that slot's frequency word and passes the upper 16 bits of
+the phase, before the addition, to the CORDIC, so sample n uses
+P(n) = n F as section 5.1 of the rxfe Interface Specification requires.
+
+``rxchan_cordic`` runs the 12 rotation iterations of that section in
+six register stages. The first iteration always rotates by +45 degrees
+from a constant start, so it shares the first stage with iterations 1
+and 2. The last stage limits both outputs to 14 bits and carries the
+quadrant to the mixer, which applies it.
+
+3.4 Mixer
+---------
+
+``rxchan_mixer`` folds the quadrant into the sign of the sample. For
+every quadrant the required cosine and negated sine are plus or minus
+the CORDIC's c or s, so the mixer multiplies a 13-bit signed sample by
+c or s directly. Each of the two multipliers is split into two partial
+products, on the low and high 7 bits of c or s, which are summed and
+rounded in the next stage. The result fits
+15 bits because the magnitude of x cos is at most 2048 x 8191.
+
+3.5 Polyphase decimator
+-----------------------
+
+The filter length TAPS (parameter ``FILTER_TAPS`` in ``rxfe_pkg``, 8 to
+16) sets the number of groups G = ceil(TAPS/4). The coefficients are
+zero-padded to 4G taps, so a length that is not a multiple of 4 loses no
+tap.
+
+Window m of a slot is complete at its sample 4m. A sample of decimation
+phase r contributes tap 4j + (4 - r) mod 4 to the j-th window still open
+for its slot, counting from the next one to complete, for j = 0 to
+G - 1. ``rxchan_decimator`` therefore
+computes G products per rail for every sample and adds each into its own
+partial sum. The partial sums of all slots are kept in flops as rings of
+8 entries per group and rail, 8 x 2 x G sums in all. A phase 0 sample
+closes group 0, which leaves as the window result, and moves groups 1 to
+G - 1 down by one, with the last group starting at 0. A restart sample
+starts every group at 0 instead of the ring value.
+
+Each 15 x 16 product is formed as two 15 x 8 partial products (the low
+coefficient byte unsigned). The partial sums are 30 + ceil(log2 TAPS)
+bits wide, enough for TAPS full-scale products without overflow.
+
+3.6 Result register
+-------------------
+
+``rxchan_result`` rounds each window result to 16 bits with saturation,
+as section 5.3 of the rxfe Interface Specification defines, and drives
+the ``res_`` port from flops. The phase 0 samples of the eight slots
+arrive in eight consecutive cycles, so the eight results of a window
+leave in consecutive cycles with no buffer. ``res_tick`` marks slot 0,
+and ``res_first`` marks the first window after a START.
+
+3.7 Commands and status
+-----------------------
+
+``rxchan_config`` registers the ``cfg_`` port, decodes the commands of
+the rxfe Interface Specification, section 3.2, and holds the eight
+frequency words and the TAPS coefficients. Each of these registers has
+its own clock gate enabled by its write. START, STOP and CLEAR become
+one-cycle strobes to the deframer. The status outputs are the sticky
+sync error and ``sts_slot0`` (section 3.2).
+
+3.8 Sizing
+----------
+
+The filter length is the parameter that sets the partition's size. It
+changes the number of product groups and partial-sum rings and nothing
+else. It is set to the length whose synthesized partition comes nearest
+16,000 cells. At the planned 12 taps the first synthesis gave about
+16,200 cells, so TAPS stays at 12.
+
+The following table gives the registers at three lengths, counted by
+elaborating the RTL.
+
+=====  ======  ================  ==============  ================
+TAPS   Groups  15 x 16 products  Partial sums    Flops in rxchan
+=====  ======  ================  ==============  ================
+8      2       4                 32 x 33 bits    2,590
+12     3       6                 48 x 34 bits    3,326
+16     4       8                 64 x 34 bits    4,028
+=====  ======  ================  ==============  ================
+
+The four scan chains of a partition hold at most 4,000 flops (section
+7.1). A length of 15 or 16 taps would exceed that with the present RTL
+and would need a fifth chain per partition, which the port list does not
+provide.
+
+4 Top (rxfe)
+============
+
+4.1 Units
+---------
+
+The top's data path runs from the four ``res_`` ports through the
+result queues and the write lanes into the fill set, and from the drain
+set through the read-ahead buffer to ``out_``. The following table lists
+the top's units in data-flow order.
+
+====================  ==================  =====  ===========================
+Unit                  Module              Count  Main state
+====================  ==================  =====  ===========================
+Frame controller      rxfe_frame_control  1      window counts, two frame
+                                                 records, active maps, lag
+Address map           rxfe_address_map    5      none
+Result queue          rxfe_result_queue   4      head and 7 entries
+Arbiter and crossbar  rxfe_crossbar,      1,     last grant per bank
+                      rxfe_bank_arbiter   16
+Bank collar           rxfe_bank_collar    16     read capture, BIST fail
+                                                 flag
+Drain                 rxfe_drain          1      read pointer, read-ahead
+                                                 buffer of 8 words
+Downlink receiver     rxfe_downlink_rx    1      packet state, CRC
+CDC FIFO              rxfe_cdc_fifo       1      4 entries, Gray pointers
+Configuration         rxfe_config_regs    1      CTRL, shadow maps
+Status                rxfe_status         1      sticky flags, counts
+JTAG TAP              rxfe_jtag_tap       1      TAP state, IR, data
+                                                 registers
+MBIST controller      rxfe_mbist          1      March C- sequencer
+JTAG crossing         rxfe_crossing_jtag  1      request, snapshot copy
+Pass-through bus      rxfe_txp_pipe       1      2 x 128 bits
+====================  ==================  =====  ===========================
+
+The downlink, configuration, status, TAP, BIST and their crossings are
+grouped under ``rxfe_control``. SRAMs, clock gates and synchronizers are
+used only through the wrappers ``sram_256x64``, ``clock_gate``,
+``cdc_sync`` and ``reset_sync``.
+
+4.2 Frame controller and sample tags
+------------------------------------
+
+``rxfe_frame_control`` counts the windows of each partition from its
+``res_first`` and gives every arriving result its time step, its frame
+and the set of that frame, following the rxfe Interface Specification,
+section 6.1. The tag is fixed when the sample enters its queue, so a
+swap never redirects a sample already queued. Two frame records, one for
+even and one for odd frames, hold each open frame's set, its drop flag,
+the map it uses and which partitions have written their last sample. Two
+records are needed because a partition can still be writing step 127 of
+one frame while another has opened the next.
+
+A frame opens when its first sample enters a queue. It is given the set
+after the last completed frame. If that set is still full (being read or
+not yet drained) the record is marked dropped, and every sample of that
+frame is discarded at the queue input (section 6.4 of the interface
+specification). A frame closes when all four partitions have written
+their step 127 slot 7 sample. A closing frame that was not dropped marks
+its set full, which is the swap. A dropped frame marks no set.
+
+Enabling acquisition (the START cycle) flushes all four queues,
+discards arriving samples in that cycle and clears the window counts
+and the open records. Full sets are kept and still drain. The end of a
+BIST run does the same and also frees both sets.
+
+The active row and column maps live here. A commit that passed the
+permutation check in the configuration registers is applied at the
+first sample of the next frame, which already uses the new map, or at
+once while acquisition is off.
+
+4.3 Address map and result queues
+---------------------------------
+
+``rxfe_address_map`` turns an aperture index, time step and set into the
+bank, word and half of section 6.2 of the interface specification. The
+bank is the low three bits of the index plus twice its group of eight,
+modulo 8, so each group of eight apertures is rotated by two banks. With
+the four partitions in step, slot s of the row map names banks s, s + 2,
+s + 4 and s + 6, and slot s of the column map names four consecutive
+banks. Both maps are therefore free of bank contention. A fifth instance
+in the drain forms the read address.
+
+Each ``rxfe_result_queue`` holds up to 8 tagged samples: a head register
+and a FIFO of 7 entries. The head register is the top's input register
+for ``res_``. A sample that finds its queue empty is at the head in the
+next cycle and can be written then. The queue carries data, bank, word,
+half, frame record and a last-sample flag.
+
+4.4 Sync skew check
+-------------------
+
+The frame controller registers the four partitions' ``sts_slot0`` and
+raises the SYNC_SKEW event in any cycle where some but not all of them
+are high. The status register holds it as a sticky flag. The four
+``adc_sync`` inputs must mark slot 0 in the same cycle, and a skew of any
+number of cycles is flagged. Each partition's frames still hold that
+partition's own windows in order, so a skewed partition shifts its
+channels in time but never writes into another frame's set.
+
+4.5 Arbiter, crossbar and collars
+---------------------------------
+
+The four queue heads are broadcast to all 16 collars as four write
+lanes, each carrying data, bank, word and half. ``rxfe_crossbar`` holds
+one ``rxfe_bank_arbiter`` per bank. Each arbiter compares the lane bank
+fields with its own number and grants one requesting lane in
+round-robin order, starting after the lane it granted last (lane 0 wins
+the first contest after reset). The grant returns to the queues as a pop
+and, in the same cycle, each collar selects the granted lane that names
+it and drives its SRAM write port. Request, grant and write therefore
+happen in one cycle across the crossbar. This path (queue head through
+the arbiter to the farthest collar's write pins) is the top's critical
+same-cycle path.
+
+Each ``rxfe_bank_collar`` writes the 32-bit sample into both halves of
+the 64-bit data input and selects the half with the bit mask. A write
+takes the address port ahead of a read, but the frame controller never
+lets the drain and a queue use the same bank in one cycle. The read data
+goes straight from the SRAM pins to the collar's capture register, with
+no logic in between, and each collar drives zero on its read return
+unless it holds the word just read. The drain's read mux is therefore an
+OR of 16 returns, which can be split along the bank rows.
+
+4.6 Drain and output stream
+---------------------------
+
+``rxfe_drain`` reads the full sets in the order they completed, in
+aperture order, one 64-bit word (two time steps) per read. A read is
+issued when the set is full and the read-ahead buffer has room, counting
+the reads already in flight, so ``out_ready`` never reaches the read
+port in the same cycle. The returned word passes the read mux into a
+buffer of 8 words (16 samples), and the output register presents the
+even step first, then the odd one. ``out_last`` is set with step 127 of
+aperture 31. The read of a set's last word frees the set.
+
+Because the drain can read a word every cycle and the output takes one
+every second cycle, the read-ahead buffer runs full in steady state, and
+the last read of a frame comes about 19 cycles before its last word is
+taken.
+
+4.7 Downlink and configuration
+------------------------------
+
+``rxfe_downlink_rx`` registers each byte, finds the start byte, removes
+escapes, assembles address and data and checks the CRC-16, following the
+rxfe Interface Specification, section 7.2. Good and bad packets both
+enter the CDC FIFO, so the bad packet count is kept in the clk domain. A
+start byte inside a packet ends it as bad and starts the next, so the
+parser finds the next packet after any error. ``dl_ready`` keeps one
+FIFO entry spare for the packet that may end in the next cycle.
+
+``rxfe_config_regs`` takes one FIFO entry at a time. It holds CTRL, the
+two shadow maps and the commit, sends START and STOP to all four
+partitions in one cycle on a change of ACQ_EN, and forwards frequency
+words (to one partition, by address) and coefficients (to all four) as
+``cfg_`` commands while acquisition is off. A commit checks each shadow
+map for a permutation, since 32 entries that contain every value from 0
+to 31 hold each once. While a checked commit waits for its frame
+boundary, further map writes and commits wait in the FIFO so the
+shadows stay stable. While BIST owns the banks the FIFO head is held,
+and writes wait (``dl_ready`` falls once the FIFO is full).
+
+4.8 JTAG and memory BIST
+------------------------
+
+``rxfe_jtag_tap`` implements the IEEE 1149.1 state machine, the
+instruction register and the data registers of the rxfe Interface
+Specification, section 8. An Update-DR of MBIST_CTRL with START set
+raises a level request, which ``rxfe_crossing_jtag`` carries to the clk
+domain. A START that arrives while the previous request is still in its
+handshake is dropped.
+
+``rxfe_mbist`` then stops acquisition, waits 128 cycles for results
+already inside the partitions to reach the queues, and waits for the
+drain to go idle, so no BIST data can reach ``out_``. It clears the
+collars' fail flags and runs March C- on bank pairs 2j and 2j + 1, one
+pair at a time, through the banks' BIST ports. It broadcasts only the
+operation, address, pattern and pair. Each collar generates its data
+word and compares the captured read data itself, three cycles after the
+read is issued. At the end the controller restarts the frame controller,
+the window counts and the drain (section 4.2) and sets DONE.
+
+4.9 Pass-through bus
+--------------------
+
+``rxfe_txp_pipe`` registers ``txp_in`` twice on clk, with both stages
+reset to zero. The first stage is placed along the north edge near the
+inputs and the second near the south edge outputs, so the path between
+the stages crosses the block once and each port path stays short.
+
+5 Frame timing
+==============
+
+5.1 Latency budget
+------------------
+
+The first word of a finished frame must be taken within 9 cycles of the
+cycle C in which the frame's last sample is presented on a ``res_``
+port, when ``out_ready`` is high and no bank contention occurs. The
+following table counts the register stages of that path by the clock
+edge at the end of each cycle.
+
+======  =====================  ===============================================
+Edge    Stage                  Register loaded
+======  =====================  ===============================================
+C       input register         queue head of the last sample
+C+1     arbitration and write  bank write, granted in the same cycle
+C+2     swap                   frame record closed, set marked full
+C+3     SRAM read              first word of the set read by the drain
+C+4     read capture           collar capture register at the bank pins
+C+5     read mux               OR of the returns into the read-ahead buffer
+C+6     output register        ``out_data`` and ``out_valid``
+======  =====================  ===============================================
+
+The path has 7 register stages, one per cycle, so the first word is
+presented in cycle C+7 and taken at the end of it. That leaves 2 cycles
+in hand against the bound of 9. With both default maps the last window
+of a frame writes with no contention. A permutation map that sends the
+four samples of one cycle to one bank delays the last write by up to 3
+cycles, so its latency can reach 10. Such maps are allowed, and the
+delay counts as lag (section 5.3).
+
+5.2 Queue depth
+---------------
+
+Every window of 32 cycles brings 32 samples, at most 8 from each
+partition, and every bank accepts one write per cycle. As long as any
+queue holds a sample, at least one sample is written in every cycle, so
+all queues empty within the window that filled them, for any permutation
+map. A queue therefore never holds more than the 8 samples of its own
+partition's window, and a depth of 8 (the head register and 7 entries)
+never overflows. The result queue asserts it in simulation, and the
+testbench runs every map with that assertion live.
+
+5.3 Stalls and output lag
+-------------------------
+
+The output has no spare rate. Every cycle with ``out_ready`` low while a
+word is waiting delays every later word by one cycle, and a contended
+last write does the same. This delay, the lag, adds up over frames and
+is removed only by a dropped frame or a pause in acquisition. OUTPUT_LAG
+reports, for the latest frame, the cycles from completion to its first
+word taken (rxfe Interface Specification, section 8).
+
+The stall budget follows from the drop rule. Let C be the cycle in which
+the last sample of frame N + 1 is presented. Frame N + 2 opens 25 cycles
+later, when slot 0 of the next window is presented, and needs the set of
+frame N. Without lag, the last word of frame N is taken at C + 6 (its
+first word at 7 cycles after its own completion, 4,096 cycles earlier)
+and, with the read-ahead buffer full, its last read is at about C - 13.
+Frame N + 2 is therefore dropped once the accumulated lag exceeds about
+37 cycles, for example after about 37 frames with one cycle of
+``out_ready`` low in each. The exact outcome is given by the rule in
+section 6.4 of the interface specification, which the reference model
+implements. A dropped frame lets the drain catch up by one frame period
+and clears the lag.
+
+6 Memories
+==========
+
+The frame store has 16 banks of ``RM_IHPSG13_1P_256x64_c2_bm_bist``.
+Set 0 is banks 0 to 7 and set 1 is banks 8 to 15. A set holds one frame
+of 4,096 x 32 bits. The following table lists the figures of the macro
+that the design depends on, from the PDK's LEF and Liberty at the slow
+corner.
+
+==============================  ===================================
+Figure                          Value
+==============================  ===================================
+Outline                         784.48 x 118.78 um
+Area of 16 banks                1.49 mm2
+Clock to A_DOUT                 5.0 to 5.4 ns
+A_DOUT load limit               64 fF
+Hold on A_DIN and A_BM          1.05 ns at the fastest input slew
+Hold on A_ADDR                  0.85 ns at the fastest input slew
+Blocked layers                  Metal1 to Metal4
+==============================  ===================================
+
+The read time and the 64 fF limit leave no room for logic or wire
+before the capture register, so each collar's capture register is placed
+at its bank's A_DOUT pins. ``A_BIST_CLK`` is tied to the bank's clock,
+``A_DLY`` is tied high, and the bank clocks are never gated, so the
+clock tree sees the macros as ordinary leaf pins.
+
+The collar paths into A_DIN, A_BM and A_ADDR are short and meet setup
+easily, but they miss the macro's hold time. Delay is added where nets
+fan out (lane roots, the write mux output and the BIST pattern bits)
+rather than pin by pin, about 50 cells per collar or 800 in all, and is
+counted in the top's cell budget. Figures that rest on the macro's
+Liberty, which has no extracted layout behind it, are estimates.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Every flop is a scan flop. Each chain holds flops of one clock domain
+only, shifts on the rising edge and holds at most 1,000 flops. The
+chain assignment to ``scan_in`` and ``scan_out`` bits is given in the
+rxfe Interface Specification, section 3.1. The following table gives
+the flop budget that this allows per domain.
+
+==================  =======  =============  ================================
+Domain              Chains   Flop budget    Content
+==================  =======  =============  ================================
+clk, per partition  4        4,000          the partition (3,326 at 12 taps)
+clk, top            6        6,000          queues, collars, drain, maps,
+                                            configuration, BIST, bus
+dl_clk              1        1,000          receiver and FIFO write side
+tck                 1        1,000          TAP and request side
+==================  =======  =============  ================================
+
+The TAP's ``tdo`` register changes on the falling edge of ``tck`` and is
+the one falling-edge flop. It is placed first on the tck chain, so the
+chain shifts correctly without a lockup latch. In test mode every reset
+synchronizer is bypassed, so every asynchronous reset is controlled from
+its port. Chains are stitched by placement after the first global
+placement, and the RTL ties ``scan_out`` low.
+
+7.2 Clock gating
+----------------
+
+Every register group with a load enable is clock gated by
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. The gate is forced
+open while ``scan_en`` is high, so shift reaches every flop. The bank
+clocks are not gated.
+
+7.3 Memory BIST
+---------------
+
+BIST is started and read through JTAG and runs at 136 MHz through the
+banks' BIST ports, two banks at a time. All 16 banks at once would draw
+about 104 mW of SRAM power, against about 13 mW for one pair, which lies
+within the 10 to 35 mW that the banks draw at the functional peak. The
+grid is therefore sized by the functional workload, and BIST does not
+measure supply noise. These power figures are estimates from the macro's
+Liberty. The INVERT run checks the comparators themselves.
+
+8 Floorplan and power
+=====================
+
+The floorplan is derived in the rxfe Floorplan document. This chapter
+summarizes it.
+
+8.1 Outline
+-----------
+
+The die is a 2:1 rectangle. Its size follows from the measured cell
+areas of the first synthesis at 58% utilization in the partitions and
+53% at the top, where top utilization is the top's standard-cell area
+over the core area less the partition and bank outlines. The bank
+arrangement is chosen before layout so that the outline derived from
+those utilizations holds it. The outline is not widened to fit the
+banks.
+
+8.2 Arrangement and edges
+-------------------------
+
+The four partitions stand in a row along the south edge, ``u_chan0`` to
+``u_chan3`` from west to east, with channels of at most 30 um between
+them. The banks and their collars lie north of the partition row, with
+the top's logic in bands between bank rows, and the drain, output,
+downlink, JTAG and MBIST at the east end. The following table gives the
+edge of every port group.
+
+======  ====================================================================
+Edge    Ports
+======  ====================================================================
+South   ADC inputs (each group under its partition), ``txp_out``, clk and
+        rst_n
+North   ``txp_in``
+East    output stream, downlink, JTAG
+West    test_mode, scan_en and the scan chains
+======  ====================================================================
+
+The banks block Metal1 to Metal4, so vertical signals cross the bank
+array only in the streets between bank columns. The pass-through bus,
+the write lanes, the read return and the control signals share those
+streets and the partition channels. Street widths and the track budget
+per street are given in the rxfe Floorplan document.
+
+8.3 Layers
+----------
+
+The following table gives the layers of each level.
+
+=========  ======================  =========================================
+Level      Signal routing          Power grid
+=========  ======================  =========================================
+rxchan     Metal1 to Metal4        Metal5 and TopMetal1, supply pins on
+                                   TopMetal1
+rxfe       Metal1 to Metal5        TopMetal1 north-south and TopMetal2
+                                   east-west, Metal5 straps over the banks'
+                                   supply pins, TopMetal2 only over the
+                                   partitions
+=========  ======================  =========================================
+
+8.4 Power grid
+--------------
+
+Each rail has six taps on TopMetal2, three on the north edge and three
+on the south. North-south current reaches the partition row through
+TopMetal1 in the channels.
+
+The drops of the two levels add, so the static IR drop limit of 2% at
+1.25 times peak power is shared out. Each level is allowed 0.8% of the
+supply at the workload's peak power, which is 1.0% at 1.25 times peak,
+and both together make 2.0%. The peak workload has every channel at full
+rate, the banks swapping and the pass-through bus toggling randomly
+every cycle. The testbench's workload run gives that activity.
+
+Electromigration is checked for every supply segment and via at 1.25
+times the peak current. The limit is 80% of the technology LEF's DC
+limit derated to half for the ten-year rating, that is 40% of the LEF
+limit at 1.25 times peak current.
+
+8.5 Clock nets
+--------------
+
+Clock nets above the leaf buffers are routed at twice the minimum width
+for the same lifetime rating. The leaf nets to the flops and bank clock
+pins use the default width.
+
+9 Verification
+==============
+
+9.1 Testbench
+-------------
+
+The self-checking testbench drives the top ports only and checks every
+output word, flag and count against the reference model. The following
+table lists its runs.
+
+==========  ================================================================
+Run         What it covers
+==========  ================================================================
+workload    continuous acquisition with ``out_ready`` high and the bus
+            toggling randomly, at least 3 frames checked word by word;
+            prints drain_cycles, frame_latency_cycles and frames, and gives
+            the activity for power
+maps        row and column order, a contending permutation map (its latency
+            reported), a map rewritten during acquisition and committed, and
+            a commit of a non-permutation map
+skew        ``adc_sync`` inputs skewed by up to 7 cycles and a sync out of
+            place, with SYNC_SKEW and SYNC_ERR checked and every frame word
+            compared
+resets      each of ``rst_n``, ``dl_rst_n`` and ``trst_n`` alone in mid
+            traffic, with a transfer in the first cycle after each reset
+            ends, checking that no old write or request is replayed
+downlink    truncated, corrupted, escaped and back-to-back packets followed
+            by good ones, with BAD_PACKETS and BAD_ADDR checked
+mbist       BIST started in mid-drain, a normal run and an INVERT run,
+            then acquisition re-enabled and checked
+stalls      one cycle of ``out_ready`` low per frame and random stalls,
+            with OUTPUT_LAG checked and ``out_`` held while not ready
+overrun     stalls long enough to drop frames, checking the overrun count
+            and that no complete frame is overwritten before it is sent
+retune      acquisition disabled and re-enabled with new frequency words
+            and coefficients, a partly filled frame discarded, CFG_BUSY on
+            a write while acquiring, and channel phases aligned after START
+==========  ================================================================
+
+The workload run passes when drain_cycles is at most 4,096,
+frame_latency_cycles (measured without contention) at most 9, and frames
+at least 3. The queue overflow assertion is live in every run. All runs
+together stay under 40 seconds, because the gate-level and mutant checks
+repeat them.
+
+9.2 Reference model
+-------------------
+
+The model is bit-true to the rxfe Interface Specification and has its
+own tests. They compare the hardware's partial-sum form of the
+decimator with the direct sum at 8, 10, 12 and 16 taps, check the NCO's
+accuracy, run the address map and arbitration over the default and
+contending maps with the queue depth of 8, and step the frame rules
+through drops, swaps and a re-enable. The testbench reads the model's
+vectors from ``tests/cases``.
+
+9.3 Mutants and coverage
+------------------------
+
+Mutants are run from the first landing whose testbench passes, and
+surviving mutants lead to sharper tests. Line, branch and toggle
+coverage are collected from RTL freeze on.
+
+9.4 The project's own checks
+----------------------------
+
+The following table lists the checks that the project runs beside the
+sign-off command.
+
+======================  ====================================================
+Check                   What it measures
+======================  ====================================================
+Scan shift              a pattern shifted through every chain of the
+                        scan-inserted netlist, at each level
+Reset in four states    a short four-state simulation in which no control
+                        output is unknown after reset
+Flat timing             the partitions' parasitics read into the top's
+                        timing, across every level-to-level path
+IR and EM               static drop at 1.25 times peak power and current
+                        against 2%, and every supply segment and via
+                        against its derated limit
+Clock width             every clock net above the leaf buffers at twice
+                        minimum width
+Floorplan targets       utilization, keep-outs, pin sides, macro
+                        orientation, chain lengths and routing layers of
+                        the placed design
+======================  ====================================================
