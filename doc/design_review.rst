@@ -1,0 +1,257 @@
+.. =====================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. =====================================================================
+
+==================
+rxfe Design Review
+==================
+
+1 Findings
+==========
+
+The plan of rxfe was reviewed before design work by working concrete
+cases through it and recomputing its budgets. Every finding below comes
+with the case that fails. A serious finding loses or corrupts data,
+raises no flag where one is needed, or misses a target. A minor one
+fails only for some parameter values or operating patterns, or costs
+area that the budget did not count.
+
+Cycle numbers count from the cycle C in which the last sample of a frame
+is presented on a ``res_`` port, as in the rxfe Design Specification,
+section 5.1.
+
+1.1 First review
+----------------
+
+The first review found the faults in the following table. Each fix is
+now part of the rxfe Interface Specification or the rxfe Design
+Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With bank = a mod 8 and the row map a = 8p + s, the four
+       partitions present slot s in the same cycle and all name bank s.
+       The four slot 7 samples of step 127 are written in cycles C+1 to
+       C+4, and the first word is taken at C+10, against 9. The output
+       has no spare rate, so the delay carries into every later frame.
+     - serious
+     - Bank (a + 2 (a div 8)) mod 8. The row map and its transpose, the
+       column map, are then free of contention and the latency is 7
+       cycles.
+     - workload (frame_latency_cycles), maps (column map, and the
+       latency of a contending map)
+   * - R2
+     - With a step counter in each partition, ``adc2_sync`` 4 cycles
+       after the others makes ``u_chan2`` take step 0 one window early.
+       At every frame end its step 0 samples of frame N + 1 are written
+       into the set of frame N before the swap, over that frame's step 0
+       words, and no flag is raised.
+     - serious
+     - START reaches all four partitions in one cycle. Each sample is
+       tagged with its frame and that frame's set when it enters its
+       queue, and the frame controller keeps one record per frame
+       parity, so a swap never redirects a sample. Skew is flagged
+       (S1).
+     - skew
+   * - R3
+     - After five register writes that were all read, ``rst_n`` alone
+       clears the FIFO read pointer. The read side then sees a write
+       pointer of 5 against 0 and replays five old writes, one of which
+       enables acquisition. ``dl_rst_n`` alone moves the Gray pointer
+       asynchronously, and a core reset alone turns an MBIST request
+       standing in the TAP into a new run.
+     - serious
+     - Each crossing is flushed as a whole by a reset on either side,
+       through a request and acknowledge handshake (S3 replaced the
+       first fix, a combined asynchronous reset). A transfer in flight
+       at a reset is lost.
+     - resets
+   * - R4
+     - A packet is cut after its header and address. The parser takes
+       the next payload byte as a header and reads every later packet
+       from the wrong byte. A one-byte checksum passes about one
+       misread packet in 256, which writes arbitrary data to an
+       arbitrary register.
+     - serious
+     - A start byte that is escaped inside packets and a CRC-16. After
+       any error the parser waits for the next start byte. Bad packets
+       are dropped and counted.
+     - downlink
+   * - R5
+     - TAPS = 10 needs 3 partial sums per slot and rail, and TAPS/4
+       gives 2, so the term of tap 8 is lost. Lengths 9, 11, 13, 14 and
+       15 fail alike.
+     - minor
+     - ceil(TAPS/4) partial sums, with the coefficients zero-padded to a
+       multiple of 4.
+     - model tests at TAPS 8, 10, 12 and 16, and every testbench run at
+       the chosen length
+   * - R6
+     - Frame N is draining at word 1,000 when JTAG starts BIST. The banks
+       switch to their BIST port, whose read data shares ``A_DOUT``, so
+       words 1,000 to 4,095 carry March C- data and end with
+       ``out_last``. The first frame after BIST is then completed on
+       undefined content.
+     - serious
+     - BIST stops acquisition and waits until the drain is idle. At its
+       end the frame controller, the window counts and the read-ahead
+       buffer are reset and both sets are free.
+     - mbist
+   * - R7
+     - Every cycle of ``out_ready`` low delays all later frames, so one
+       stall cycle per frame drops a frame after roughly 17 to 40
+       frames, though no single stall is long. A map rewritten entry by
+       entry across a frame boundary is applied half old and half new,
+       and a map that is not a permutation silently returns stale data.
+     - minor
+     - The stall budget is stated and the lag is readable as
+       OUTPUT_LAG. A frame is dropped whole, at its first sample. Maps
+       are written to shadow copies and applied by a commit, which is
+       rejected and flagged unless both maps are permutations.
+     - stalls, overrun, maps
+   * - R8
+     - With streets of 30.5 um between bank columns there are 126
+       vertical tracks per street, 378 in all, against about 410 signals
+       per crossing of the bank array (bus 128, four lanes of 45, a
+       64-bit read return, BIST and drain control, clock, resets and
+       scan). That is 108% of the tracks.
+     - serious
+     - About 140 um of streets in all, for at most 70% use of the
+       tracks. The bus jogs north of the partitions to reach the 30 um
+       partition channels.
+     - floorplan derivation (track budget per street), global routing of
+       the top with no overflow
+   * - R9
+     - An outline of 3,310 x 1,655 um leaves the top 1.22 mm2 beside the
+       partitions and banks for about 0.35 to 0.48 mm2 of cells, 27 to
+       40% against 53%. An outline derived from the utilizations is
+       about 4.9 to 5.1 mm2, and four bank columns with streets do not
+       fit its width.
+     - serious
+     - The outline is derived from the areas of the first synthesis at
+       58% and 53%, and the bank arrangement is chosen to fit it (S6).
+     - floorplan derivation, global routing of the top, utilization
+       check
+   * - R10
+     - March C- on all 16 banks at once draws 16 x 47.7 pJ x 136 MHz,
+       about 104 mW of SRAM power, against about 12.6 mW at 1.25 times
+       the functional workload. The bank rows would droop by several
+       percent, and the test would measure supply noise.
+     - serious
+     - BIST runs two banks at a time, about 13 mW, within the functional
+       peak.
+     - mbist, the BIST simulation on the final netlist, and the BIST
+       power estimate in the IR and EM record
+   * - R11
+     - Hold on ``A_DIN`` and ``A_BM`` is 1.05 ns at the slow corner. A
+       collar path of bank row 1 is about 0.62 ns with early derating,
+       0.48 ns short. Fixing it pin by pin takes 4,352 delay cells,
+       which the cell budget omits.
+     - minor
+     - Delay where nets fan out (lane roots, the write mux output and
+       the BIST pattern bits), about 800 cells, counted in the top's
+       budget.
+     - sign-off timing, hold into the banks at every corner
+
+1.2 Second review
+-----------------
+
+A second review of the fixed plan found the cases in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The four ``adc_sync`` inputs may lie up to 8 cycles apart and the
+       start strobe may land at any phase of them, so the partitions can
+       restart on different ADC samples. No flag shows it.
+     - serious
+     - All four ``adc_sync`` inputs must mark slot 0 in the same cycle.
+       The top compares the partitions' ``sts_slot0`` and sets the
+       sticky SYNC_SKEW flag on any difference. START reaches all four
+       partitions in one cycle.
+     - skew
+   * - S2
+     - The NCO phase accumulators are never aligned, so the channels
+       have arbitrary relative I/Q phase.
+     - serious
+     - START clears every phase accumulator and every partial sum at the
+       restart slot 0.
+     - retune, workload
+   * - S3
+     - The combined reset of R3 clears flops of a running domain
+       asynchronously. A write-side reset clears the FIFO read side in
+       the middle of a register load.
+     - serious
+     - No flop is cleared asynchronously by another domain's reset. A
+       foreign reset is synchronized in the receiving domain and acts as
+       a synchronous flush with a request and acknowledge, so the first
+       side's pointer or request is cleared only after the other side
+       has stopped.
+     - resets
+   * - S4
+     - After a dropped frame the next frame takes the set that the
+       dropped one was refused, which may hold a complete frame that has
+       not been sent, and overwrites it.
+     - serious
+     - A frame is dropped if its set is being read or holds an undrained
+       frame. A dropped frame marks no set full and causes no swap, and
+       the next frame tries the same set.
+     - overrun
+   * - S5
+     - Disabling and re-enabling acquisition, for example to retune,
+       can complete a frame that holds samples of both settings.
+     - serious
+     - Enabling acquisition discards any partly filled frame and its
+       queued samples and restarts the window counts at 0. Complete
+       frames still drain.
+     - retune
+   * - S6
+     - The bank array does not fit the outline derived at 53% top
+       utilization, and the fallback of widening the outline relaxes the
+       target.
+     - serious
+     - A bank arrangement whose derived outline meets 53% is chosen
+       before layout and given in the rxfe Floorplan. Widening the
+       outline is not an option.
+     - floorplan derivation, global routing of the top, utilization
+       check
+
+2 Checked without fault
+=======================
+
+The budgets in the following table were recomputed and found to hold.
+
+================================================  ==========================
+Budget                                            Result
+================================================  ==========================
+Rates, frame fill and drain                       hold
+Queue depth of 8 for any permutation map          holds
+Word address at the wrap of the time step         holds
+SRAM read to capture register                     about 1.2 ns of slack
+Same-cycle write to the farthest collar           about 1.4 ns of slack
+Pass-through bus stages                           hold
+Port budgets                                      hold
+Latency count of 7 cycles                         holds
+Drop in TopMetal1 through the channels            about 0.5%
+Tap and via widths against the derated EM limit   hold
+Static IR split between the levels                2.0% at 1.25 times peak,
+                                                  at the limit
+================================================  ==========================
+
+The IR split has no margin, so neither level can borrow from the other.
