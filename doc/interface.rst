@@ -210,15 +210,22 @@ sample that carries it is slot 0, and locks the deframer. A later
 the sticky sync error and realigns the counter. Channel ``8p + s`` is
 slot s of partition p.
 
+A realignment while results are being produced stops them until the next
+START, because the per-slot state cannot follow a jump of the slot
+counter. The frame in progress at the top then does not complete, and the
+host restarts acquisition after reading SYNC_ERR.
+
 4.2 Start and stop
 ------------------
 
-START takes effect at the first slot 0 sample that the deframer
-registers after the command has landed. From that sample on, every
+START takes effect at the first slot 0 sample presented on ``adc_data``
+at least one cycle after the command is presented on ``cfg_``. From that sample on, every
 slot's phase accumulator is 0, every partial sum is 0 and the decimation
 phase restarts, so the sample of that period is sample n = 0 of every
 channel of the partition. Results of samples from before the START are
-discarded. STOP takes effect at the same point: no sample from then on
+discarded. The result of the sample that completes window m of slot s
+is presented on ``res_`` exactly 15 cycles after that sample is
+presented on ``adc_data`` (rxfe_pkg::RESULT_LATENCY). STOP takes effect at the same point: no sample from then on
 produces a result. Frequency words and coefficients take effect at once.
 
 5 Channel arithmetic
