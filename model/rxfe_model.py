@@ -250,10 +250,12 @@ class Deframer:
         self.slot = SLOTS - 1
         self.locked = False
         self.sync_error = False
+        self.jumped = False
 
     def step(self, sync):
         """Return the slot of the sample registered with this sync value."""
         expected = (self.slot + 1) % SLOTS
+        self.jumped = bool(sync) and expected != 0
         if sync:
             if self.locked and expected != 0:
                 self.sync_error = True
@@ -284,6 +286,10 @@ def run_partition(data, sync, frequencies, coefficients, taps, commands=((0, "st
         waiting = landing.get(cycle, waiting)
         slot = deframer.step(sync_bit)
         slots.append(slot)
+
+        # per-slot state cannot follow a jump of the slot counter
+        if deframer.jumped:
+            running = False
 
         if slot == 0 and waiting is not None:
             running = waiting == "start"

@@ -203,6 +203,32 @@ def test_partition_start_and_stop():
         assert [entry[1:] for entry in got] == expected
 
 
+def test_realignment_stops_results_until_start():
+    source = random.Random(11)
+    cycles = 8 * 60
+    data = [source.randint(-2048, 2047) for _ in range(cycles)]
+    sync = [1 if cycle % 8 == 5 else 0 for cycle in range(cycles)]
+    sync[8 * 20 + 5] = 0
+    sync[8 * 20 + 7] = 1
+    for cycle in range(8 * 20 + 15, cycles, 8):
+        sync[cycle] = 1
+        sync[cycle - 2] = 0
+    frequencies = [source.getrandbits(24) for _ in range(8)]
+    coefficients = [source.randint(-32768, 32767) for _ in range(12)]
+
+    run = model.run_partition(data, sync, frequencies, coefficients, 12,
+                              commands=[(30, "start"), (8 * 40, "start")])
+
+    assert run["sync_error"]
+    restart = 8 * 40 + 7
+    assert run["slots"][restart] == 0
+    for slot in range(8):
+        before = model.channel_results(data[37 + slot:8 * 20 + 7:8], frequencies[slot], coefficients, 12)
+        after = model.channel_results(data[restart + slot::8], frequencies[slot], coefficients, 12)
+        got = run["results"][slot]
+        assert [entry[1:] for entry in got] == before + after
+
+
 # =============================================================================
 # Command line
 # =============================================================================
