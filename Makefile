@@ -51,8 +51,9 @@ else
 # Stages of one level
 # =============================================================================
 
-include flow/$(LEVEL)/settings.mk
-SETTING_NAMES := $(shell sed -n 's/^\(export \)*\([A-Za-z_0-9]*\) *[:?+]*=.*/\2/p' flow/$(LEVEL)/settings.mk)
+# A level that is only synthesized so far has no settings yet.
+-include flow/$(LEVEL)/settings.mk
+SETTING_NAMES := $(shell sed -n 's/^\(export \)*\([A-Za-z_0-9]*\) *[:?+]*=.*/\2/p' $(wildcard flow/$(LEVEL)/settings.mk))
 SETTINGS      := $(foreach name,$(SETTING_NAMES),$(name)=$($(name)))
 
 .EXPORT_ALL_VARIABLES:
@@ -76,7 +77,7 @@ LOGS      := $(BUILD_DIR)/logs
 
 SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
 LOAD      := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl \
-             flow/$(LEVEL)/settings.mk $(SDC_FILES)
+             $(wildcard flow/$(LEVEL)/settings.mk) $(SDC_FILES)
 
 SYNTH_INPUTS     := $(RTL_FILES) designs/$(LEVEL).json tools/synth.tcl $(SDC_FILES)
 FLOORPLAN_INPUTS := $(NETLIST) $(LOAD) flow/common/floorplan.tcl flow/common/tracks.tcl \
