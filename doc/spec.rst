@@ -58,7 +58,7 @@ Frame period                        4,096 x 7.35 ns              30.1 us
 Output rate                         one 32-bit word per cycle    1 per cycle
 ==================================  ===========================  ==============
 
-The output has exactly the rate of the input, with no spare cycle.
+The output rate equals the input rate, with no spare cycle.
 Section 5 shows what that means for stalls. The filter length does not
 change any of these rates.
 
@@ -206,8 +206,8 @@ Cycle    Module                Work
 15       rxchan_result         round, saturate, ``res_`` port register
 =======  ====================  ===============================================
 
-The latency from ``adc_data`` to ``res_data`` is 15 cycles
-(``RESULT_LATENCY`` in ``rxfe_pkg``), and the partition asserts it. No
+The 15 stages make up the result latency of the rxfe Interface
+Specification, section 4.2, which the partition asserts. No
 stage holds more than one multiplier partial product and one adder, so
 every stage fits well inside the clock period at the slow corner.
 
@@ -231,10 +231,9 @@ partitions are phase aligned because START reaches all four partitions
 in one cycle and their ``adc_sync`` inputs mark slot 0 in the same
 cycle. The top checks the second condition (section 4.4).
 
-A realignment (an ``adc_sync`` on a sample that the counter does not
-take as slot 0) moves the slot labels against the per-slot rings. The
-deframer therefore stops the partition at that period: no result is
-produced until the next START clears the rings. A realignment before
+A realignment moves the slot labels against the per-slot rings, so the
+deframer stops results at that period until the next START clears the
+rings (rxfe Interface Specification, section 4.1). A realignment before
 the first START has no visible effect.
 
 3.3 NCO
