@@ -34,6 +34,7 @@ module rxfe_result_queue (
   logic [ENTRY_BITS-1:0] push_entry;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [ENTRY_BITS-1:0] fifo_entry [FIFO_DEPTH];
+  logic [ENTRY_BITS-1:0] fifo_head;
   logic [2:0]            fifo_count;
   logic [2:0]            write_pointer;
   logic [2:0]            read_pointer;
@@ -102,11 +103,21 @@ module rxfe_result_queue (
     .gated_clk (head_clk)
   );
 
+  // the pointer never reaches 7, and the select stays defined there
+  always_comb begin
+    fifo_head = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (read_pointer == 3'(i)) begin
+        fifo_head = fifo_entry[i];
+      end
+    end
+  end
+
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_entry <= '0;
     end else if (head_from_fifo) begin
-      head_entry <= fifo_entry[read_pointer];
+      head_entry <= fifo_head;
     end else begin
       head_entry <= push_entry;
     end
