@@ -141,8 +141,10 @@ equiv: $(BUILD_DIR)/3_1_place_gp.odb
 
 LAST_DEF = $(lastword $(wildcard $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/3_1_place_gp.def $(BUILD_DIR)/3_2_place.def))
 
+check: CHECK_DEF = $(LAST_DEF)
 check:
-	$(call run_pnr,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+	@$(call run_pnr,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+	@grep -E '^(checking|FAIL|utilization|macros|pins|routing|scan chain|FLOORPLAN)' $(LOGS)/check_floorplan.log
 
 early:
 	signoff run signoff/$(LEVEL).toml --early $(or $(LAST_DEF),$(NETLIST)) --out $(BUILD)/flow/early_$(LEVEL)

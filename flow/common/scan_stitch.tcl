@@ -2,50 +2,14 @@
 # scan_stitch.tcl : scan chains stitched by placed location
 # =============================================================================
 
+source flow/common/scan_cells.tcl
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
 # Clock domain of each scan flop
 # -----------------------------------------------------------------------------
-
-# Walks the clock net back through buffers, inverters and clock gates to its
-# port, counting inversions.
-proc clock_root {iterm} {
-    set inverted 0
-    while 1 {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            error "[[$iterm getInst] getName] has no clock"
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [list [$bterm getName] $inverted]
-            }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            error "clock net [$net getName] has no driver"
-        }
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {[string match sg13g2_inv_* $master]} {
-            set inverted [expr {!$inverted}]
-            set iterm [$cell findITerm A]
-        } elseif {[string match sg13g2_*gcp_* $master]} {
-            set iterm [$cell findITerm CLK]
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
-            set iterm [$cell findITerm A]
-        } else {
-            error "clock of [[$iterm getInst] getName] passes $master [$cell getName]"
-        }
-    }
-}
 
 set flops {}
 foreach inst [$block getInsts] {

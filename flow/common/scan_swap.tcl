@@ -25,6 +25,12 @@ foreach inst [$block getInsts] {
         }
         continue
     }
+    # A falling-edge flop (tdo) can join no rising-edge chain and stays plain.
+    lassign [clock_root [$inst findITerm CLK]] root inverted
+    if {$inverted} {
+        puts "scan swap: [$inst getName] takes the falling edge of $root and stays off the chains"
+        continue
+    }
     set connections {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
