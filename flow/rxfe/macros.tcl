@@ -1,0 +1,160 @@
+# =============================================================================
+# macros.tcl : partitions in two pairs, banks in three columns
+# =============================================================================
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_west  [ord::dbu_to_microns [$core xMin]]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_east  [ord::dbu_to_microns [$core xMax]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+
+set site_width 0.48
+set row_height 3.78
+
+# Row boundaries and site edges, counted from the core's corner
+proc snap_down {value step origin} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+proc snap_up {value step origin} {
+    expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
+}
+
+proc place_fixed {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Instances by name
+# -----------------------------------------------------------------------------
+
+set partitions {}
+set banks      {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_chan([0-3])$} $name -> index]} {
+        dict set partitions $index $inst
+    } elseif {[regexp {gen_bank\\?\[([0-9]+)\\?\]} $name -> index] && [[$inst getMaster] isBlock]} {
+        dict set banks $index $inst
+    }
+}
+if {[dict size $partitions] != 4 || [dict size $banks] != 16} {
+    error "found [dict size $partitions] partitions and [dict size $banks] banks by name"
+}
+
+set partition_master [[dict get $partitions 0] getMaster]
+set partition_width  [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+
+# -----------------------------------------------------------------------------
+# Partition row
+# -----------------------------------------------------------------------------
+
+# The west pair fills the die from its west edge and the east pair from its
+# east edge, with one channel inside each pair.
+set channel   $::env(PARTITION_CHANNEL)
+set row_y     [expr {$core_south + $::env(SOUTH_BAND)}]
+set pair_width [expr {2 * $partition_width + $channel}]
+set partition_x [dict create \
+    0 $core_west \
+    1 [expr {$core_west + $partition_width + $channel}] \
+    2 [expr {$core_east - $pair_width}] \
+    3 [expr {$core_east - $partition_width}]]
+dict for {index inst} $partitions {
+    place_fixed $inst [dict get $partition_x $index] $row_y R0
+}
+set partition_top [expr {$row_y + $partition_height}]
+
+# -----------------------------------------------------------------------------
+# Streets and centre column
+# -----------------------------------------------------------------------------
+
+set west_street_x  [expr {$core_west + $pair_width}]
+set center_x       [snap_up [expr {$west_street_x + $::env(WEST_STREET)}] $site_width $core_west]
+set east_street_x  [expr {$center_x + $bank_width}]
+set east_pair_x    [dict get $partition_x 2]
+set east_street    [expr {$east_pair_x - $east_street_x}]
+if {$east_street < $::env(EAST_STREET_MIN)} {
+    error [format "east street %.2f um is below its track budget of %s um" $east_street $::env(EAST_STREET_MIN)]
+}
+
+# -----------------------------------------------------------------------------
+# Bank columns
+# -----------------------------------------------------------------------------
+
+# Each slot is a column and a level counted from the south. Banks 2j and
+# 2j+1 share a band, so every MBIST pair and every pair of neighbours in the
+# read return sits in one band of collars.
+set bank_slots {
+     0 {center 0}  1 {center 1}  2 {center 2}  3 {center 3}
+     4 {center 4}  5 {center 5}  6 {center 6}  7 {center 7}
+     8 {center 8}  9 {center 9}
+    10 {west 0}   11 {west 1}   12 {west 2}
+    13 {east 0}   14 {east 1}   15 {east 2}
+}
+
+# Centre column: five facing pairs over the full height, the lower bank of
+# each pair turned so that both pin edges face the band between them. Pin
+# edges sit on row boundaries so that every band holds whole rows.
+set pair_pitch [expr {($core_north - $core_south) / 5.0}]
+set center_levels {}
+for {set pair 0} {$pair < 5} {incr pair} {
+    set base [expr {$core_south + $pair * $pair_pitch}]
+    set band_bottom [snap_up [expr {$base + $bank_height}] $row_height $core_south]
+    set band_top    [snap_down [expr {$base + $pair_pitch - $bank_height}] $row_height $core_south]
+    lappend center_levels [list [expr {$band_bottom - $bank_height}] MX] [list $band_top R0]
+}
+
+# North columns: row 1 faces band A over the partitions, rows 2 and 3 face
+# band C between them, and row 3 closes the column at the north edge.
+set row3_y [snap_down [expr {$core_north - $bank_height}] $row_height $core_south]
+set band_c_bottom [snap_down [expr {$row3_y - $::env(BAND_C)}] $row_height $core_south]
+set row2_y [expr {$band_c_bottom - $bank_height}]
+set row1_y [snap_down [expr {$row2_y - $bank_height}] $row_height $core_south]
+set north_levels [list [list $row1_y R0] [list $row2_y MX] [list $row3_y R0]]
+
+set band_a [expr {$row1_y - $partition_top}]
+if {$band_a < $::env(BAND_A_MIN)} {
+    error [format "band A is %.2f um, below its minimum of %s um" $band_a $::env(BAND_A_MIN)]
+}
+
+set column_x [dict create \
+    west   [expr {$west_street_x - $bank_width}] \
+    center $center_x \
+    east   $east_pair_x]
+
+dict for {index slot} $bank_slots {
+    lassign $slot column row_index
+    if {$column eq "center"} {
+        lassign [lindex $center_levels $row_index] y orient
+    } else {
+        lassign [lindex $north_levels $row_index] y orient
+    }
+    place_fixed [dict get $banks $index] [dict get $column_x $column] $y $orient
+}
+
+puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band A %.2f um, band C %.2f um" \
+    $partition_width $partition_height [expr {$center_x - $west_street_x}] $east_street \
+    $band_a [expr {$row3_y - $band_c_bottom}]]
+
+# -----------------------------------------------------------------------------
+# Halos and blockages
+# -----------------------------------------------------------------------------
+
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# Streets and channels carry the crossing wires, so logic there is thinned
+# out and the vertical tracks stay free.
+set street_density $::env(STREET_DENSITY)
+create_blockage -region [list $west_street_x $core_south $center_x $core_north] -max_density $street_density
+create_blockage -region [list $east_street_x $core_south $east_pair_x $core_north] -max_density $street_density
+foreach index {0 2} {
+    set channel_x [expr {[dict get $partition_x $index] + $partition_width}]
+    create_blockage -region [list $channel_x $row_y [expr {$channel_x + $channel}] $partition_top] \
+        -max_density $street_density
+}

@@ -1,0 +1,105 @@
+# =============================================================================
+# pins.tcl : rxfe pins by edge, placed against the macros
+# =============================================================================
+
+set block [ord::get_db_block]
+set die_width  [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] {get_name $port}
+}
+
+proc instance_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
+}
+
+proc edge_span {first last} {
+    format "%.2f-%.2f" $first $last
+}
+
+lassign [instance_box u_chan0] - - chan0_east partition_top
+lassign [instance_box u_chan1] chan1_west - chan1_east
+lassign [instance_box u_chan2] chan2_west - chan2_east
+lassign [instance_box u_chan3] chan3_west
+
+# -----------------------------------------------------------------------------
+# South edge
+# -----------------------------------------------------------------------------
+
+# ADC inputs sit under their own partition, centred on its adc_ pins.
+for {set index 0} {$index < 4} {incr index} {
+    lassign [instance_box u_chan$index] west - east
+    set middle [expr {($west + $east) / 2.0}]
+    set_io_pin_constraint -region bottom:[edge_span [expr {$middle - 60}] [expr {$middle + 60}]] \
+        -group -order -pin_names [port_names "adc${index}_data* adc${index}_sync"]
+}
+
+# The bus leaves through the two partition channels, half in each. Its pins
+# spread 20 um under the partitions on either side and jog in the south band.
+set txp_low  [lmap bit [lsort -integer [lmap port [port_names txp_out*] {regsub {.*\[([0-9]+)\]} $port {\1}}]] {
+    if {$bit >= 64} continue
+    set bit
+}]
+set txp_out_west [lmap bit $txp_low {format "txp_out\[%d\]" $bit}]
+set txp_out_east [lmap bit $txp_low {format "txp_out\[%d\]" [expr {$bit + 64}]}]
+set_io_pin_constraint -region bottom:[edge_span [expr {$chan0_east - 20}] [expr {$chan1_west + 20}]] \
+    -group -order -pin_names $txp_out_west
+set_io_pin_constraint -region bottom:[edge_span [expr {$chan2_east - 20}] [expr {$chan3_west + 20}]] \
+    -group -order -pin_names $txp_out_east
+
+# Clock and reset enter at the foot of the west street beside the centre column.
+set_io_pin_constraint -region bottom:[edge_span $chan1_east [expr {$chan1_east + 30}]] \
+    -pin_names [port_names {clk rst_n}]
+
+# -----------------------------------------------------------------------------
+# North edge
+# -----------------------------------------------------------------------------
+
+# Bus inputs come down the outer corridors beside the north bank columns.
+set txp_in_west [lmap bit $txp_low {format "txp_in\[%d\]" $bit}]
+set txp_in_east [lmap bit $txp_low {format "txp_in\[%d\]" [expr {$bit + 64}]}]
+set corridor_west $die_width
+set corridor_east 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rxchan"} continue
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box yMin]] < $partition_top} continue
+    set corridor_west [expr {min($corridor_west, [ord::dbu_to_microns [$box xMin]])}]
+    set corridor_east [expr {max($corridor_east, [ord::dbu_to_microns [$box xMax]])}]
+}
+set_io_pin_constraint -region top:[edge_span 10 [expr {$corridor_west - 10}]] \
+    -group -order -pin_names $txp_in_west
+set_io_pin_constraint -region top:[edge_span [expr {$corridor_east + 10}] [expr {$die_width - 10}]] \
+    -group -order -pin_names $txp_in_east
+
+# -----------------------------------------------------------------------------
+# East and west edges
+# -----------------------------------------------------------------------------
+
+# Both side edges are partition walls below the partition top, so their
+# pins go above it.
+set side_span [edge_span [expr {$partition_top + 10}] [expr {$die_height - 10}]]
+set_io_pin_constraint -region right:$side_span -pin_names [port_names {out_* dl_* tck trst_n tms tdi tdo}]
+set_io_pin_constraint -region left:$side_span  -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
+
+# -----------------------------------------------------------------------------
+# Every port on exactly one edge
+# -----------------------------------------------------------------------------
+
+set placed [concat \
+    [port_names {adc*}] $txp_out_west $txp_out_east [port_names {clk rst_n}] \
+    $txp_in_west $txp_in_east \
+    [port_names {out_* dl_* tck trst_n tms tdi tdo}] \
+    [port_names {test_mode scan_en scan_in* scan_out*}]]
+foreach pin [port_names *] {
+    if {$pin ni $placed} {
+        error "port $pin has no edge"
+    }
+}
+if {[llength $placed] != [llength [lsort -unique $placed]]} {
+    error "a port is named on two edges"
+}
+
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
