@@ -14,7 +14,7 @@ ifeq ($(LEVEL),)
 # Level targets
 # =============================================================================
 
-STAGES := synth floorplan place_gp place equiv check early clean
+STAGES := synth floorplan place_gp place abstract equiv check early clean
 
 define level_stage
 $(1).$(2):
@@ -87,7 +87,7 @@ PLACE_GP_INPUTS  := $(BUILD_DIR)/2_floorplan.odb $(LOAD) flow/common/place_gp.tc
                     flow/common/scan_stitch.tcl
 PLACE_INPUTS     := $(BUILD_DIR)/3_1_place_gp.odb $(LOAD) flow/common/place.tcl
 
-.PHONY: FORCE synth floorplan place_gp place equiv check early clean
+.PHONY: FORCE synth floorplan place_gp place abstract equiv check early clean
 
 # A stage runs again only when the content of its inputs or settings changes.
 # Each stamp holds their checksums and is rewritten only when these differ.
@@ -130,6 +130,21 @@ place: $(BUILD_DIR)/3_2_place.odb
 
 $(BUILD_DIR)/3_2_place.odb: $(STAMPS)/place.sha
 	$(call run_pnr,flow/common/place.tcl,$(LOGS)/3_2_place.log)
+
+# -----------------------------------------------------------------------------
+# Views for the level above
+# -----------------------------------------------------------------------------
+
+# Taken from the latest layout stage; the placed views let the top start
+# before the partition is routed.
+ABSTRACT_SOURCE ?= $(BUILD_DIR)/3_2_place.odb
+ABSTRACT_INPUTS := $(ABSTRACT_SOURCE) $(LOAD) flow/common/abstract.tcl
+$(eval $(call content_stamp,abstract,$(ABSTRACT_INPUTS)))
+
+abstract: $(BUILD_DIR)/abstract/$(TOP).lef
+
+$(BUILD_DIR)/abstract/$(TOP).lef: $(STAMPS)/abstract.sha
+	$(call run_pnr,flow/common/abstract.tcl,$(LOGS)/abstract.log)
 
 # -----------------------------------------------------------------------------
 # Checks

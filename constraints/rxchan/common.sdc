@@ -21,7 +21,11 @@ set_timing_derate -late  1.05 -net_delay
 set data_inputs  [get_ports {adc_* cfg_* scan_in*}]
 set data_outputs [get_ports {res_* sts_* scan_out*}]
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views for the top leave the driver out, because the top's own cells
+# drive these pins and the view would otherwise count the buffer twice.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,16 @@
+# =============================================================================
+# abstract.tcl : LEF abstract and slow timing view of a block
+# =============================================================================
+
+# The constraints leave the port drivers out of a timing view, since the top
+# adds its own and the model would otherwise count them into every arc.
+set timing_view 1
+set stage_input $::env(ABSTRACT_SOURCE)
+source flow/common/load.tcl
+
+set views $build/abstract
+file mkdir $views
+
+estimate_parasitics -placement
+write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+write_timing_model -library_name $::env(TOP)_slow $views/$::env(TOP)_slow.lib
