@@ -46,9 +46,9 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff -read_dir constraints/$::env(LEVEL) $::env(SDC)
 
-# The RTL instantiates its clock gates, and one that is always enabled must
-# stay so that scan shift keeps it open.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# Clock gates are instantiated as u_cell inside the clock_gate wrapper. One
+# that is always enabled must stay, so that scan shift still passes it.
+set_dont_touch [get_cells -hierarchical *.u_cell]
 
 # -----------------------------------------------------------------------------
 # Build and reports

@@ -24,7 +24,7 @@ run_synth = mkdir -p $(3) && \
 # -----------------------------------------------------------------------------
 
 # $(1) stage script, $(2) log file; the level's settings come in the environment
-run_pnr = STAGE_LOG=$(2) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
+run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
 	{ tail -30 $(2); exit 1; }
 
 # -----------------------------------------------------------------------------
