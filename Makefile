@@ -75,7 +75,7 @@ NETLIST   := $(BUILD_DIR)/synth/synth.v
 STAMPS    := $(BUILD_DIR)/stamps
 LOGS      := $(BUILD_DIR)/logs
 
-SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
+SDC_FILES := $(sort $(wildcard constraints/$(LEVEL)/*.sdc) $(FLOW_SDC))
 LOAD      := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl \
              $(wildcard flow/$(LEVEL)/settings.mk) $(SDC_FILES)
 

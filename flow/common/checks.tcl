@@ -2,11 +2,8 @@
 # checks.tcl : stage checks that stop the flow
 # =============================================================================
 
-# Every SDC line must match something, so unmatched names in the log fail.
-proc check_constraints_matched {log_file} {
-    set channel [open $log_file]
-    set text [read $channel]
-    close $channel
+# Every SDC line must match something, so an unmatched name fails the stage.
+proc check_constraints_matched {text} {
     set misses [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing).*$} $text]
     if {[llength $misses]} {
         error "constraints that match nothing:\n[join $misses \n]"

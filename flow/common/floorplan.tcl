@@ -6,7 +6,7 @@ set stage_name 2_floorplan
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
-check_constraints_matched $::env(STAGE_LOG)
+check_constraints_matched $sdc_messages
 
 source flow/$level/floorplan.tcl
 source flow/common/tracks.tcl

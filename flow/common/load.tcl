@@ -32,7 +32,11 @@ if {[info exists stage_input] && [file extension $stage_input] eq ".odb"} {
     link_design $::env(TOP)
 }
 
+# The messages of the constraints are kept, so that a name that matches
+# nothing can stop the stage.
+utl::teeStringBegin
 read_sdc $::env(FLOW_SDC)
+set sdc_messages [utl::teeStringEnd]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Routing layers need tracks, which the floorplan step makes.

@@ -7,7 +7,7 @@ set stage_input $::env(BUILD_DIR)/3_1_place_gp.odb
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
-check_constraints_matched $::env(STAGE_LOG)
+check_constraints_matched $sdc_messages
 
 estimate_parasitics -placement
 repair_design

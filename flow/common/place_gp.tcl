@@ -7,7 +7,7 @@ set stage_input $::env(BUILD_DIR)/2_floorplan.odb
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
-check_constraints_matched $::env(STAGE_LOG)
+check_constraints_matched $sdc_messages
 
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
