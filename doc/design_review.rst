@@ -73,7 +73,7 @@ Specification.
        through a request and acknowledge handshake (S3 replaced the
        first fix, a combined asynchronous reset). A transfer in flight
        at a reset is lost.
-     - resets
+     - resets, mbist (``rst_n`` while a START stands in the TAP)
    * - R4
      - A packet is cut after its header and address. The parser takes
        the next payload byte as a header and reads every later packet
@@ -116,7 +116,7 @@ Specification.
        OUTPUT_LAG. A frame is dropped whole, at its first sample. Maps
        are written to shadow copies and applied by a commit, which is
        rejected and flagged unless both maps are permutations.
-     - stalls, overrun, maps
+     - stalls, overrun
    * - R8
      - With streets of 30.5 um between bank columns there are 126
        vertical tracks per street, 378 in all, against about 410 signals

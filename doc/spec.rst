@@ -769,29 +769,36 @@ table lists its runs.
 Run         What it covers
 ==========  ================================================================
 workload    continuous acquisition with ``out_ready`` high and the bus
-            toggling randomly, at least 3 frames checked word by word;
+            toggling randomly, every word of at least 3 frames checked;
             prints drain_cycles, frame_latency_cycles and frames, and gives
             the activity for power
-maps        row and column order, a contending permutation map (its latency
-            reported), a map rewritten during acquisition and committed, and
-            a commit of a non-permutation map
-skew        ``adc_sync`` inputs skewed by up to 7 cycles and a sync out of
-            place, with SYNC_SKEW and SYNC_ERR checked and every frame word
-            compared
-resets      each of ``rst_n``, ``dl_rst_n`` and ``trst_n`` alone in mid
-            traffic, with a transfer in the first cycle after each reset
-            ends, checking that no old write or request is replayed
-downlink    truncated, corrupted, escaped and back-to-back packets followed
-            by good ones, with BAD_PACKETS and BAD_ADDR checked
-mbist       BIST started in mid-drain, a normal run and an INVERT run,
-            then acquisition re-enabled and checked
-stalls      one cycle of ``out_ready`` low per frame and random stalls,
-            with OUTPUT_LAG checked and ``out_`` held while not ready
-overrun     stalls long enough to drop frames, checking the overrun count
-            and that no complete frame is overwritten before it is sent
-retune      acquisition disabled and re-enabled with new frequency words
-            and coefficients, a partly filled frame discarded, CFG_BUSY on
-            a write while acquiring, and channel phases aligned after START
+maps        row order, a change to column order during acquisition, and a
+            row map that makes all four partitions contend, with the
+            latency of each map printed
+skew        ``adc_sync`` inputs up to 7 cycles apart (SYNC_SKEW), a sync
+            out of place in one partition (SYNC_ERR, results stopped), a
+            CLEAR and a restart on the new alignment
+resets      ``dl_rst_n`` in the middle of a packet, ``trst_n`` in the
+            middle of an MBIST request and ``rst_n`` with the downlink busy,
+            each during acquisition, with a transfer offered as the reset
+            ends and no old write or request replayed
+downlink    bytes outside packets, cut and corrupted packets, escaped data
+            and CRC bytes, back-to-back packets, an unlisted address and
+            writes while acquiring (BAD_PACKETS, BAD_ADDR, CFG_BUSY)
+mbist       BIST started in mid-drain with no word sent during the run, a
+            normal run that passes, an INVERT run that fails every bank,
+            acquisition re-enabled, and ``rst_n`` while a START still
+            stands in the TAP
+stalls      one cycle of ``out_ready`` low per frame (OUTPUT_LAG one higher
+            each time), a commit of a map that is not a permutation, a map
+            rewritten and committed during acquisition, and stalls that grow
+            until a frame is dropped
+overrun     a stall of 10,000 cycles, after which the frame completed during
+            the stall is sent before any later one, and the drops counted
+retune      two channels of different partitions with equal samples and
+            settings giving equal results, then acquisition stopped in
+            mid-frame, retuned and re-enabled, with the partly filled frame
+            discarded
 ==========  ================================================================
 
 The workload run passes when drain_cycles is at most 4,096,
