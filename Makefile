@@ -24,15 +24,16 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(
 
 .PHONY: all synth ci fresh versions
 
-all: rxchan.place rxfe.synth
+all: rxchan.abstract rxfe.synth
 
 synth: $(addsuffix .synth,$(LEVELS))
 
-# The partition is taken through global placement, proved equal to its RTL
-# and held to its floorplan. Each level's constraints are checked early, the
-# top on its synthesized netlist until it is placed.
+# The partition's netlist after global placement is proved equal to its RTL,
+# and its placed layout is held to the floorplan. Each level's constraints are
+# checked early, the top on its synthesized netlist until it is placed, with
+# the partition's views from its placed layout.
 ci:
-	+$(MAKE) --no-print-directory LEVEL=rxchan place_gp equiv check early
+	+$(MAKE) --no-print-directory LEVEL=rxchan place_gp equiv abstract check early
 	+$(MAKE) --no-print-directory LEVEL=rxfe synth early
 
 # Rebuild every level from the committed files alone.
@@ -144,7 +145,9 @@ $(eval $(call content_stamp,abstract,$(ABSTRACT_INPUTS)))
 abstract: $(BUILD_DIR)/abstract/$(TOP).lef
 
 $(BUILD_DIR)/abstract/$(TOP).lef: $(STAMPS)/abstract.sha
-	$(call run_pnr,flow/common/abstract.tcl,$(LOGS)/abstract.log)
+	CORNER=fast $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/abstract_fast.log)
+	CORNER=typ  $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/abstract_typ.log)
+	CORNER=slow $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/abstract_slow.log)
 
 # -----------------------------------------------------------------------------
 # Checks

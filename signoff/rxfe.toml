@@ -10,10 +10,12 @@ synth = "$build/rxfe/synth/synth.v"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The channel partition is hardened on its own. Its views join here once it
-# is routed, and until then its RTL gives its ports.
+# The channel partition is hardened on its own. Its views come from its
+# latest layout (make rxchan.abstract), and its GDS joins once it is routed.
 [[macro]]
 name = "rxchan"
+lef  = "$build/rxchan/abstract/rxchan.lef"
+lib  = { slow = "$build/rxchan/abstract/rxchan_slow.lib", typical = "$build/rxchan/abstract/rxchan_typ.lib", fast = "$build/rxchan/abstract/rxchan_fast.lib" }
 
 # ---------------------------------------------------------------- modes
 
@@ -70,6 +72,64 @@ input_pct = [0.0, 40.0]
 [[timing.port]]
 name       = ["scan_out*"]
 output_pct = [0.0, 40.0]
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_fifo.write_gray", "u_control.u_fifo.read_gray",
+          "u_control.u_fifo.u_write_flush.request", "u_control.u_fifo.u_write_flush.acknowledge",
+          "u_control.u_fifo.u_read_flush.request", "u_control.u_fifo.u_read_flush.acknowledge",
+          "u_control.u_crossing.start_level", "u_control.u_crossing.start_acknowledge",
+          "u_control.u_crossing.snapshot_toggle",
+          "u_control.u_crossing.u_clk_flush.request", "u_control.u_crossing.u_clk_flush.acknowledge",
+          "u_control.u_crossing.u_tck_flush.request", "u_control.u_crossing.u_tck_flush.acknowledge"]
+reason = "Gray pointers of the downlink FIFO and one-bit levels and toggles of the flush and MBIST handshakes, each through a two-stage cdc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_fifo.g_entry[*].entry_value"]
+to     = ["u_control.u_fifo.pop_address", "u_control.u_fifo.pop_bad", "u_control.u_fifo.pop_data"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_control.u_crossing.mbist_status_snapshot", "u_control.u_crossing.status_snapshot"]
+to     = ["u_control.u_tap.dr_shift"]
+reason = "the clk domain copies the status when Update-IR selects it, and the TAP captures the held copy at Capture-DR at least 4 tck cycles later, as the interface specification requires"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_crossing.start_invert"]
+to     = ["u_control.u_mbist.bist_invert"]
+reason = "INVERT is held with the MBIST request and taken when the synchronized start level rises"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_core.first_stage", "u_reset_core.second_stage"]
+modes  = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through u_reset_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["dl_rst_n"]
+to     = ["u_reset_dl.first_stage", "u_reset_dl.second_stage"]
+modes  = ["func", "mbist"]
+reason = "downlink reset, asserted asynchronously and released through u_reset_dl"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_reset_tck.first_stage", "u_reset_tck.second_stage"]
+modes  = ["func", "mbist"]
+reason = "JTAG reset, asserted asynchronously and released through u_reset_tck"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "dl_rst_n", "trst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses every reset synchronizer, so the tester drives the reset pins from the ports"
 
 # ---------------------------------------------------------------- scan
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# abstract.tcl : LEF abstract and slow timing view of a block
+# abstract.tcl : LEF abstract and timing view of a block
 # =============================================================================
 
 # The constraints leave the port drivers out of a timing view, since the top
@@ -12,5 +12,7 @@ set views $build/abstract
 file mkdir $views
 
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
-write_timing_model -library_name $::env(TOP)_slow $views/$::env(TOP)_slow.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+}
+write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib

@@ -17,9 +17,16 @@ foreach block $::env(BLOCK_LEFS) {
     read_lef $block
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Stages time at the slow corner. Timing views are written one corner to a
+# session, because a view written with several corners loaded takes the slow
+# clock-to-output.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $::env(MACROS) {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 foreach block $::env(BLOCK_LIBS) {
     read_liberty $block
