@@ -9,6 +9,10 @@ source flow/common/checks.tcl
 
 check_constraints_matched $sdc_messages
 
+# Every switching port gets a buffer of its own, so the partition's pins see
+# one known load and drive.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
