@@ -1,0 +1,48 @@
+.. =============================================================================
+.. README.rst : table of implementation runs
+.. =============================================================================
+
+===================
+Implementation Runs
+===================
+
+1 Runs
+======
+
+Each run is named after its level, stage and number, and records the commit
+that it ran on. Setup and hold figures come from the slow corner with 5%
+derates, 0.22 ns setup and 0.05 ns hold uncertainty. Before the clock tree the
+clocks are ideal, so hold figures are not yet meaningful. Runs that decided
+something have a record of their own.
+
+The following table lists the runs.
+
+===================  =======  ================  =========  ==========  =========  ========  =====  ============
+Run                  Commit   Stage             WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)
+===================  =======  ================  =========  ==========  =========  ========  =====  ============
+rxchan_synth_1       a74f747  synthesis         -0.886     -66.33      -          -         -      284,473
+rxchan_place_1       a74f747  floorplan         -          -           -          -         -      331,874
+rxchan_place_1       a74f747  repair, before    -1.057     -71.8       -          -         -      -
+rxchan_place_1       a74f747  placement         +0.561     0.000       +0.282     -         -      346,075
+rxchan_early_1       9cdd133  early sign-off    -          -           -          -         -      -
+rxchan_early_2       beb58f5  early sign-off    -          -           -          -         -      -
+rxchan_check_1       bf3e459  floorplan check   -          -           -          -         -      -
+rxfe_crossings_1     63c8de4  crossings         -          -           -          -         -      -
+===================  =======  ================  =========  ==========  =========  ========  =====  ============
+
+The floorplan area counts every flop as its scan twin. Overflow and DRC
+counts follow from global and detailed routing, which have not run yet.
+
+2 Records
+=========
+
+The following table lists the records of deciding runs.
+
+=========================  ==================================================
+Record                     Decision
+=========================  ==================================================
+``rxchan_place_1.rst``     outline, chains and repair of the partition
+``rxchan_early_1.rst``     kit views and port budgets of the sign-off setup
+``rxchan_check_1.rst``     chain tracing through repair's inverter pairs
+``rxfe_crossings_1.rst``   crossing entries of the top
+=========================  ==================================================
