@@ -18,7 +18,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=maps", "+test=skew", "+test=resets", "+test=downlink",
+                 "+test=mbist", "+test=stalls", "+test=overrun", "+test=retune"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rxfe_model.py",
