@@ -71,7 +71,7 @@ BLOCK_LEFS ?=
 BLOCK_LIBS ?=
 
 BUILD_DIR := $(BUILD)/$(LEVEL)
-FLOW_SDC  := constraints/$(LEVEL)/func.sdc
+FLOW_SDC  := constraints/$(LEVEL)/flow.sdc
 NETLIST   := $(BUILD_DIR)/synth/synth.v
 STAMPS    := $(BUILD_DIR)/stamps
 LOGS      := $(BUILD_DIR)/logs

@@ -19,7 +19,7 @@
   "model": "model/rxfe_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rxchan/settings.mk", "sdc": ["constraints/rxchan/func.sdc"]},
+  "flow": {"config": "flow/rxchan/settings.mk", "sdc": ["constraints/rxchan/flow.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -25,7 +25,7 @@
   "model": "model/rxfe_model.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rxfe/settings.mk", "sdc": ["constraints/rxfe/func.sdc"]},
+  "flow": {"config": "flow/rxfe/settings.mk", "sdc": ["constraints/rxfe/flow.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

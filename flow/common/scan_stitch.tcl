@@ -47,6 +47,27 @@ proc only_load {inst} {
 # Chains by location
 # -----------------------------------------------------------------------------
 
+# Flops of the units in bands of four rows, taken band after band towards the
+# given edge and alternating direction within each band
+proc snake_order {units band_height towards} {
+    set banded [lmap unit $units {
+        list [expr {int([lindex $unit 1] / $band_height)}] [lindex $unit 0] [lindex $unit 2]
+    }]
+    set bands [lsort -integer -unique [lmap unit $banded {lindex $unit 0}]]
+    if {$towards eq "south"} {
+        set bands [lreverse $bands]
+    }
+    set order {}
+    set band_index 0
+    foreach band $bands {
+        set row [lsearch -all -inline -integer -index 0 $banded $band]
+        set row [lsort -real -index 1 [expr {$band_index % 2 ? "-decreasing" : "-increasing"}] $row]
+        foreach unit $row { lappend order {*}[lindex $unit 2] }
+        incr band_index
+    }
+    return $order
+}
+
 proc bit_range {text} {
     if {[regexp {^([0-9]+)-([0-9]+)$} $text -> first last]} {
         set bits {}
@@ -88,8 +109,9 @@ foreach entry $::env(SCAN_CHAINS) {
         lappend units [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $unit]
     }
 
-    # West to east into one group a chain, then north to south in bands of
-    # four rows, alternating direction, starting under the scan pins.
+    # West to east into one group a chain. Each chain runs south through the
+    # west half of its group and back north through the east half, so that it
+    # starts and ends near the scan pins on the north edge.
     set units [lsort -real -index 0 $units]
     set chain_count [llength $bits]
     set total [llength $members]
@@ -102,17 +124,10 @@ foreach entry $::env(SCAN_CHAINS) {
     }
 
     foreach bit $bits group $groups {
-        set banded [lmap unit $group {
-            list [expr {-int([lindex $unit 1] / $band_height)}] [lindex $unit 0] [lindex $unit 2]
-        }]
-        set order {}
-        set band_index 0
-        foreach band [lsort -integer -unique [lmap unit $banded {lindex $unit 0}]] {
-            set row [lsearch -all -inline -integer -index 0 $banded $band]
-            set row [lsort -real -index 1 [expr {$band_index % 2 ? "-decreasing" : "-increasing"}] $row]
-            foreach unit $row { lappend order {*}[lindex $unit 2] }
-            incr band_index
-        }
+        set half [expr {[llength $group] / 2}]
+        set order [concat \
+            [snake_order [lrange $group 0 $half-1] $band_height south] \
+            [snake_order [lrange $group $half end] $band_height north]]
         if {[llength $order] > $chain_limit} {
             error "scan chain $bit holds [llength $order] flops, over $chain_limit"
         }
