@@ -24,13 +24,18 @@ rxchan_synth_1       a74f747  synthesis         -0.886     -66.33      -        
 rxchan_place_1       a74f747  floorplan         -          -           -          -         -      331,874
 rxchan_place_1       a74f747  repair, before    -1.057     -71.8       -          -         -      -
 rxchan_place_1       a74f747  placement         +0.561     0.000       +0.282     -         -      346,075
+rxchan_place_2       cc47831  synthesis         -1.181     -100.20     -          -         -      284,266
+rxchan_place_2       cc47831  floorplan         -          -           -          -         -      331,669
+rxchan_place_2       cc47831  repair, before    -1.794     -127.5      -          -         -      -
+rxchan_place_2       cc47831  placement         +0.514     0.000       +0.284     -         -      347,184
 rxchan_early_1       9cdd133  early sign-off    -          -           -          -         -      -
 rxchan_early_2       beb58f5  early sign-off    -          -           -          -         -      -
 rxchan_check_1       bf3e459  floorplan check   -          -           -          -         -      -
 rxfe_crossings_1     63c8de4  crossings         -          -           -          -         -      -
 ===================  =======  ================  =========  ==========  =========  ========  =====  ============
 
-The floorplan area counts every flop as its scan twin. Overflow and DRC
+Synthesis figures are the synthesis timer's, before placement and port
+buffers. The floorplan area counts every flop as its scan twin. Overflow and DRC
 counts follow from global and detailed routing, which have not run yet.
 
 2 Records
@@ -42,6 +47,7 @@ The following table lists the records of deciding runs.
 Record                     Decision
 =========================  ==================================================
 ``rxchan_place_1.rst``     outline, chains and repair of the partition
+``rxchan_place_2.rst``     free test controls in layout, chain order
 ``rxchan_early_1.rst``     kit views and port budgets of the sign-off setup
 ``rxchan_check_1.rst``     chain tracing through repair's inverter pairs
 ``rxfe_crossings_1.rst``   crossing entries of the top
