@@ -26,9 +26,9 @@ foreach macro $::env(MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# Scan flops are swapped in by the floorplan step, and the plain latch gate
-# would carry no test enable.
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlhr* sg13g2_dll*}
+# Scan flops are swapped in after the floorplan, the design holds no latches,
+# and the plain clock gate has no test enable.
+set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # -----------------------------------------------------------------------------
