@@ -14,6 +14,8 @@ ifeq ($(LEVEL),)
 # Level targets
 # =============================================================================
 
+.DEFAULT_GOAL := all
+
 STAGES := synth floorplan place_gp place abstract equiv check early clean
 
 define level_stage
@@ -51,6 +53,8 @@ else
 # =============================================================================
 # Stages of one level
 # =============================================================================
+
+.DEFAULT_GOAL := place
 
 # A level that is only synthesized so far has no settings yet.
 -include flow/$(LEVEL)/settings.mk

@@ -15,7 +15,7 @@ buffer_ports
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
