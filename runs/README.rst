@@ -28,6 +28,10 @@ rxchan_place_2       cc47831  synthesis         -1.181     -100.20     -        
 rxchan_place_2       cc47831  floorplan         -          -           -          -         -      331,669
 rxchan_place_2       cc47831  repair, before    -1.794     -127.5      -          -         -      -
 rxchan_place_2       cc47831  placement         +0.514     0.000       +0.284     -         -      347,184
+rxchan_place_3       6fdde1f  synthesis         -0.988     -75.40      -          -         -      284,242
+rxchan_place_3       6fdde1f  floorplan         -          -           -          -         -      331,643
+rxchan_place_3       6fdde1f  repair, before    -1.206     -109.0      -          -         -      -
+rxchan_place_3       6fdde1f  placement         +0.802     0.000       +0.281     -         -      350,306
 rxchan_early_1       9cdd133  early sign-off    -          -           -          -         -      -
 rxchan_early_2       beb58f5  early sign-off    -          -           -          -         -      -
 rxchan_check_1       bf3e459  floorplan check   -          -           -          -         -      -
@@ -48,6 +52,7 @@ Record                     Decision
 =========================  ==================================================
 ``rxchan_place_1.rst``     outline, chains and repair of the partition
 ``rxchan_place_2.rst``     free test controls in layout, chain order
+``rxchan_place_3.rst``     pin swaps in timing repair
 ``rxchan_early_1.rst``     kit views and port budgets of the sign-off setup
 ``rxchan_check_1.rst``     chain tracing through repair's inverter pairs
 ``rxfe_crossings_1.rst``   crossing entries of the top
