@@ -52,20 +52,31 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [box_area [$inst getBBox]]}]
     }
 }
-set target [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : $::env(TOP_UTILIZATION)}]
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "the level's settings give no $name"
+    }
+    return $default
+}
+
+set target [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : [setting TOP_UTILIZATION]}]
+set growth [setting UTILIZATION_GROWTH 0.06]
 set utilization [expr {$cell_area / ([box_area $core] - $macro_area)}]
 puts [format "utilization %.2f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
-if {$utilization < $target - 0.01 || $utilization > $target + $::env(UTILIZATION_GROWTH)} {
+if {$utilization < $target - 0.01 || $utilization > $target + $growth} {
     fail [format "utilization %.2f%% is outside %.0f%% -1 to +%.0f points" \
-        [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $::env(UTILIZATION_GROWTH)}]]
+        [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $growth}]]
 }
 
 # -----------------------------------------------------------------------------
 # Macros and keep-outs
 # -----------------------------------------------------------------------------
 
-set orientations [expr {[info exists ::env(MACRO_ORIENTATIONS)] ? $::env(MACRO_ORIENTATIONS) : {R0 MX MY R180}}]
-set halo [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : 0}]
+set orientations [setting MACRO_ORIENTATIONS {R0 MX MY R180}]
+set halo [setting MACRO_HALO 0]
 set grid [$tech getManufacturingGrid]
 foreach macro $macros {
     set name [$macro getName]
@@ -122,7 +133,7 @@ puts "macros [llength $macros], keep-outs [llength $keep_outs]"
 
 set die [$block getDieArea]
 set pin_count 0
-foreach rule $::env(PIN_SIDES) {
+foreach rule [setting PIN_SIDES] {
     lassign [split $rule :] side patterns
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -165,7 +176,7 @@ close $limits
 regexp {top_layer\s*=\s*"([^"]+)"} $limit_text -> top_layer
 regexp {top_supply_layer\s*=\s*"([^"]+)"} $limit_text -> top_supply_layer
 
-set highest_signal [lindex [split $::env(SIGNAL_LAYERS) -] 1]
+set highest_signal [lindex [split [setting SIGNAL_LAYERS] -] 1]
 if {$highest_signal ne $top_layer} {
     fail "signal routing reaches $highest_signal, while the limit is $top_layer"
 }
@@ -228,10 +239,10 @@ proc buffered_nets {net} {
     return $nets
 }
 
-set limit $::env(SCAN_CHAIN_LIMIT)
+set limit [setting SCAN_CHAIN_LIMIT]
 set on_chain {}
 set chains 0
-foreach entry $::env(SCAN_CHAINS) {
+foreach entry [setting SCAN_CHAINS] {
     lassign [split $entry :] root bit_text
     if {[regexp {^([0-9]+)-([0-9]+)$} $bit_text -> first last]} {
         set bits {}
@@ -282,14 +293,25 @@ foreach entry $::env(SCAN_CHAINS) {
             fail "scan chain $bit holds $length flops, over $limit"
         }
         # A chain that ends on a synchronizer's first stage gives that stage a
-        # second reader, which breaks the synchronizer.
+        # second reader, which breaks the synchronizer. Such a stage feeds one
+        # flop's data pin and nothing else but the way out to scan_out.
         if {$last ne ""} {
-            set readers [lmap iterm [[[$last findITerm Q] getNet] getITerms] {
+            set flop_inputs 0
+            set other_readers 0
+            foreach iterm [[[$last findITerm Q] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} continue
-                set iterm
-            }]
-            if {[llength $readers] == 2 && "D" in [lmap iterm $readers {[$iterm getMTerm] getName}] &&
-                [string match sg13g2_sdf* [[[[lindex $readers 0] getInst] getMaster] getName]]} {
+                set cell [$iterm getInst]
+                set pin  [[$iterm getMTerm] getName]
+                if {$pin eq "D" && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+                    incr flop_inputs
+                } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]] &&
+                          [dict exists [buffered_nets [[$cell findITerm X] getNet]] $out_net]} {
+                    continue
+                } else {
+                    incr other_readers
+                }
+            }
+            if {$flop_inputs == 1 && $other_readers == 0} {
                 fail "scan chain $bit ends on [$last getName], which feeds only a flop's data pin"
             }
         }
