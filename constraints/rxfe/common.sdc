@@ -18,7 +18,11 @@ set_timing_derate -late  1.05 -net_delay
 # Port electrical environment
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views leave the driver out, because the level above adds its own and
+# the view would otherwise count the buffer twice.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -130,7 +134,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # The three resets are asserted asynchronously and released through a
 # synchronizer in their own domain. Each wire is bounded to its domain's period
-# instead of being cut, so that a long reset route still shows.
+# instead of being cut, so that a long reset route still shows. The input
+# delays only place each reset in its domain.
+set_input_delay {*}$core     0.0 [get_ports rst_n]
+set_input_delay {*}$downlink 0.0 [get_ports dl_rst_n]
+set_input_delay {*}$jtag     0.0 [get_ports trst_n]
+
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
