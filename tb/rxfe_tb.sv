@@ -389,6 +389,7 @@ module rxfe_tb;
     logic [31:0] vector_queue [$];
     int          count;
     int          model_errors;
+    logic [17:0] bist;
 
     for (int i = 0; i < 2048; i++)
       words[i] = 32'hffffffff;
@@ -417,6 +418,9 @@ module rxfe_tb;
     checks_on = 1'b1;
     jtag_reset();
     read_idcode();
+    read_mbist(bist);
+    if (bist !== 18'h0)
+      fail($sformatf("MBIST_STATUS is %05h after power-on reset", bist));
   endtask
 
   task automatic configure_channels(input bit equal_settings);
