@@ -44,9 +44,11 @@ for test in "$@"; do
   poppy sim -f "$file_list" --top rxfe_tb --seed 1 +test="$test" +period_ns=7.35 > "$log" 2>&1
   code=$?
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
-  if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
+  if [ $code -ne 0 ]; then
     status=1
-    last=${last:-no verdict}
+    last="exit $code, ${last:-no verdict}"
+  elif [ "$last" != "BENCH PASS" ]; then
+    status=1
   fi
   printf '%-10s %-12s %4d s  %s\n' "$test" "${last:-no verdict}" $(( $(date +%s) - start )) "$log"
 done
