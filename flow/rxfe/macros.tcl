@@ -94,20 +94,8 @@ set bank_slots {
      0 {center 0}  1 {center 1}  2 {center 2}  3 {center 3}
      4 {center 4}  5 {center 5}  6 {center 6}  7 {center 7}
      8 {center 8}  9 {center 9}
-    10 {west 0}   11 {west 1}   12 {west 2}
+    10 {west 1}   11 {west 2}   12 {west 0}
     13 {east 0}   14 {east 1}   15 {east 2}
-}
-
-# Centre column: five facing pairs over the full height, the lower bank of
-# each pair turned so that both pin edges face the band between them. Pin
-# edges sit on row boundaries so that every band holds whole rows.
-set pair_pitch [expr {($core_north - $core_south) / 5.0}]
-set center_levels {}
-for {set pair 0} {$pair < 5} {incr pair} {
-    set base [expr {$core_south + $pair * $pair_pitch}]
-    set band_bottom [snap_up [expr {$base + $bank_height}] $row_height $core_south]
-    set band_top    [snap_down [expr {$base + $pair_pitch - $bank_height}] $row_height $core_south]
-    lappend center_levels [list [expr {$band_bottom - $bank_height}] MX] [list $band_top R0]
 }
 
 # North columns: row 1 faces band A over the partitions, rows 2 and 3 face
@@ -117,6 +105,29 @@ set band_c_bottom [snap_down [expr {$row3_y - $::env(BAND_C)}] $row_height $core
 set row2_y [expr {$band_c_bottom - $bank_height}]
 set row1_y [snap_down [expr {$row2_y - $bank_height}] $row_height $core_south]
 set north_levels [list [list $row1_y R0] [list $row2_y MX] [list $row3_y R0]]
+
+# Centre column: its top three banks stand as in the north columns, so
+# bands A and C run across the die. Below them, three facing pairs and a
+# fourth bank turned to face band A are stacked up from the south edge
+# with bands just wide enough for their collars. What is left of the
+# height widens band A in the centre, where the queue heads, arbiters and
+# crossbar sit between the two pairs. Wide bands lower down would draw
+# that logic below the partition tops, and all its wires through the
+# streets.
+set lower_band [snap_up $::env(LOWER_BAND) $row_height 0.0]
+set center_levels {}
+set y $core_south
+for {set pair 0} {$pair < 3} {incr pair} {
+    lappend center_levels [list $y MX]
+    set y [expr {$y + 2 * $bank_height + $lower_band}]
+    lappend center_levels [list [expr {$y - $bank_height}] R0]
+}
+lappend center_levels [list $y MX] {*}$north_levels
+set center_band_bottom [expr {$y + $bank_height}]
+set center_band [expr {$row1_y - $center_band_bottom}]
+if {$center_band < $::env(CENTER_BAND_MIN)} {
+    error [format "the centre band is %.2f um, below its minimum of %s um" $center_band $::env(CENTER_BAND_MIN)]
+}
 
 set band_a [expr {$row1_y - $partition_top}]
 if {$band_a < $::env(BAND_A_MIN)} {
@@ -138,9 +149,9 @@ dict for {index slot} $bank_slots {
     place_fixed [dict get $banks $index] [dict get $column_x $column] $y $orient
 }
 
-puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band A %.2f um, band C %.2f um" \
+puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band A %.2f um (%.2f um in the centre), band C %.2f um, lower centre bands %.2f um" \
     $partition_width $partition_height [expr {$center_x - $west_street_x}] $east_street \
-    $band_a [expr {$row3_y - $band_c_bottom}]]
+    $band_a $center_band [expr {$row3_y - $band_c_bottom}] $lower_band]
 
 # -----------------------------------------------------------------------------
 # Halos and blockages
@@ -148,13 +159,12 @@ puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band 
 
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# Streets and channels carry the crossing wires, so logic there is thinned
-# out and the vertical tracks stay free.
-set street_density $::env(STREET_DENSITY)
-create_blockage -region [list $west_street_x $core_south $center_x $core_north] -max_density $street_density
-create_blockage -region [list $east_street_x $core_south $east_pair_x $core_north] -max_density $street_density
+# Streets and channels carry the crossing wires. Soft blockages keep logic
+# out of them at global placement and still take the buffers that repairs
+# put on those wires.
+create_blockage -region [list $west_street_x $core_south $center_x $core_north] -soft
+create_blockage -region [list $east_street_x $core_south $east_pair_x $core_north] -soft
 foreach index {0 2} {
     set channel_x [expr {[dict get $partition_x $index] + $partition_width}]
-    create_blockage -region [list $channel_x $row_y [expr {$channel_x + $channel}] $partition_top] \
-        -max_density $street_density
+    create_blockage -region [list $channel_x $row_y [expr {$channel_x + $channel}] $partition_top] -soft
 }

@@ -50,8 +50,8 @@ proc pattern_straps {west east} {
 
 proc fill_gap {west east die_width} {
     set straps    [pattern_straps $west $east]
-    set half      2.0
-    set clearance 3.0
+    set half      1.0
+    set clearance 2.0
     set edge      6.0
     foreach net {VDD VSS} {
         if {[lsearch -index 0 $straps $net] >= 0} continue

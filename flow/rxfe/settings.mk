@@ -23,10 +23,9 @@ WEST_STREET       ?= 35
 EAST_STREET_MIN   ?= 70
 BAND_C            ?= 30
 BAND_A_MIN        ?= 36
+LOWER_BAND        ?= 45
+CENTER_BAND_MIN   ?= 68
 MACRO_HALO        ?= 2
-
-# Highest cell density in streets and channels, in percent
-STREET_DENSITY    ?= 30
 
 # -----------------------------------------------------------------------------
 # Scan
