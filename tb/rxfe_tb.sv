@@ -122,7 +122,7 @@ module rxfe_tb;
   bit         equal_pair      = 1'b0;
   int         misplace_target = -1;
 
-  // Data and sync change on the falling edge, away from the sampling edge.
+  // stimulus on the falling edge
   always @(negedge clk) begin
     // A moved offset puts the next sync where the deframer does not expect it.
     if (misplace_target >= 0) begin
@@ -745,6 +745,31 @@ module rxfe_tb;
     wait_landed();
     read_status(status);
     expect_status("after CLEAR", status, 0, -1, 0, 1'b1, 1'b1);
+
+    // the bad packet count saturates
+    stream.delete();
+    for (int i = 0; i < 260; i++)
+      stream = {stream, 8'h7e, 8'(REG_NCO_FREQ + 8'd7)};
+    dl_send(stream);
+    dl_write(REG_ROW_MAP + 8'd2, 32'd2);
+    board.expect_bad_packets = 255;
+    wait_landed();
+    read_status(status);
+    expect_status("after 260 bad packets", status, 0, -1, 0, 1'b1, 1'b1);
+
+    // unlisted instructions select BYPASS
+    check_bypass(4'b1111);
+    check_bypass(4'b0110);
+  endtask
+
+  task automatic check_bypass(input logic [3:0] code);
+    logic [63:0] pattern;
+    logic [63:0] shifted;
+    pattern = 64'h00000000_0000a5c3;
+    jtag_ir(code);
+    jtag_dr(17, pattern, shifted);
+    if (shifted[16:0] !== {pattern[15:0], 1'b0})
+      fail($sformatf("instruction %04b shifted %05h, expected a one-bit bypass", code, shifted[16:0]));
   endtask
 
   task automatic run_mbist();
