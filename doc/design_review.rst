@@ -124,9 +124,10 @@ Specification.
        64-bit read return, BIST and drain control, clock, resets and
        scan). That is 108% of the tracks.
      - serious
-     - About 140 um of streets in all, for at most 70% use of the
-       tracks. The bus jogs north of the partitions to reach the 30 um
-       partition channels.
+     - The bus is kept out of the streets. It enters over the north
+       corridors and leaves through the partition channels. The write
+       lanes split between two streets, each budgeted at no more than 70%
+       of its tracks.
      - floorplan derivation (track budget per street), global routing of
        the top with no overflow
    * - R9

@@ -517,9 +517,9 @@ the window counts and the drain (section 4.2) and sets DONE.
 --------------------
 
 ``rxfe_txp_pipe`` registers ``txp_in`` twice on clk, with both stages
-reset to zero. The first stage is placed along the north edge near the
-inputs and the second near the south edge outputs, so the path between
-the stages crosses the block once and each port path stays short.
+reset to zero. The first stage is placed near the inputs on the north
+edge and the second in band A, above the partition channel through which
+its half of the bus leaves (section 8.2).
 
 5 Frame timing
 ==============
@@ -673,45 +673,53 @@ Liberty. The INVERT run checks the comparators themselves.
 8 Floorplan and power
 =====================
 
-The floorplan is derived in the rxfe Floorplan document. This chapter
-summarizes it.
+The floorplan is derived in the rxfe Floorplan document, and the figures
+there are redone from each synthesis. This chapter summarizes it.
 
 8.1 Outline
 -----------
 
 The die is a 2:1 rectangle. Its size follows from the measured cell
-areas of the first synthesis at 58% utilization in the partitions and
+areas, counted with scan flops, at 58% utilization in the partitions and
 53% at the top, where top utilization is the top's standard-cell area
-over the core area less the partition and bank outlines. The bank
-arrangement is chosen before layout so that the outline derived from
-those utilizations holds it. The outline is not widened to fit the
-banks.
+over the core less the partition and bank outlines. The first synthesis
+gives a die of about 3.08 x 1.54 mm. The bank arrangement was chosen
+before layout so that this outline holds it, and the outline is never
+widened to fit the banks.
 
 8.2 Arrangement and edges
 -------------------------
 
-The four partitions stand in a row along the south edge, ``u_chan0`` to
-``u_chan3`` from west to east, with channels of at most 30 um between
-them. The banks and their collars lie north of the partition row, with
-the top's logic in bands between bank rows, and the drain, output,
-downlink, JTAG and MBIST at the east end. The following table gives the
-edge of every port group.
+The four partitions stand on the south edge in two pairs, ``u_chan0``
+and ``u_chan1`` at the west end and ``u_chan2`` and ``u_chan3`` at the
+east end, with a 30 um channel inside each pair. The banks stand in
+three columns: a centre column of ten banks over the full height between
+the pairs, and a column of three banks over each pair. Every bank faces
+its pin edge to a collar band. A street on each side of the centre
+column carries the write lanes, the read return and the BIST signals
+past the banks. Band A runs across the die over the partitions and holds
+the result queues. The drain, arbiters and crossbar lie in the centre
+band of the centre column, between the two streets.
+
+The pass-through bus never uses a street. Each half of it enters over
+a north corridor beside the north bank columns, takes its first stage
+there, takes its second stage in band A and leaves through the
+partition channel of its pair.
+
+The following table gives the edge of every port group.
 
 ======  ====================================================================
 Edge    Ports
 ======  ====================================================================
-South   ADC inputs (each group under its partition), ``txp_out``, clk and
-        rst_n
+South   ADC inputs (each group under its partition), ``txp_out`` (under
+        the partition channels), ``clk`` and ``rst_n``
 North   ``txp_in``
 East    output stream, downlink, JTAG
-West    test_mode, scan_en and the scan chains
+West    ``test_mode``, ``scan_en`` and the scan chains
 ======  ====================================================================
 
-The banks block Metal1 to Metal4, so vertical signals cross the bank
-array only in the streets between bank columns. The pass-through bus,
-the write lanes, the read return and the control signals share those
-streets and the partition channels. Street widths and the track budget
-per street are given in the rxfe Floorplan document.
+The east and west pins lie above the partition tops, because the
+partitions form both side edges below that height.
 
 8.3 Layers
 ----------
@@ -729,24 +737,31 @@ rxfe       Metal1 to Metal5        TopMetal1 north-south and TopMetal2
                                    partitions
 =========  ======================  =========================================
 
+The banks block Metal1 to Metal4. Vertical wires pass them only in the
+streets, and horizontal wires cross them on Metal5 between the bank
+straps.
+
 8.4 Power grid
 --------------
 
 Each rail has six taps on TopMetal2, three on the north edge and three
-on the south. North-south current reaches the partition row through
-TopMetal1 in the channels.
+on the south. They are the top's only supply pins. Over the partitions
+the top has TopMetal2 only, which joins each partition's TopMetal1 supply
+pins through vias. Channels and streets that the TopMetal1 pattern leaves
+without a supply get narrow straps of their own.
 
 The drops of the two levels add, so the static IR drop limit of 2% at
 1.25 times peak power is shared out. Each level is allowed 0.8% of the
-supply at the workload's peak power, which is 1.0% at 1.25 times peak,
-and both together make 2.0%. The peak workload has every channel at full
-rate, the banks swapping and the pass-through bus toggling randomly
-every cycle. The testbench's workload run gives that activity.
+1.2 V supply (9.6 mV) at the workload's peak power, which is 1.0% at
+1.25 times peak, and both together make 2.0%. The peak workload has
+every channel at full rate, the banks swapping and the pass-through bus
+toggling randomly every cycle, and the testbench's workload run gives
+that activity.
 
 Electromigration is checked for every supply segment and via at 1.25
 times the peak current. The limit is 80% of the technology LEF's DC
 limit derated to half for the ten-year rating, that is 40% of the LEF
-limit at 1.25 times peak current.
+limit.
 
 8.5 Clock nets
 --------------
