@@ -578,15 +578,15 @@ word taken (rxfe Interface Specification, section 8).
 The stall budget follows from the drop rule. Let C be the cycle in which
 the last sample of frame N + 1 is presented. Frame N + 2 opens 25 cycles
 later, when slot 0 of the next window is presented, and needs the set of
-frame N. Without lag, the last word of frame N is taken at C + 6 (its
-first word at 7 cycles after its own completion, 4,096 cycles earlier)
-and, with the read-ahead buffer full, its last read is at about C - 13.
-Frame N + 2 is therefore dropped once the accumulated lag exceeds about
-37 cycles, for example after about 37 frames with one cycle of
-``out_ready`` low in each. The exact outcome is given by the rule in
-section 6.4 of the interface specification, which the reference model
-implements. A dropped frame lets the drain catch up by one frame period
-and clears the lag.
+frame N. Without lag, the first word of frame N is taken 7 cycles after
+its own last sample, which was presented at C - 4,096, so its last word
+is taken at C + 6. With the read-ahead buffer full, its last read is at
+about C - 13. Frame N + 2 is therefore dropped once the accumulated lag
+exceeds about 37 cycles, for example after about 37 frames with one
+cycle of ``out_ready`` low in each. The exact outcome is given by the
+rule in section 6.4 of the interface specification, which the reference
+model implements. A dropped frame lets the drain catch up by one frame
+period and clears the lag.
 
 6 Memories
 ==========
@@ -628,8 +628,8 @@ Liberty, which has no extracted layout behind it, are estimates.
 7.1 Scan
 --------
 
-Every flop is a scan flop. Each chain holds flops of one clock domain
-only, shifts on the rising edge and holds at most 1,000 flops. The
+Every flop but one is a scan flop. Each chain holds flops of one clock
+domain only, shifts on the rising edge and holds at most 1,000 flops. The
 chain assignment to ``scan_in`` and ``scan_out`` bits is given in the
 rxfe Interface Specification, section 3.1. The following table gives
 the flop budget that this allows per domain.
@@ -644,9 +644,10 @@ dl_clk              1        1,000          receiver and FIFO write side
 tck                 1        1,000          TAP and request side
 ==================  =======  =============  ================================
 
-The TAP's ``tdo`` register changes on the falling edge of ``tck`` and is
-the one falling-edge flop. It is placed first on the tck chain, so the
-chain shifts correctly without a lockup latch. In test mode every reset
+The exception is the TAP's ``tdo`` register, which changes on the
+falling edge of ``tck`` as IEEE 1149.1 requires. It can join no
+rising-edge chain and stays a plain flop, reset by ``trst_n``. In test
+mode every reset
 synchronizer is bypassed, so every asynchronous reset is controlled from
 its port. Chains are stitched by placement after the first global
 placement, and the RTL ties ``scan_out`` low.
