@@ -207,9 +207,11 @@ Cycle    Module                Work
 =======  ====================  ===============================================
 
 The 15 stages make up the result latency of the rxfe Interface
-Specification, section 4.2, which the partition asserts. No
-stage holds more than one multiplier partial product and one adder, so
-every stage fits well inside the clock period at the slow corner.
+Specification, section 4.2, which the partition asserts. The longest
+stage is the decimator's partial-sum update, which adds two partial
+products and the ring value into a sum of up to 34 bits. It meets the
+period after placement repair, as recorded with the implementation
+runs.
 
 3.2 Deframer
 ------------
@@ -259,8 +261,8 @@ every quadrant the required cosine and negated sine are plus or minus
 the CORDIC's c or s, so the mixer multiplies a 13-bit signed sample by
 c or s directly. Each of the two multipliers is split into two partial
 products, on the low and high 7 bits of c or s, which are summed and
-rounded in the next stage. The result fits
-15 bits because the magnitude of x cos is at most 2048 x 8191.
+rounded in the next stage. The result fits 15 bits because the magnitude
+of x cos is at most 2048 x 8191.
 
 3.5 Polyphase decimator
 -----------------------
@@ -273,13 +275,13 @@ tap.
 Window m of a slot is complete at its sample 4m. A sample of decimation
 phase r contributes tap 4j + (4 - r) mod 4 to the j-th window still open
 for its slot, counting from the next one to complete, for j = 0 to
-G - 1. ``rxchan_decimator`` therefore
-computes G products per rail for every sample and adds each into its own
-partial sum. The partial sums of all slots are kept in flops as rings of
-8 entries per group and rail, 8 x 2 x G sums in all. A phase 0 sample
-closes group 0, which leaves as the window result, and moves groups 1 to
-G - 1 down by one, with the last group starting at 0. A restart sample
-starts every group at 0 instead of the ring value.
+G - 1. ``rxchan_decimator`` therefore computes G products per rail for
+every sample and adds each into its own partial sum. The partial sums of
+all slots are kept in flops as rings of 8 entries per group and rail,
+8 x 2 x G sums in all. A phase 0 sample closes group 0, which leaves as
+the window result, and moves groups 1 to G - 1 down by one, with the
+last group starting at 0. A restart sample starts every group at 0
+instead of the ring value.
 
 Each 15 x 16 product is formed as two 15 x 8 partial products (the low
 coefficient byte unsigned). The partial sums are 30 + ceil(log2 TAPS)
