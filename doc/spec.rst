@@ -175,7 +175,7 @@ in every mode. Capture cycles of scan test run at the shift period with
 3.1 Pipeline
 ------------
 
-The partition is one pipeline shared by its eight slots. Every stage
+The partition is one pipeline used by all eight slots. Every stage
 advances every cycle, and the per-slot state (phase accumulators and
 partial sums) lives in rings of eight registers that bring each slot's
 value to the head once every eight cycles, in step with that slot's next
@@ -754,9 +754,9 @@ pins through vias. Channels and streets that the TopMetal1 pattern leaves
 without a supply get narrow straps of their own.
 
 The drops of the two levels add, so the static IR drop limit of 2% at
-1.25 times peak power is shared out. Each level is allowed 0.8% of the
-1.2 V supply (9.6 mV) at the workload's peak power, which is 1.0% at
-1.25 times peak, and both together make 2.0%. The peak workload has
+1.25 times peak power is divided between them. Each level is allowed
+0.8% of the 1.2 V supply (9.6 mV) at the workload's peak power, which is
+1.0% at 1.25 times peak, and both together make 2.0%. The peak workload has
 every channel at full rate, the banks swapping and the pass-through bus
 toggling randomly every cycle, and the testbench's workload run gives
 that activity.
@@ -787,9 +787,9 @@ table lists its runs.
 Run         What it covers
 ==========  ================================================================
 workload    continuous acquisition with ``out_ready`` high and the bus
-            toggling randomly, every word of at least 3 frames checked;
-            prints drain_cycles, frame_latency_cycles and frames, and gives
-            the activity for power
+            toggling randomly, every word of at least 3 frames checked.
+            It prints drain_cycles, frame_latency_cycles and frames, and
+            gives the activity for power
 maps        row order, a change to column order during acquisition, and a
             row map that makes all four partitions contend, with the
             latency of each map printed
@@ -840,8 +840,8 @@ vectors from ``tests/cases``.
 ------------------------
 
 Mutants are run from the first landing whose testbench passes, and
-surviving mutants lead to sharper tests. Line, branch and toggle
-coverage are collected from RTL freeze on.
+surviving mutants are answered with sharper tests. Line, branch and
+toggle coverage are collected from RTL freeze on.
 
 9.4 The project's own checks
 ----------------------------
