@@ -52,7 +52,7 @@ module rxfe_control (
   logic        push_valid;
   logic        push_bad;
   logic [7:0]  push_address;
-  logic [31:0] push_data;
+  logic [23:0] push_data;
 
   rxfe_downlink_rx u_downlink (
     .dl_clk         (dl_clk),
@@ -74,7 +74,7 @@ module rxfe_control (
   logic        write_valid;
   logic        write_bad;
   logic [7:0]  write_address;
-  logic [31:0] write_data;
+  logic [23:0] write_data;
   logic        write_ready;
 
   rxfe_cdc_fifo u_fifo (
