@@ -106,7 +106,8 @@ module rxfe_config_regs (
   assign col_map_write = write_event && is_col_map;
   assign map_entry     = {~write_address[4], write_address[3:0]};
 
-  // One clock gate per entry. Defaults: row MAP[c] = c, column MAP[8p + s] = 4s + p
+  // Entries with one clock gate each. The reset values are the default maps,
+  // row MAP[c] = c and column MAP[8p + s] = 4s + p.
   for (genvar channel = 0; channel < 32; channel++) begin : g_map
     localparam logic [4:0] ROW_DEFAULT = 5'(channel);
     localparam logic [4:0] COL_DEFAULT = 5'(4 * (channel % 8) + channel / 8);

@@ -30,7 +30,7 @@ module rxfe_crossing_flush (
     .q     (partner_acknowledge_sync)
   );
 
-  // own request, raised by reset
+  // Own request, raised by reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b1;
@@ -39,7 +39,7 @@ module rxfe_crossing_flush (
     end
   end
 
-  // answer to the partner
+  // Answer to the partner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
@@ -56,8 +56,8 @@ module rxfe_crossing_flush (
     end
   end
 
-  // A partner request closes this side in the cycle it is seen, before the
-  // partner's pointer jump can arrive through the longer pointer path.
+  // A partner request closes this side in the same cycle it is seen, not a
+  // cycle later through the open register.
   assign active = open && !partner_request_sync;
 
 endmodule
