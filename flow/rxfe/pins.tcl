@@ -37,17 +37,19 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # The bus leaves through the two partition channels, half in each. Its pins
-# spread 20 um under the partitions on either side and jog in the south band.
+# reach 4 um past the channel on either side, a jog that the die's south
+# margin under the partitions takes. They are not grouped, since a group
+# keeps to one layer and 64 pins need Metal2 and Metal4 in that width.
 set txp_low  [lmap bit [lsort -integer [lmap port [port_names txp_out*] {regsub {.*\[([0-9]+)\]} $port {\1}}]] {
     if {$bit >= 64} continue
     set bit
 }]
 set txp_out_west [lmap bit $txp_low {format "txp_out\[%d\]" $bit}]
 set txp_out_east [lmap bit $txp_low {format "txp_out\[%d\]" [expr {$bit + 64}]}]
-set_io_pin_constraint -region bottom:[edge_span [expr {$chan0_east - 20}] [expr {$chan1_west + 20}]] \
-    -group -order -pin_names $txp_out_west
-set_io_pin_constraint -region bottom:[edge_span [expr {$chan2_east - 20}] [expr {$chan3_west + 20}]] \
-    -group -order -pin_names $txp_out_east
+set_io_pin_constraint -region bottom:[edge_span [expr {$chan0_east - 4}] [expr {$chan1_west + 4}]] \
+    -pin_names $txp_out_west
+set_io_pin_constraint -region bottom:[edge_span [expr {$chan2_east - 4}] [expr {$chan3_west + 4}]] \
+    -pin_names $txp_out_east
 
 # Clock and reset enter at the foot of the west street beside the centre column.
 set_io_pin_constraint -region bottom:[edge_span $chan1_east [expr {$chan1_east + 30}]] \

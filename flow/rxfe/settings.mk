@@ -17,10 +17,10 @@ TOP_UTILIZATION   ?= 0.53
 SIGNAL_LAYERS     ?= Metal2-Metal5
 
 # Distances in um
-SOUTH_BAND        ?= 3.78
-PARTITION_CHANNEL ?= 30
-WEST_STREET       ?= 35
-EAST_STREET_MIN   ?= 70
+SOUTH_BAND        ?= 0
+PARTITION_CHANNEL ?= 26
+WEST_STREET       ?= 34
+EAST_STREET_MIN   ?= 69
 BAND_C            ?= 30
 BAND_A_MIN        ?= 36
 LOWER_BAND        ?= 45
