@@ -51,9 +51,11 @@ set_output_delay {*}$outside -min 0.0          $data_outputs
 # -----------------------------------------------------------------------------
 
 # rst_n is asynchronous and released through the partition's own synchronizer.
-# Its wire is bounded to one period instead of being cut, so that a long reset
-# route still shows. The input delay only places it in the clk domain.
+# The input delay only places it in the clk domain.
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
+
+# Its wire is bounded to one period instead of being cut, so that a long reset
+# route still shows.
 set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]

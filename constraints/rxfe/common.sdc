@@ -140,16 +140,17 @@ set_input_delay {*}$core     0.0 [get_ports rst_n]
 set_input_delay {*}$downlink 0.0 [get_ports dl_rst_n]
 set_input_delay {*}$jtag     0.0 [get_ports trst_n]
 
+# core reset, bounded to one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
 
-# downlink reset, released in the dl_clk domain
+# downlink reset, bounded to one dl_clk period
 set_max_delay $dl_clk_period -ignore_clock_latency -from [get_ports dl_rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports dl_rst_n]
 
-# JTAG reset, released in the tck domain
+# JTAG reset, bounded to one tck period
 set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports trst_n]
