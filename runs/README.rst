@@ -32,6 +32,7 @@ rxchan_place_3       6fdde1f  synthesis         -0.988     -75.40      -        
 rxchan_place_3       6fdde1f  floorplan         -          -           -          -         -      331,643
 rxchan_place_3       6fdde1f  repair, before    -1.206     -109.0      -          -         -      -
 rxchan_place_3       6fdde1f  placement         +0.802     0.000       +0.281     -         -      350,306
+rxchan_place_3       6fdde1f  global route      +0.822     0.000       -          0         -      350,306
 rxchan_early_1       9cdd133  early sign-off    -          -           -          -         -      -
 rxchan_early_2       beb58f5  early sign-off    -          -           -          -         -      -
 rxchan_check_1       bf3e459  floorplan check   -          -           -          -         -      -
@@ -39,8 +40,9 @@ rxfe_crossings_1     63c8de4  crossings         -          -           -        
 ===================  =======  ================  =========  ==========  =========  ========  =====  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
-buffers. The floorplan area counts every flop as its scan twin. Overflow and DRC
-counts follow from global and detailed routing, which have not run yet.
+buffers. The floorplan area counts every flop as its scan twin. The global route of
+run 3 was a trial by hand outside the flow. DRC counts follow from detailed
+routing, which has not run yet.
 
 2 Records
 =========

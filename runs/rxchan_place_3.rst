@@ -52,8 +52,24 @@ phase, and end in the decimator's partial products (``high_q[43]`` at
 The phase selects the coefficient that enters the 16 x 8 bit product in the
 same cycle, as in run 2.
 
-4 Notes
+4 Global route trial
+====================
+
+The placed database was also routed globally by hand on Metal2 to Metal4,
+with layer adjustments of 0.65, 0.15 and 0.15, outside the flow. The last
+overflow went after four extra rounds:
+
+.. code-block:: text
+
+   [INFO GRT-9038] Overflow of the first routes: 461 tracks on 313 gcell edges, 27 edges short of tracks.
+   [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
+   Total           313902         76893           24.50%             0 /  0 /  0
+
+The tightest gcell area reached 90% of what detailed routing can fill, and
+the wires came to 862 mm. Setup with global-route parasitics read +0.822 ns.
+
+5 Notes
 =======
 
-The clock tree, hold repair at the fast corner, routing and extraction have
-not run.
+The clock tree, hold repair at the fast corner, detailed routing and
+extraction have not run.
