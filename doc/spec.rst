@@ -685,8 +685,8 @@ there are redone from each synthesis. This chapter summarizes it.
 The die is a 2:1 rectangle. Its size follows from the measured cell
 areas, counted with scan flops, at 58% utilization in the partitions and
 53% at the top, where top utilization is the top's standard-cell area
-over the core less the partition and bank outlines. The first synthesis
-gives a die of about 3.08 x 1.54 mm. The bank arrangement was chosen
+over the core less the partition and bank outlines. The present
+synthesis gives a die of about 3.07 x 1.54 mm. The bank arrangement was chosen
 before layout so that this outline holds it, and the outline is never
 widened to fit the banks.
 
@@ -695,14 +695,14 @@ widened to fit the banks.
 
 The four partitions stand on the south edge in two pairs, ``u_chan0``
 and ``u_chan1`` at the west end and ``u_chan2`` and ``u_chan3`` at the
-east end, with a 30 um channel inside each pair. The banks stand in
-three columns: a centre column of ten banks over the full height between
-the pairs, and a column of three banks over each pair. Every bank faces
-its pin edge to a collar band. A street on each side of the centre
-column carries the write lanes, the read return and the BIST signals
-past the banks. Band A runs across the die over the partitions and holds
-the result queues. The drain, arbiters and crossbar lie in the centre
-band of the centre column, between the two streets.
+east end, with a channel inside each pair that is no wider than 30 um
+(26 um at present). The banks stand in three columns: a centre column of
+ten banks over the full height between the pairs, and a column of three
+banks over each pair. Every bank faces its pin edge to a collar band. A
+street on each side of the centre column carries the write lanes, the
+read return and the BIST signals past the banks. Band A runs across the die over the partitions and holds
+the result queues. The drain lies in the centre band of the centre
+column, between the two streets.
 
 The pass-through bus never uses a street. Each half of it enters over
 a north corridor beside the north bank columns, takes its first stage
