@@ -793,8 +793,14 @@ module rxfe_tb;
     read_status(status);
     expect_status("after MBIST", status, 0, -1, 0, 1'b0, 1'b1);
 
-    // comparator self-check
+    // comparator self-check, with trst_n in the middle of the run
     mbist_start(1'b1);
+    #20us;
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    trst_n = 1'b1;
+    jtag_idle(3);
     mbist_wait(bist);
     if (bist[17:2] !== 16'hffff)
       fail($sformatf("inverted MBIST reports failing banks %04h, expected all", bist[17:2]));
@@ -965,6 +971,11 @@ module rxfe_tb;
     for (int c = 0; c < SLOTS; c++)
       dl_write(REG_NCO_FREQ + 8'(c), 32'h00100000 + 32'(c) * 32'h00012345);
     dl_write(REG_NCO_FREQ + 8'd11, 32'h00100000 + 3 * 32'h00012345);
+
+    // a commit while stopped applies at once
+    for (int c = 0; c < CHANNELS; c++)
+      dl_write(REG_ROW_MAP + 8'(c), 32'((c + 5) % CHANNELS));
+    dl_write(REG_COMMIT, 32'h0);
     wait_landed();
     enable(1'b0);
     wait_frames(1);
