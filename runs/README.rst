@@ -59,3 +59,26 @@ Record                     Decision
 ``rxchan_check_1.rst``     chain tracing through repair's inverter pairs
 ``rxfe_crossings_1.rst``   crossing entries of the top
 =========================  ==================================================
+
+3 Stage run times
+=================
+
+The partition's stages were timed from an empty build folder on commit
+fdec210, with 4 threads a run and a sign-off run going beside them. The
+following table gives the wall time of each make target.
+
+==============  ===========  ==============================================
+Target          Time (s)     Work
+==============  ===========  ==============================================
+``synth``       6.8          synthesis at the slow corner
+``floorplan``   1.7          outline, scan flops, pins, grid
+``place_gp``    2.5          global placement, chains, second pass
+``place``       6.3          port buffers, repair, detailed placement
+``abstract``    6.2          LEF abstract and three timing views
+``equiv``       9.6          netlist after global placement against RTL
+``check``       0.3          floorplan and scan check
+``early``       26.6         early sign-off of the constraints
+==============  ===========  ==============================================
+
+The whole of ``make ci``, with the top's synthesis and early sign-off, took
+about 2 minutes.
