@@ -248,8 +248,8 @@ macros. The following table gives the edges.
 =====  =============================================  ==========================
 Edge   Ports                                          Place
 =====  =============================================  ==========================
-South  adc0 to adc3 (data and sync)                   within 60 um of the middle
-                                                      of each partition
+South  adc0 to adc3 (data and sync)                   under the adc\_ pins of each
+                                                      partition, 20 um either side
 South  txp_out[63:0], txp_out[127:64]                 under the west and east
                                                       partition channels
 South  clk, rst_n                                     foot of the west street

@@ -50,9 +50,10 @@ set row_height 3.78
 
 # The core less the macros holds the top's cells at its utilization. The
 # die adds a row at the south edge and a third of one at the north, which
-# keeps the edge rails and their via stacks inside the outline; rows start
-# on the row grid of the die. The core height is a whole number of rows,
-# and the width takes up the rounding, so the die stays within 0.2% of 2:1.
+# keeps the edge rails and their via stacks inside the outline, and rows
+# start on the row grid of the die. The core height is a whole number of
+# rows and the width takes up the rounding, so the die stays within 0.2% of
+# 2:1.
 set south_margin $row_height
 set north_margin [expr {$row_height / 3.0}]
 set margins      [expr {$south_margin + $north_margin}]

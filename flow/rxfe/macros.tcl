@@ -88,8 +88,8 @@ if {$east_street < $::env(EAST_STREET_MIN)} {
 # -----------------------------------------------------------------------------
 
 # Each slot is a column and a level counted from the south. Banks 2j and
-# 2j+1 share a band, so every MBIST pair and every pair of neighbours in the
-# read return sits in one band of collars.
+# 2j+1 face each other across one band, except 12 and 13 in band A over the
+# two pairs, so an MBIST pair mostly has its collars side by side.
 set bank_slots {
      0 {center 0}  1 {center 1}  2 {center 2}  3 {center 3}
      4 {center 4}  5 {center 5}  6 {center 6}  7 {center 7}

@@ -3,8 +3,7 @@
 # =============================================================================
 
 set block [ord::get_db_block]
-set die_width  [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 
 # -----------------------------------------------------------------------------
 # Supply nets

@@ -28,11 +28,18 @@ lassign [instance_box u_chan3] chan3_west
 # South edge
 # -----------------------------------------------------------------------------
 
-# ADC inputs sit under their own partition, centred on its adc_ pins.
+# ADC inputs sit under the adc_ pins of their own partition, so that each
+# wire runs straight up through the south margin.
 for {set index 0} {$index < 4} {incr index} {
-    lassign [instance_box u_chan$index] west - east
-    set middle [expr {($west + $east) / 2.0}]
-    set_io_pin_constraint -region bottom:[edge_span [expr {$middle - 60}] [expr {$middle + 60}]] \
+    set pin_x {}
+    foreach iterm [[[ord::get_db_block] findInst u_chan$index] getITerms] {
+        if {![string match adc_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend pin_x [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+    set first [expr {[tcl::mathfunc::min {*}$pin_x] - 20}]
+    set last  [expr {[tcl::mathfunc::max {*}$pin_x] + 20}]
+    set_io_pin_constraint -region bottom:[edge_span $first $last] \
         -group -order -pin_names [port_names "adc${index}_data* adc${index}_sync"]
 }
 
