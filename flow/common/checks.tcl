@@ -43,9 +43,12 @@ proc check_macros {} {
         }
     }
     foreach first $macros {
+        set a [$first getBBox]
         foreach second $macros {
             if {[$first getName] >= [$second getName]} continue
-            if {[[$first getBBox] overlaps [$second getBBox]]} {
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+                [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
                 error "macros [$first getName] and [$second getName] overlap"
             }
         }

@@ -19,8 +19,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
     if {![dict exists $scan_twins $name]} {
-        # Clock gates hold a latch of their own and stay as they are.
-        if {[$master isSequential] && ![string match sg13g2_*gcp_* $name]} {
+        # Clock gates hold a latch of their own, and macros and hardened
+        # blocks bring their own test, so these stay as they are.
+        if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_*gcp_* $name]} {
             error "[$inst getName] is a $name, which has no scan twin"
         }
         continue
