@@ -37,10 +37,15 @@ rxchan_early_1       9cdd133  early sign-off    -          -           -        
 rxchan_early_2       beb58f5  early sign-off    -          -           -          -         -      -
 rxchan_check_1       bf3e459  floorplan check   -          -           -          -         -      -
 rxfe_crossings_1     63c8de4  crossings         -          -           -          -         -      -
+rxfe_floorplan_1     7a93d34  floorplan         -          -           -          -         -      457,183
+rxfe_place_1         7a93d34  global route,     -          -           -          100,184   -      457,183
+                              global placement
+rxfe_place_1         7a93d34  global route,     -9.27      -           -          249,180   -      683,827
+                              placement
 ===================  =======  ================  =========  ==========  =========  ========  =====  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
-buffers. The floorplan area counts every flop as its scan twin. The global route of
+buffers. The top's areas are its own cells, without partitions and banks. The floorplan area counts every flop as its scan twin. The global route of
 run 3 was a trial by hand outside the flow. DRC counts follow from detailed
 routing, which has not run yet.
 
@@ -58,6 +63,8 @@ Record                     Decision
 ``rxchan_early_1.rst``     kit views and port budgets of the sign-off setup
 ``rxchan_check_1.rst``     chain tracing through repair's inverter pairs
 ``rxfe_crossings_1.rst``   crossing entries of the top
+``rxfe_floorplan_1.rst``   outline and bank arrangement of the top
+``rxfe_place_1.rst``       congestion of the top's bands and streets
 =========================  ==================================================
 
 3 Stage run times
