@@ -21,10 +21,11 @@ module rxfe_tb;
   logic dl_rst_n    = 1'b1;
   logic trst_n      = 1'b1;
 
-  // Resets fall just after time 0 so that every asynchronous clear sees
-  // an edge, including flops whose clocks are gated off at power-up.
+  // Resets fall only once the reset synchronizers have filled with ones.
+  // In a two-state start their outputs are already low, and a flop behind
+  // a closed clock gate would then never see its asynchronous clear.
   initial begin
-    #1ps;
+    #250ns;
     rst_n    = 1'b0;
     dl_rst_n = 1'b0;
     trst_n   = 1'b0;
@@ -407,7 +408,7 @@ module rxfe_tb;
     else
       $display("NOTE bench model matches %0d reference vector words", count);
 
-    #300ns;
+    #550ns;
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge dl_clk);
