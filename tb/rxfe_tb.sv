@@ -21,11 +21,8 @@ module rxfe_tb;
   logic dl_rst_n    = 1'b1;
   logic trst_n      = 1'b1;
 
-  // Resets fall only once the reset synchronizers have filled with ones.
-  // In a two-state start their outputs are already low, and a flop behind
-  // a closed clock gate would then never see its asynchronous clear.
   initial begin
-    #250ns;
+    #1ps;
     rst_n    = 1'b0;
     dl_rst_n = 1'b0;
     trst_n   = 1'b0;
@@ -408,13 +405,24 @@ module rxfe_tb;
     else
       $display("NOTE bench model matches %0d reference vector words", count);
 
-    #550ns;
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge dl_clk);
-    dl_rst_n = 1'b1;
-    @(negedge tck);
-    trst_n = 1'b1;
+    // From a two-state start the synchronized resets are already low, so a
+    // flop behind a closed clock gate misses the first clear. A second pulse,
+    // once the synchronizers hold ones, gives every clear an edge.
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      if (pulse > 0) begin
+        #200ns;
+        rst_n    = 1'b0;
+        dl_rst_n = 1'b0;
+        trst_n   = 1'b0;
+      end
+      #300ns;
+      @(negedge clk);
+      rst_n = 1'b1;
+      @(negedge dl_clk);
+      dl_rst_n = 1'b1;
+      @(negedge tck);
+      trst_n = 1'b1;
+    end
     repeat (8) @(negedge clk);
     checks_on = 1'b1;
     jtag_reset();
