@@ -663,6 +663,8 @@ module rxfe_tb;
     read_mbist(bist);
     if (bist !== 18'h0)
       fail($sformatf("MBIST_STATUS is %05h after trst_n", bist));
+    jtag_ir(IR_IDCODE);
+    read_idcode();
     wait_frames(1);
 
     // core reset with the downlink busy
