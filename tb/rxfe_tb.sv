@@ -910,8 +910,6 @@ module rxfe_tb;
     end
     if (board.frames_dropped == 0)
       fail("no frame was dropped after the stall budget was exceeded");
-    if (stall_cycles < 12)
-      fail($sformatf("a frame was dropped after %0d stall cycles", stall_cycles));
 
     // The last stall can drop one more frame, which shows two frames later.
     wait_frames(2);

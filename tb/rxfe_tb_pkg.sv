@@ -336,6 +336,7 @@ package rxfe_tb_pkg;
     int          cursor_epoch;
     int          cursor_frame;
     bit          allow_drop;
+    longint      last_take [int];
 
     // results
     int          errors;
@@ -707,6 +708,18 @@ package rxfe_tb_pkg;
       return 1'b1;
     endfunction
 
+    // A set is free once its last word has been read, which is no later
+    // than the cycle in which that word is taken.
+    function void check_drop(input int e, input int f);
+      int dropped;
+      dropped = cursor_frame;
+      if (dropped == f || dropped < 2 || !last_take.exists(dropped - 2))
+        return;
+      if (last_take[dropped - 2] < open_cycle(e, dropped) - 1)
+        error($sformatf("frame %0d was dropped at cycle %0d, but frame %0d had left by cycle %0d", dropped,
+                        open_cycle(e, dropped), dropped - 2, last_take[dropped - 2]));
+    endfunction
+
     // Called with the 4,096 words of one frame in received[]
     function void check_frame(input longint first_cycle, input longint last_cycle);
       int e;
@@ -729,6 +742,8 @@ package rxfe_tb_pkg;
       end
 
       e = cursor_epoch;
+      if (e != last_epoch)
+        last_take.delete();
       if (!epoch_resolved[e]) begin
         if (cursor_frame != 0)
           error("frame 0 of an acquisition was not sent first");
@@ -747,6 +762,7 @@ package rxfe_tb_pkg;
           end
         end
         frames_dropped += f - cursor_frame;
+        check_drop(e, f);
       end
 
       compute_frame(e, f);
@@ -772,6 +788,7 @@ package rxfe_tb_pkg;
       last_latency = int'(first_cycle - last_result_cycle(e, f));
       last_drain   = int'(last_cycle - first_cycle + 1);
       last_received = received;
+      last_take[f]  = last_cycle;
       frames_checked++;
       cursor_frame = f + 1;
       $display("NOTE frame %0d of epoch %0d checked, latency %0d, drain %0d, %0d mismatches", f, e, last_latency,
