@@ -154,17 +154,11 @@ puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band 
     $band_a $center_band [expr {$row3_y - $band_c_bottom}] $lower_band]
 
 # -----------------------------------------------------------------------------
-# Halos and blockages
+# Halos
 # -----------------------------------------------------------------------------
 
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# Streets and channels carry the crossing wires. Soft blockages keep logic
-# out of them at global placement and still take the buffers that repairs
-# put on those wires.
-create_blockage -region [list $west_street_x $core_south $center_x $core_north] -soft
-create_blockage -region [list $east_street_x $core_south $east_pair_x $core_north] -soft
-foreach index {0 2} {
-    set channel_x [expr {[dict get $partition_x $index] + $partition_width}]
-    create_blockage -region [list $channel_x $row_y [expr {$channel_x + $channel}] $partition_top] -soft
-}
+# Streets and channels get no placement blockage. With soft blockages
+# there, the logic crowded the bands and the placed top routed with a third
+# more overflow, so the halos are the only keep-outs.
