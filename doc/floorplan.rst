@@ -132,7 +132,7 @@ Partitions               529.92 x 1,103.76      ``u_chan0`` to ``u_chan3`` on th
                                                 core's south edge, channels of
                                                 26.00
 Streets                  34.00 (west),          crossing wires of the centre
-                         75.60 (east)           column, soft blockage
+                         75.60 (east)           column, repair buffers
 Centre column, lower     3 facing pairs,        banks 0 to 5 with their collars
                          bands of 45.36
 Centre band              174.02                 bank 6 and 7 collars, queue
@@ -158,9 +158,9 @@ A bank in R0 has its pins on its south edge, and in MX on its north edge.
 Every bank is turned so that its pin edge faces its band, and banks stand
 back to back elsewhere. Partitions stand in R0, ADC pins south. Rows are
 cut 2 um around every macro, which is the halo that the floorplan check
-holds. The streets and the partition channels carry soft blockages, so
-global placement keeps logic out of them and repairs may still put
-buffers on the crossing wires.
+holds. The halos are the only keep-outs. Soft blockages over the streets
+and channels were tried and dropped, because the logic that they kept out
+crowded the bands and the placed top routed with a third more overflow.
 
 3.4 Partition outline
 ---------------------

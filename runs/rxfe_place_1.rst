@@ -15,13 +15,15 @@ scan stitching, repair and detailed placement with the flow's scripts at
 every layer held back, so that a routed edge at 100% is a street at 70% of
 its tracks. Global routing ran both on the global placement, before any
 repair, and on the detailed placement. The partition was the abstract
-described there. The final figures are from commit 7a93d34.
+described there. The figures of section 2 are from commit 7a93d34, and the
+last change, which dropped the soft blockages, is commit 71266dd.
 
 2 Results
 =========
 
 Global routing fails on every variant. The following table gives the
-congestion of the committed floorplan.
+congestion of the floorplan of commit 7a93d34, with soft blockages over the
+streets and channels.
 
 ===========================  ==================  ===================
 Figure                       Global placement    Detailed placement
@@ -56,8 +58,8 @@ against 53% plus 6 points) because of the repair buffers.
 3 Diagnosis
 ===========
 
-Three causes were separated by the variants in the following table, each
-routed on its own global placement.
+The variants in the following table were each routed on their own global
+placement.
 
 ===================================================  ===========  ==========
 Variant                                              Overflow     Wire
@@ -68,17 +70,25 @@ Same, placement driven by routability                103,444      5.46
 Same, drain and control held in the east corridor    223,160      6.58
 Lower centre bands of 57 um (7a93d34)                120,225      5.38
 Committed floorplan (7a93d34)                        100,184      5.10
+Committed floorplan, RTL of 17:20                    99,419       5.09
+Same RTL, read return chained by column              106,266      5.28
+Same RTL, soft blockage in the channels only         100,437      5.25
+Same RTL, no soft blockage (71266dd)                 85,478       5.08
 ===================================================  ===========  ==========
 
 The first three rows ran with the RTL of that hour, whose top had 473,217
-um2 of scan cell area against 457,183 um2 later.
+um2 of scan cell area against 457,183 um2 later. The chained read return
+was an RTL change made in the build folder only, which ORs the read data
+of each column in bank order and hands the drain four 64-bit buses.
 
 The drain, the TAP, the downlink FIFO and the frame controller settle in the
-centre band, where about 1,850 nets must leave through about 1,000 tracks.
-The drain's read mux takes 64 bits from each of the 16 collars, 1,024 nets,
-and holding the drain at the east end doubled the overflow, so that fan-in
-is what draws it to the centre. A read return chained through the collars
-of each column would bring three 64-bit buses to the drain instead.
+centre band, and about 1,750 nets must leave it through about 1,000 tracks.
+The worst gcells lie over bank 6, just under the centre band, where wires
+that find the streets full cross the bank. Holding the drain and control
+logic at the east end doubled the overflow, and chaining the read return
+by column did not lower it, so no single bus draws the logic there. The
+centre band is where the lanes, the queue heads, the read return and the
+control meet, and its edges are the streets and band A.
 
 Each lower centre band holds two collars and must take about 350 signals
 through its two side edges. A 45 um band gives about 300 tracks there. Wider
@@ -86,21 +96,46 @@ bands give more tracks but draw other logic in, and 57 um routed worse.
 
 Repair added 16,021 buffers, 48% of the cell area, which filled the rows to
 97% and lengthened the wires by 38%. Most of the overflow after placement
-comes from there.
+comes from there. Of the buffers, 8,361 were added for slew, 2,325 for
+wire length and 3,353 by timing repair.
+
+Without the soft blockages the logic also uses the streets and channels,
+the bands are less crowded and the worst gcell over bank 6 falls from 933%
+to 440% of what detailed routing can fill. The following table compares the
+placed top with and without them, on the same RTL and settings.
+
+=========================  =================  =================
+Figure                     Soft blockages     None (71266dd)
+=========================  =================  =================
+Buffers from repair        16,021             15,152
+Placed cell area           683,827 um2        686,596 um2
+Worst setup slack          -9.270 ns          -4.717 ns
+Total negative slack       -9,727 ns          -4,896 ns
+Overflow (tracks)          249,180            183,424
+Die above 100%             50%                45%
+Wire length                7.05 m             6.41 m
+=========================  =================  =================
+
+The placed top still fails the floorplan check on utilization (79.57%
+against 53% plus 6 points).
 
 4 Decisions
 ===========
 
+* The soft blockages are taken out of the streets and channels.
 * The lower centre bands stay at 45 um and the rest of the centre column's
   height goes to the centre band.
-* The read return is to be chained through the collars of each column, in
-  bank order along the column, so that the drain sees one 64-bit bus per
-  column. This is an RTL change to the collar and the drain.
-* The top's repair is to be judged with its wire-length and crosstalk
-  buffering reduced, since the top's long wires are lanes and returns with
-  a whole cycle.
-* The same-cycle write path is to be timed again after these, with the
+* The read return stays as it is, since chaining it gained nothing.
+* The top's repair is to be judged with its slew and wire-length buffering
+  reduced, since the top's long wires are lanes and returns that have a
+  whole cycle, and the routing is to be judged again after that.
+* The same-cycle write path is to be timed again after that, with the
   clock tree, before the floorplan is changed for it.
+* With the top's cells at 53% of the free area, the top's own wiring needs
+  more vertical tracks than the free area gives where the centre band meets
+  the streets. If repair settings do not close the routing, the remaining
+  choice is in the requirements (the top utilization) or in the RTL (a
+  registered stage on the lanes), not in the arrangement.
 
 5 Not checked
 =============
