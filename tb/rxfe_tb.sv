@@ -441,13 +441,13 @@ module rxfe_tb;
                      16'd7000, 16'd3000, 16'hf000, 16'd1500, 16'd555, 16'h8000, 16'd4321, 16'h7fff};
     for (int c = 0; c < CHANNELS; c++) begin
       addresses.push_back(REG_NCO_FREQ + 8'(c));
-      values.push_back({8'h00, 24'($urandom) | 24'h1});
+      values.push_back({8'($urandom), 24'($urandom) | 24'h1});
     end
     if (equal_settings)
       values[11] = values[3];
     for (int k = 0; k < MAX_COEFS; k++) begin
       addresses.push_back(REG_COEF + 8'(k));
-      values.push_back({16'h0, coefficients[k]});
+      values.push_back({16'($urandom), coefficients[k]});
     end
     dl_write_burst(addresses, values);
     wait_landed();
@@ -547,11 +547,17 @@ module rxfe_tb;
     int          latency_row;
     int          latency_column;
     int          latency_contended;
+    status_t     status;
+    int          lag_row;
 
     start_bench();
     configure_channels(1'b0);
     enable(1'b0);
-    wait_frames(2);
+    wait_frames(1);
+    wait_word(20);
+    read_status(status);
+    lag_row = int'(status.output_lag);
+    wait_frames(1);
     latency_row = board.last_latency;
 
     // column order from the frame after the one filling now
@@ -571,7 +577,14 @@ module rxfe_tb;
     addresses.push_back(REG_COMMIT);
     values.push_back(32'h0);
     dl_write_burst(addresses, values);
-    wait_frames(3);
+    wait_frames(2);
+
+    // Completion waits for the contended last write, so the lag is unchanged.
+    wait_word(20);
+    read_status(status);
+    if (int'(status.output_lag) != lag_row)
+      fail($sformatf("OUTPUT_LAG is %0d with contention, %0d without", status.output_lag, lag_row));
+    wait_frames(1);
     latency_contended = board.last_latency;
 
     if (latency_row > 9)
@@ -982,11 +995,13 @@ module rxfe_tb;
     dl_write(REG_NCO_FREQ + 8'd11, 32'h00100000 + 3 * 32'h00012345);
 
     // a commit while stopped applies at once
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < CHANNELS; c++) begin
       dl_write(REG_ROW_MAP + 8'(c), 32'((c + 5) % CHANNELS));
+      dl_write(REG_COL_MAP + 8'(c), 32'((7 * c + 3) % CHANNELS));
+    end
     dl_write(REG_COMMIT, 32'h0);
     wait_landed();
-    enable(1'b0);
+    enable(1'b1);
     wait_frames(1);
     check_equal_pair();
     wait_frames(1);
