@@ -25,7 +25,7 @@ BAND_C            ?= 30
 BAND_A_MIN        ?= 36
 LOWER_BAND        ?= 45
 CENTER_BAND_MIN   ?= 68
-MACRO_HALO        ?= 2
+MACRO_HALO        ?= 1
 
 # -----------------------------------------------------------------------------
 # Scan
