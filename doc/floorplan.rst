@@ -157,7 +157,7 @@ pair has its collars side by side. The bank slots are a table in
 A bank in R0 has its pins on its south edge, and in MX on its north edge.
 Every bank is turned so that its pin edge faces its band, and banks stand
 back to back elsewhere. Partitions stand in R0, ADC pins south. Rows are
-cut 2 um around every macro, which is the halo that the floorplan check
+cut 1 um around every macro, which is the halo that the floorplan check
 holds. The halos are the only keep-outs. Soft blockages over the streets
 and channels were tried and dropped, because the logic that they kept out
 crowded the bands and the placed top routed with a third more overflow.

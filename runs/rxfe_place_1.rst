@@ -74,6 +74,7 @@ Committed floorplan, RTL of 17:20                    99,419       5.09
 Same RTL, read return chained by column              106,266      5.28
 Same RTL, soft blockage in the channels only         100,437      5.25
 Same RTL, no soft blockage (71266dd)                 85,478       5.08
+Same, halos of 1 um instead of 2                     79,001       4.85
 ===================================================  ===========  ==========
 
 The first three rows ran with the RTL of that hour, whose top had 473,217
@@ -104,25 +105,29 @@ the bands are less crowded and the worst gcell over bank 6 falls from 933%
 to 440% of what detailed routing can fill. The following table compares the
 placed top with and without them, on the same RTL and settings.
 
-=========================  =================  =================
-Figure                     Soft blockages     None (71266dd)
-=========================  =================  =================
-Buffers from repair        16,021             15,152
-Placed cell area           683,827 um2        686,596 um2
-Worst setup slack          -9.270 ns          -4.717 ns
-Total negative slack       -9,727 ns          -4,896 ns
-Overflow (tracks)          249,180            183,424
-Die above 100%             50%                45%
-Wire length                7.05 m             6.41 m
-=========================  =================  =================
+=========================  ===============  ===============  ===============
+Figure                     Soft blockages   None (71266dd)   None, 1 um
+                                                             halos
+=========================  ===============  ===============  ===============
+Buffers from repair        16,021           15,152           14,135
+Placed cell area           683,827 um2      686,596 um2      693,442 um2
+Worst setup slack          -9.270 ns        -4.717 ns        -6.968 ns
+Total negative slack       -9,727 ns        -4,896 ns        -4,548 ns
+Overflow (tracks)          249,180          183,424          159,629
+Die above 100%             50%              45%              43%
+Wire length                7.05 m           6.41 m           6.04 m
+=========================  ===============  ===============  ===============
 
-The placed top still fails the floorplan check on utilization (79.57%
-against 53% plus 6 points).
+The worst setup end moves between runs (a bank address pin, then a BIST
+fail flag that placement put far from its bank), and the total falls. The
+placed top still fails the floorplan check on utilization (80.37% against
+53% plus 6 points with 1 um halos).
 
 4 Decisions
 ===========
 
-* The soft blockages are taken out of the streets and channels.
+* The soft blockages are taken out of the streets and channels, and the
+  halos are cut to 1 um (commit dd642b6).
 * The lower centre bands stay at 45 um and the rest of the centre column's
   height goes to the centre band.
 * The read return stays as it is, since chaining it gained nothing.
