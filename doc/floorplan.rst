@@ -207,8 +207,8 @@ leaves through the south band, so it never uses a street.
 
 Horizontal wires use Metal3 and Metal5 at 0.42 um pitch, 4.76 tracks per
 um. Band A has 180 tracks at its 37.80 um, and Metal5 over the row 1 banks
-adds about 220 once the bank straps are taken off. The lanes to the north columns cross
-on Metal5 over the banks.
+adds about 220 once the bank straps are taken off. The lanes to the north
+columns cross on Metal5 over the banks.
 
 5 Bands and Channels
 ====================
@@ -229,9 +229,9 @@ Band A                 37.80     1        18.2               queues, partition p
 Band C                 30.24     2        36.4               none
 =====================  ========  =======  =================  ===========================
 
-Band C is the tightest of them, and the top utilization rule leaves it
-no more height. Its two collars fill 64% of its area. The lower
-centre bands are set no wider than their collars need: wider bands draw the
+Band C is the tightest of them, and the top utilization rule leaves it no
+more height. Its two collars fill 64% of its area. The lower centre bands
+are kept close to what their collars need, because wider bands draw the
 central logic below the partition tops and its wires through the streets.
 
 The partition channels are 26 um wide, under the limit of 30 um, and carry
