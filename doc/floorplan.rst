@@ -167,6 +167,10 @@ crowded the bands and the placed top routed with a third more overflow.
 
 The top needs partitions 529.92 um wide and 1,103.76 um tall. The partition
 flow gives this with an aspect of 100:209 (width to height) for its core.
+After each synthesis ``macros.tcl`` also reports the outline of the same
+area that leaves band A and the east street equal margins (530.71 x
+1,102.12 um, 3.44 um each, at commit 7a93d34), which is the aspect to
+give the partition flow.
 With the plan's 785:880 the two pairs and the centre column need 3,724 um
 before the streets, against a die 3,066 um wide, and the floorplan stops
 with an error.

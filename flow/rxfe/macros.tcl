@@ -134,6 +134,25 @@ if {$band_a < $::env(BAND_A_MIN)} {
     error [format "band A is %.2f um, below its minimum of %s um" $band_a $::env(BAND_A_MIN)]
 }
 
+# The partition outline comes from the partition's own flow. Report the
+# outline of the same area that would leave band A and the east street
+# equal margins over their minimums, as the aspect to give that flow.
+set partition_area [expr {$partition_width * $partition_height}]
+set narrow [expr {0.5 * $partition_width}]
+set wide   [expr {1.5 * $partition_width}]
+for {set step 0} {$step < 60} {incr step} {
+    set width  [expr {($narrow + $wide) / 2.0}]
+    set street [expr {$core_east - $core_west - 4 * $width - 2 * $channel - $bank_width - ($center_x - $west_street_x)}]
+    set band   [expr {$row1_y - $row_y - $partition_area / $width}]
+    if {$street - $::env(EAST_STREET_MIN) > $band - $::env(BAND_A_MIN)} {
+        set narrow $width
+    } else {
+        set wide $width
+    }
+}
+puts [format "macros: a partition outline of %.2f x %.2f um would leave %.2f um over both minimums" \
+    $width [expr {$partition_area / $width}] [expr {$band - $::env(BAND_A_MIN)}]]
+
 set column_x [dict create \
     west   [expr {$west_street_x - $bank_width}] \
     center $center_x \
