@@ -323,7 +323,11 @@ Total                                                  3.6
 =====================================================  =========
 
 The top's share of 9.6 mV therefore holds up to about 260 mA of peak
-current, about 310 mW at 1.2 V. This is an estimate, to be replaced by the
+current, about 310 mW at 1.2 V. A vectorless power estimate of the placed
+levels at the typical corner, with every net toggling in 20% of cycles and
+no clock tree, gives 32 mW a partition and 60 mW for the top's own logic.
+With 10 to 35 mW for the banks that is 195 to 220 mW, or 165 to 185 mA,
+before the clock trees. Both figures are estimates, to be replaced by the
 sign-off IR figure at the workload's power.
 
 7.4 Electromigration
