@@ -123,6 +123,27 @@ fail flag that placement put far from its bank), and the total falls. The
 placed top still fails the floorplan check on utilization (80.37% against
 53% plus 6 points with 1 um halos).
 
+The congestion report of the last configuration (1 um halos, no
+blockages) was summed by region. The following table gives each region's
+share of the reported overflow, vertical and horizontal together.
+
+=========================  ==================  ===================
+Region                     Global placement    Detailed placement
+=========================  ==================  ===================
+Lower centre column        27.6%               25.8%
+Streets                    22.7%               24.8%
+Band A                     14.0%               11.8%
+North banks and band C     15.1%               18.4%
+Centre band                11.2%               9.3%
+Over the partitions        9.4%                9.7%
+Channels, north corridors  0.1%                0.2%
+=========================  ==================  ===================
+
+The streets are short of vertical tracks, and the router takes the rest of
+the crossing wires over the banks of the centre column and the partitions,
+where no track is free. The channels and north corridors, which carry the
+bus, are clear.
+
 4 Decisions
 ===========
 
