@@ -23,7 +23,7 @@ and the drain. Band C runs across the die between the two upper bank
 rows.
 
 The scripts that build it are ``flow/rxfe/floorplan.tcl`` (outline),
-``macros.tcl`` (partitions, banks, halos and blockages), ``pins.tcl`` and
+``macros.tcl`` (partitions, banks and halos), ``pins.tcl`` and
 ``pdn.tcl``, with their settings in ``flow/rxfe/settings.mk``. Every size
 below is computed by these scripts from the netlist and the macro views.
 The figures in this document come from a synthesis of the RTL at commit
