@@ -566,11 +566,12 @@ module rxfe_tb;
     wait_frames(3);
     latency_column = board.last_latency;
 
-    // Slot s of every partition names bank s, so all four contend.
+    // Slot s of every partition names bank s + 1, so all four contend and
+    // the last slot lands on bank 0.
     wait_word(1000);
     for (int c = 0; c < CHANNELS; c++) begin
       addresses.push_back(REG_ROW_MAP + 8'(c));
-      values.push_back(32'(8 * (c / SLOTS) + ((c % SLOTS) - 2 * (c / SLOTS) + 8) % 8));
+      values.push_back(32'(8 * (c / SLOTS) + ((c % SLOTS) + 1 - 2 * (c / SLOTS) + 8) % 8));
     end
     addresses.push_back(REG_CTRL);
     values.push_back(32'h1);
@@ -586,6 +587,9 @@ module rxfe_tb;
       fail($sformatf("OUTPUT_LAG is %0d with contention, %0d without", status.output_lag, lag_row));
     wait_frames(1);
     latency_contended = board.last_latency;
+    wait_frames(1);
+    if (board.last_latency > latency_contended)
+      latency_contended = board.last_latency;
 
     if (latency_row > 9)
       fail($sformatf("latency with the row map is %0d", latency_row));
