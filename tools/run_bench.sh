@@ -2,10 +2,8 @@
 # =============================================================================
 # run_bench.sh : top-level testbench runs in poppy
 # =============================================================================
-#
-# Usage: tools/run_bench.sh [BUILD_DIR] [TEST ...]
-# Runs from the project root. With no test named, every run listed in
-# designs/rxfe.json is made.
+
+# usage: tools/run_bench.sh [build folder] [test ...], all runs by default
 
 set -u
 cd "$(dirname "$0")/.."
