@@ -23,8 +23,9 @@ run_synth = mkdir -p $(3) && \
 # Place and route
 # -----------------------------------------------------------------------------
 
-# $(1) stage script, $(2) log file; the level's settings come in the environment
-run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
+# $(1) stage script, $(2) log file; the level's settings come in the environment,
+# and load.tcl sources the tool's own settings from PNR_SETTINGS
+run_pnr = PNR_SETTINGS=tools/pnr_settings.tcl $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
 	{ tail -30 $(2); exit 1; }
 
 # -----------------------------------------------------------------------------
