@@ -50,3 +50,8 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists stage_input]} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS)
 }
+
+# Settings of the layout tool's own are kept with the other tool files.
+if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+}
