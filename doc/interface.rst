@@ -326,7 +326,7 @@ The drain reads full sets in the order they completed. A frame leaves in
 aperture order, a = 0 to 31, and for each a, t = 0 to 127, one word per
 cycle while ``out_ready`` is high. ``out_last`` is high on the word of
 a = 31, t = 127. Once ``out_valid`` is high, it and ``out_data`` hold
-until the word is taken. A set is free once its last word has been read
+until the word is taken. From reset until the first word, ``out_data`` is 0. A set is free once its last word has been read
 from the banks.
 
 The first word of a frame is taken within 9 cycles of the cycle in which
