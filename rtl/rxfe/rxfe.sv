@@ -310,6 +310,11 @@ module rxfe (
   logic [3:0]        head_record;
   logic [3:0]        head_last;
   logic [3:0]        lane_granted;
+  logic [3:0][31:0]  lane_data;
+  logic [3:0][7:0]   lane_word;
+  logic [3:0]        lane_half;
+  logic [15:0]       bank_write;
+  logic [15:0][1:0]  bank_lane;
 
   for (genvar p = 0; p < 4; p++) begin : gen_queue
 
@@ -348,9 +353,6 @@ module rxfe (
       .head_last   (head_last[p])
     );
 
-    assign last_written[p]        = lane_granted[p] & head_last[p];
-    assign last_written_record[p] = head_record[p];
-
   end
 
   // ===========================================================================
@@ -358,11 +360,24 @@ module rxfe (
   // ===========================================================================
 
   rxfe_crossbar u_crossbar (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .lane_valid   (head_valid),
-    .lane_bank    (head_bank),
-    .lane_granted (lane_granted)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .head_valid          (head_valid),
+    .head_bank           (head_bank),
+    .head_data           (head_data),
+    .head_word           (head_word),
+    .head_half           (head_half),
+    .head_record         (head_record),
+    .head_last           (head_last),
+    .lane_granted        (lane_granted),
+    .lane_data           (lane_data),
+    .lane_word           (lane_word),
+    .lane_half           (lane_half),
+    .bank_write          (bank_write),
+    .bank_lane           (bank_lane),
+    .last_written        (last_written),
+    .last_written_record (last_written_record)
   );
 
   // ===========================================================================
@@ -382,12 +397,11 @@ module rxfe (
       .clk          (clk),
       .rst_n        (core_rst_n),
       .scan_en      (scan_en),
-      .lane_valid   (head_valid),
-      .lane_granted (lane_granted),
-      .lane_bank    (head_bank),
-      .lane_word    (head_word),
-      .lane_half    (head_half),
-      .lane_data    (head_data),
+      .write_valid  (bank_write[b]),
+      .write_lane   (bank_lane[b]),
+      .lane_word    (lane_word),
+      .lane_half    (lane_half),
+      .lane_data    (lane_data),
       .read_valid   (read_valid),
       .read_bank    (read_bank),
       .read_word    (read_word),

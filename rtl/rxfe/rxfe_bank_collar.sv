@@ -8,9 +8,8 @@ module rxfe_bank_collar #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic [3:0]       lane_valid,
-  input  logic [3:0]       lane_granted,
-  input  logic [3:0][3:0]  lane_bank,
+  input  logic             write_valid,
+  input  logic [1:0]       write_lane,
   input  logic [3:0][7:0]  lane_word,
   input  logic [3:0]       lane_half,
   input  logic [3:0][31:0] lane_data,
@@ -33,30 +32,67 @@ module rxfe_bank_collar #(
   // Write-port select
   // ===========================================================================
 
-  logic [3:0]  lane_select;
   logic        write;
   logic [7:0]  write_word;
   logic        write_half;
   logic [31:0] write_sample;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_select[lane] = lane_valid[lane] && lane_granted[lane] && (lane_bank[lane] == BANK);
+  // the grant and the lanes come from flops beside the queues
+  assign write        = write_valid;
+  assign write_word   = lane_word[write_lane];
+  assign write_half   = lane_half[write_lane];
+  assign write_sample = lane_data[write_lane];
+
+  // ===========================================================================
+  // BIST controls
+  // ===========================================================================
+
+  // Each collar keeps its own copy of the broadcast, so the pins and the
+  // comparator load local flops and the broadcast nets end here.
+  logic       local_active;
+  logic       local_write;
+  logic       local_read;
+  logic       local_clear;
+  logic [7:0] local_address;
+  logic       local_pattern;
+  logic       local_invert;
+  logic       bist_selected;
+  logic       bist_clk;
+
+  assign bist_selected = bist_active && (bist_pair == BANK[3:1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_active <= 1'b0;
+      local_write  <= 1'b0;
+      local_read   <= 1'b0;
+      local_clear  <= 1'b0;
+    end else begin
+      local_active <= bist_active;
+      local_write  <= bist_selected && bist_write;
+      local_read   <= bist_selected && bist_read;
+      local_clear  <= bist_clear;
     end
   end
 
-  always_comb begin
-    write_word   = 8'd0;
-    write_half   = 1'b0;
-    write_sample = 32'd0;
-    for (int lane = 0; lane < 4; lane++) begin
-      write_word   = write_word   | ({8{lane_select[lane]}}  & lane_word[lane]);
-      write_half   = write_half   | (lane_select[lane]       & lane_half[lane]);
-      write_sample = write_sample | ({32{lane_select[lane]}} & lane_data[lane]);
+  clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (bist_active),
+    .scan_en   (scan_en),
+    .gated_clk (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_address <= 8'd0;
+      local_pattern <= 1'b0;
+      local_invert  <= 1'b0;
+    end else begin
+      local_address <= bist_address;
+      local_pattern <= bist_pattern;
+      local_invert  <= bist_invert;
     end
   end
-
-  assign write = |lane_select;
 
   // ===========================================================================
   // Macro
@@ -66,15 +102,10 @@ module rxfe_bank_collar #(
   logic [7:0]  address;
   logic [63:0] bit_mask;
   logic [63:0] sram_data;
-  logic        bist_selected;
-  logic [63:0] bist_word;
 
   assign read     = read_valid && (read_bank == BANK);
   assign address  = write ? write_word : read_word;
   assign bit_mask = write_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-
-  assign bist_selected = bist_active && (bist_pair == BANK[3:1]);
-  assign bist_word     = {64{bist_pattern}};
 
   sram_256x64 u_sram (
     .clk               (clk),
@@ -85,12 +116,12 @@ module rxfe_bank_collar #(
     .write_data        ({write_sample, write_sample}),
     .bit_mask          (bit_mask),
     .read_data         (sram_data),
-    .bist_enable       (bist_active),
-    .bist_mem_enable   (bist_selected && (bist_write || bist_read)),
-    .bist_write_enable (bist_selected && bist_write),
-    .bist_read_enable  (bist_selected && bist_read),
-    .bist_address      (bist_address),
-    .bist_write_data   (bist_word),
+    .bist_enable       (local_active),
+    .bist_mem_enable   (local_write || local_read),
+    .bist_write_enable (local_write),
+    .bist_read_enable  (local_read),
+    .bist_address      (local_address),
+    .bist_write_data   ({64{local_pattern}}),
     .bist_bit_mask     ({64{1'b1}})
   );
 
@@ -116,9 +147,9 @@ module rxfe_bank_collar #(
       bist_check         <= 1'b0;
       bist_expect        <= 1'b0;
     end else begin
-      read_issued        <= read && !bist_active;
-      bist_read_issued   <= bist_selected && bist_read;
-      bist_expect_issued <= bist_pattern ^ bist_invert;
+      read_issued        <= read && !local_active;
+      bist_read_issued   <= local_read;
+      bist_expect_issued <= local_pattern ^ local_invert;
       capture_valid      <= read_issued;
       bist_check         <= bist_read_issued;
       bist_expect        <= bist_expect_issued;
@@ -152,7 +183,7 @@ module rxfe_bank_collar #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_clear) begin
+    end else if (local_clear) begin
       bist_fail <= 1'b0;
     end else if (bist_check && (capture != {64{bist_expect}})) begin
       bist_fail <= 1'b1;

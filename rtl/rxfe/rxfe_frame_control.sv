@@ -167,6 +167,7 @@ module rxfe_frame_control (
   logic [1:0]        open_set;
   logic [1:0]        open_drop;
   logic [1:0]        record_close;
+  logic [1:0]        record_clear;
   logic [1:0][3:0]   done_now;
   logic              fill_next;
 
@@ -179,6 +180,23 @@ module rxfe_frame_control (
       end
       open_drop[r]    = set_full[open_set[r]];
       record_close[r] = record_open[r] && (&record_done[r]);
+    end
+  end
+
+  // A write lands one cycle after its grant. A frame whose last write lands
+  // in the START cycle was granted in full before it, so it is kept and
+  // closes in the next cycle, as a frame granted in full does.
+  logic [1:0][3:0] landed_now;
+
+  always_comb begin
+    landed_now = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (last_written[p]) begin
+        landed_now[last_written_record[p]][p] = 1'b1;
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      record_clear[r] = record_close[r] || datapath_restart || (acq_start && !(&(record_done[r] | landed_now[r])));
     end
   end
 
@@ -211,10 +229,8 @@ module rxfe_frame_control (
       if (sample_valid[p] && sample_drop[p] && sample_last[p]) begin
         done_now[parity_now[p]][p] = 1'b1;
       end
-      if (last_written[p]) begin
-        done_now[last_written_record[p]][p] = 1'b1;
-      end
     end
+    done_now = done_now | landed_now;
   end
 
   for (genvar r = 0; r < 2; r++) begin : gen_record
@@ -245,7 +261,7 @@ module rxfe_frame_control (
         record_dropped[r] <= 1'b0;
         record_set[r]     <= 1'b0;
         record_done[r]    <= 4'd0;
-      end else if (queue_flush || record_close[r]) begin
+      end else if (record_clear[r]) begin
         record_open[r]    <= 1'b0;
         record_done[r]    <= 4'd0;
       end else begin
@@ -254,7 +270,10 @@ module rxfe_frame_control (
           record_dropped[r] <= open_drop[r];
           record_set[r]     <= open_set[r];
         end
-        record_done[r] <= record_done[r] | done_now[r];
+        // a write granted in the START cycle lands after its record is gone
+        if (record_open[r] || record_opening[r]) begin
+          record_done[r] <= record_done[r] | done_now[r];
+        end
       end
     end
 

@@ -36,8 +36,9 @@ module rxfe_mbist (
   // queues, so the drain is only trusted after this many cycles.
   localparam logic [7:0] SETTLE_CYCLES = 8'd128;
 
-  // Read issued in cycle c is compared by the collar in cycle c + 3
-  localparam logic [7:0] TAIL_CYCLES = 8'd4;
+  // A read issued in cycle c passes the collar's own control register and is
+  // compared in cycle c + 4, so the banks stay on their BIST port until then.
+  localparam logic [7:0] TAIL_CYCLES = 8'd5;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 

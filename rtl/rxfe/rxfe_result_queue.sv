@@ -113,10 +113,12 @@ module rxfe_result_queue (
     end
   end
 
+  // The head loads from the FIFO whenever it holds an entry, so the select
+  // comes from a register and the grant reaches only the clock gate.
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_entry <= '0;
-    end else if (head_from_fifo) begin
+    end else if (fifo_count != 3'd0) begin
       head_entry <= fifo_head;
     end else begin
       head_entry <= push_entry;
