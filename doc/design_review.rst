@@ -233,6 +233,44 @@ table.
      - floorplan derivation, global routing of the top, utilization
        check
 
+1.3 Review after the first placement
+------------------------------------
+
+The first placement of the top (estimated wires, slow corner, ideal
+clocks) showed that the same-cycle write estimate of section 2 does not
+hold once the lanes cross the bank array. The architecture change that
+followed was reviewed like the plan, with the result in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The placed top missed the 7.35 ns clock by up to 7 ns on paths
+       that cross the bank array in one cycle. The BIST compare of bank 4
+       (``bist_fail``) missed by 6.97 ns, because ``bist_pattern`` and
+       ``bist_invert`` fan out to about 1,000 pins ahead of the capture
+       compare and its 64-bit reduction. The same-cycle write from the
+       queue heads through the arbiters, the grant and the collar lane
+       select missed by 3.6 ns at ``A_ADDR`` of bank 6 and by 2.5 to
+       3.4 ns at ``A_DIN`` and ``A_BM`` of banks 1 and 2. The grant back
+       to the pop of queue 1 missed by 3.5 ns.
+     - serious
+     - The granted heads are registered as four write lanes beside the
+       queues, with each bank's grant as a valid bit and lane number,
+       and every collar writes from them in the next cycle. The pop
+       stays in the grant cycle. A frame completes on the write that
+       lands, so the latency is 8 cycles against 9. Each collar
+       registers its own copy of the BIST controls, and the BIST
+       controller holds the BIST port one cycle longer.
+     - placement of the top, maps (latency of each map), mbist
+
 2 Checked without fault
 =======================
 

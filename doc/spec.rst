@@ -350,9 +350,11 @@ Frame controller      rxfe_frame_control  1      window counts, two frame
                                                  records, active maps, lag
 Address map           rxfe_address_map    5      none
 Result queue          rxfe_result_queue   4      head and 7 entries
-Arbiter and crossbar  rxfe_crossbar,      1,     last grant per bank
-                      rxfe_bank_arbiter   16
-Bank collar           rxfe_bank_collar    16     read capture, BIST fail
+Arbiter and crossbar  rxfe_crossbar,      1,     four write lanes, last
+                      rxfe_bank_arbiter   16     and registered grant per
+                                                 bank
+Bank collar           rxfe_bank_collar    16     read capture, copy of the
+                                                 BIST controls, BIST fail
                                                  flag
 Drain                 rxfe_drain          1      read pointer, read-ahead
                                                  buffer of 8 words
@@ -390,13 +392,17 @@ after the last completed frame. If that set is still full (being read or
 not yet drained) the record is marked dropped, and every sample of that
 frame is discarded at the queue input (section 6.4 of the interface
 specification). A frame closes when all four partitions have written
-their step 127 slot 7 sample. A closing frame that was not dropped marks
-its set full, which is the swap. A dropped frame marks no set.
+their step 127 slot 7 sample. A sample counts as written in the cycle in
+which its write reaches the bank, one cycle after its grant. A closing
+frame that was not dropped marks its set full in the next cycle, which is
+the swap. A dropped frame marks no set.
 
 Enabling acquisition (the START cycle) flushes all four queues,
 discards arriving samples in that cycle and clears the window counts
-and the open records. Full sets are kept and still drain. The end of a
-BIST run does the same and also frees both sets.
+and the open records. Full sets are kept and still drain. A frame whose
+last samples were all granted before the START cycle is kept too, and
+closes when its last write lands. The end of a BIST run clears every
+record and also frees both sets.
 
 The active row and column maps live here. A commit that passed the
 permutation check in the configuration registers is applied at the
@@ -418,7 +424,7 @@ in the drain forms the read address.
 Each ``rxfe_result_queue`` holds up to 8 tagged samples: a head register
 and a FIFO of 7 entries. The head register is the top's input register
 for ``res_``. A sample that finds its queue empty is at the head in the
-next cycle and can be written then. The queue carries data, bank, word,
+next cycle and can be granted then. The queue carries data, bank, word,
 half, frame record and a last-sample flag.
 
 4.4 Sync skew check
@@ -435,26 +441,54 @@ channels in time but never writes into another frame's set.
 4.5 Arbiter, crossbar and collars
 ---------------------------------
 
-The four queue heads are broadcast to all 16 collars as four write
-lanes, each carrying data, bank, word and half. ``rxfe_crossbar`` holds
-one ``rxfe_bank_arbiter`` per bank. Each arbiter compares the lane bank
-fields with its own number and grants one requesting lane in
-round-robin order, starting after the lane it granted last (lane 0 wins
-the first contest after reset). The grant returns to the queues as a pop
-and, in the same cycle, each collar selects the granted lane that names
-it and drives its SRAM write port. Request, grant and write therefore
-happen in one cycle across the crossbar. This path (queue head through
-the arbiter to the farthest collar's write pins) is the top's critical
-same-cycle path.
+``rxfe_crossbar`` stands beside the result queues and holds one
+``rxfe_bank_arbiter`` per bank. Each arbiter compares the bank fields of
+the four queue heads with its own number and grants one requesting head
+in round-robin order, starting after the lane it granted last (lane 0
+wins the first contest after reset). The grant returns to its queue as a
+pop in the same cycle, so a queue moves on by one sample per grant and
+the depth of section 5.2 is unchanged.
 
-Each ``rxfe_bank_collar`` writes the 32-bit sample into both halves of
-the 64-bit data input and selects the half with the bit mask. A write
-takes the address port ahead of a read, but the frame controller never
-lets the drain and a queue use the same bank in one cycle. The read data
-goes straight from the SRAM pins to the collar's capture register, with
-no logic in between, and each collar drives zero on its read return
-unless it holds the word just read. The drain's read mux is therefore an
-OR of 16 returns, which can be split along the bank rows.
+The write takes the next cycle. The crossbar registers every granted
+head as a write lane, and every arbiter registers its grant as a valid
+bit and a lane number. These registers are the only write signals that
+cross the bank array, so no logic path runs from the queues to the
+banks. The following table lists them.
+
+==================  =====================  =================================
+Register            Width                  Content
+==================  =====================  =================================
+Write lane          4 x 41 bits            sample, word and half of a
+                                           granted head
+Bank grant          16 x 3 bits            write valid and lane number
+==================  =====================  =================================
+
+In the cycle after the grant each ``rxfe_bank_collar`` selects the lane
+that its grant names and drives it straight into the SRAM write port.
+Bank and set need no lane field, because every collar receives only the
+grant of its own bank. A lane register loads only when its head is
+granted and is clock gated. The crossbar also registers the last-sample
+flag and frame record of each granted head, so the frame controller
+counts a frame's last samples in the cycle in which they are written
+(section 4.2).
+
+Each collar writes the 32-bit sample into both halves of the 64-bit data
+input and selects the half with the bit mask. A write takes the address
+port ahead of a read, but a drain read and a write never meet at one
+bank. The drain reads a set only after the set is marked full, which is
+one cycle after its last write has landed, and a frame takes a set only
+after the last read of that set has been issued.
+
+The read data goes straight from the SRAM pins to the collar's capture
+register, with no logic in between, and each collar drives zero on its
+read return unless it holds the word just read. The drain's read mux is
+therefore an OR of 16 returns, which can be split along the bank rows.
+It has a cycle of its own, from the capture registers into the
+read-ahead buffer, and nothing else shares that cycle. The read request
+still reaches the collars in the cycle in which the drain issues it,
+from the drain's registers through the address map and the credit
+check. Every flop takes the synchronized core reset directly at its
+reset pin, and no reset passes through logic.
 
 4.6 Drain and output stream
 ---------------------------
@@ -510,10 +544,33 @@ already inside the partitions to reach the queues, and waits for the
 drain to go idle, so no BIST data can reach ``out_``. It clears the
 collars' fail flags and runs March C- on bank pairs 2j and 2j + 1, one
 pair at a time, through the banks' BIST ports. It broadcasts only the
-operation, address, pattern and pair. Each collar generates its data
-word and compares the captured read data itself, three cycles after the
-read is issued. At the end the controller restarts the frame controller,
-the window counts and the drain (section 4.2) and sets DONE.
+operation, address, pattern, INVERT, pair and the clear of the fail
+flags. Each collar registers its own copy of this broadcast and drives
+its BIST pins and its comparator from the copy, so every broadcast net
+ends at one flop per collar. The copy holds BIST active, the bank's own
+read and write enables (the pair already decoded), address, pattern,
+INVERT and the clear. Address, pattern and INVERT load only while BIST
+is active and are clock gated.
+
+Each collar generates its data word from its pattern and compares the
+captured read data itself. The following table gives the steps of one
+BIST read, counted from the cycle c in which the controller issues it.
+
+=====  ================================================
+Cycle  Step
+=====  ================================================
+c      controller output register
+c+1    collar's copy of the controls
+c+2    SRAM read through the BIST port
+c+3    capture register, expected word
+c+4    compare and sticky fail flag
+=====  ================================================
+
+The controller holds the banks on their BIST port for 5 cycles after its
+last operation, so the last compare is made one cycle before DONE is set
+and the frame controller, the window counts and the drain restart
+(section 4.2). The INVERT run still fails every bank, because each
+collar takes INVERT into its expected word.
 
 4.9 Pass-through bus
 --------------------
@@ -539,21 +596,24 @@ edge at the end of each cycle.
 Edge    Stage                  Register loaded
 ======  =====================  ===============================================
 C       input register         queue head of the last sample
-C+1     arbitration and write  bank write, granted in the same cycle
-C+2     swap                   frame record closed, set marked full
-C+3     SRAM read              first word of the set read by the drain
-C+4     read capture           collar capture register at the bank pins
-C+5     read mux               OR of the returns into the read-ahead buffer
-C+6     output register        ``out_data`` and ``out_valid``
+C+1     arbitration            write lane and bank grant, queue pop
+C+2     write                  bank write from the registered lane
+C+3     swap                   frame record closed, set marked full
+C+4     SRAM read              first word of the set read by the drain
+C+5     read capture           collar capture register at the bank pins
+C+6     read mux               OR of the returns into the read-ahead buffer
+C+7     output register        ``out_data`` and ``out_valid``
 ======  =====================  ===============================================
 
-The path has 7 register stages, one per cycle, so the first word is
-presented in cycle C+7 and taken at the end of it. That leaves 2 cycles
-in hand against the bound of 9. With both default maps the last window
-of a frame writes with no contention. A permutation map that sends the
-four samples of one cycle to one bank delays the last write by up to 3
-cycles, so its latency can reach 10. Such maps are allowed, and the
-delay counts as lag (section 5.3).
+The path has 8 register stages, one per cycle, so the first word is
+presented in cycle C+8 and taken at the end of it. That leaves 1 cycle in
+hand against the bound of 9. The write stage took the other spare cycle,
+so that the grant and the write lanes cross the bank array from flops.
+With both default maps the last window of a frame writes with no
+contention. A permutation map that sends the four samples of one cycle
+to one bank delays the last write by up to 3 cycles, so its latency can
+reach 11. Such maps are allowed, and the delay counts as lag (section
+5.3).
 
 5.2 Queue depth
 ---------------
@@ -577,14 +637,18 @@ is removed only by a dropped frame or a pause in acquisition. OUTPUT_LAG
 reports, for the latest frame, the cycles from completion to its first
 word taken (rxfe Interface Specification, section 8).
 
+OUTPUT_LAG counts from the edge that writes the frame's last sample
+(edge C+2 in section 5.1), so without stalls or contention it reads 6
+while the latency is 8.
+
 The stall budget follows from the drop rule. Let C be the cycle in which
 the last sample of frame N + 1 is presented. Frame N + 2 opens 25 cycles
 later, when slot 0 of the next window is presented, and needs the set of
-frame N. Without lag, the first word of frame N is taken 7 cycles after
+frame N. Without lag, the first word of frame N is taken 8 cycles after
 its own last sample, which was presented at C - 4,096, so its last word
-is taken at C + 6. With the read-ahead buffer full, its last read is at
-about C - 13. Frame N + 2 is therefore dropped once the accumulated lag
-exceeds about 37 cycles, for example after about 37 frames with one
+is taken at C + 7. With the read-ahead buffer full, its last read is at
+about C - 12. Frame N + 2 is therefore dropped once the accumulated lag
+exceeds about 36 cycles, for example after about 36 frames with one
 cycle of ``out_ready`` low in each. The exact outcome is given by the
 rule in section 6.4 of the interface specification, which the reference
 model implements. A dropped frame lets the drain catch up by one frame
