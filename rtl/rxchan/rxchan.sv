@@ -221,9 +221,10 @@ module rxchan #(
 
   // The deframer raises flush one cycle after the restart sample is at the
   // port, and that sample closes window 0 of every slot. The check passes an
-  // unknown res_first so that four-state runs start before reset cleanly.
+  // unknown res_first and waits for reset, so runs from a random start state
+  // are judged only once reset has acted.
   latency_check : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!reset_n)
     (res_first !== 1'b1) || $past(flush, rxfe_pkg::RESULT_LATENCY - 1)
   );
 
