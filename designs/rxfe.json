@@ -23,7 +23,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rxfe_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "rxchan"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/rxfe/settings.mk", "sdc": ["constraints/rxfe/flow.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
