@@ -24,7 +24,7 @@ $(1).$(2):
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
 
-.PHONY: all synth ci fresh versions
+.PHONY: all synth ci fresh versions test model-test function
 
 all: rxchan.abstract rxfe.synth
 
@@ -37,6 +37,23 @@ synth: $(addsuffix .synth,$(LEVELS))
 ci:
 	+$(MAKE) --no-print-directory LEVEL=rxchan place_gp equiv abstract check early
 	+$(MAKE) --no-print-directory LEVEL=rxfe synth early
+
+# =============================================================================
+# Tests
+# =============================================================================
+
+# The landing check: the model's own tests, the flow through global placement,
+# then the sign-off function checks of each level on the RTL and testbench.
+SIGNOFF_THREADS ?= 12
+
+test: model-test ci function
+
+model-test:
+	python3 -m pytest -q tests
+
+function:
+	signoff run signoff/rxfe.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxfe
+	signoff run signoff/rxchan.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxchan
 
 # Rebuild every level from the committed files alone.
 fresh:
