@@ -17,7 +17,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rxfe_model.py",
-  "macros": [],
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/rxchan/settings.mk", "sdc": ["constraints/rxchan/flow.sdc"]},
   "goal": {"figure": "cells", "claimed": null},

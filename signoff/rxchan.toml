@@ -8,6 +8,11 @@ build = "build"
 synth = "$build/rxchan/synth/synth.v"
 def   = "$build/rxchan/3_2_place.def"
 
+# The partition is tested where it stands in the top, whose banks the bench
+# simulates with the kit's model.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ---------------------------------------------------------------- modes
 
 [[mode]]
