@@ -34,33 +34,47 @@ add_pdn_stripe -grid top_grid -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 8
 # Channels and streets are narrower than the TopMetal1 pitch, and straps
 # that reach a partition are dropped, so a gap may lack one supply and its
 # rows would float. Each gap gets a strap of every supply that no full
-# strap of the pattern above gives it, clear of those that it does.
-proc pattern_straps {west east} {
+# strap of the pattern above gives it. A pattern strap counts as full only
+# with the clearance to both edges. One that came within 0.84 um of u_chan3
+# was dropped, and with it a new strap of its net 3 um away and every row
+# of the east channel, so new straps keep three times the clearance from a
+# pattern strap of their own net and are placed first.
+proc pattern_straps {west east clearance} {
     set straps {}
     foreach {net first} {VSS 10.0 VDD 40.0} {
-        for {set center $first} {$center < $east} {set center [expr {$center + 60.0}]} {
-            if {$center - 5.0 >= $west && $center + 5.0 <= $east} {
-                lappend straps [list $net $center 5.0]
-            }
+        for {set center $first} {$center < $east + 5.0} {set center [expr {$center + 60.0}]} {
+            if {$center + 5.0 <= $west} continue
+            set full [expr {$center - 5.0 - $clearance >= $west && $center + 5.0 + $clearance <= $east}]
+            lappend straps [list $net $center 5.0 $full]
         }
     }
     return $straps
 }
 
 proc fill_gap {west east die_width} {
-    set straps    [pattern_straps $west $east]
     set half      1.0
     set clearance 2.0
     set edge      6.0
+    set straps    [pattern_straps $west $east $clearance]
+    set needed    {}
     foreach net {VDD VSS} {
-        if {[lsearch -index 0 $straps $net] >= 0} continue
+        set own [lsearch -all -inline -index 0 $straps $net]
+        if {[lsearch -index 3 $own 1] >= 0} continue
+        if {[llength $own]} {
+            set needed [linsert $needed 0 $net]
+        } else {
+            lappend needed $net
+        }
+    }
+    foreach net $needed {
         set found ""
         for {set center [expr {$west + $edge + $half}]} {$center <= $east - $edge - $half} \
                 {set center [expr {$center + 0.5}]} {
             set clear 1
             foreach strap $straps {
-                lassign $strap - other other_half
-                if {abs($center - $other) < $other_half + $half + $clearance} {
+                lassign $strap other_net other other_half
+                set gap [expr {$other_net eq $net ? 3 * $clearance : $clearance}]
+                if {abs($center - $other) < $other_half + $half + $gap} {
                     set clear 0
                 }
             }
@@ -74,7 +88,7 @@ proc fill_gap {west east die_width} {
         }
         add_pdn_stripe -grid top_grid -layer TopMetal1 -width [expr {2 * $half}] -pitch $die_width \
             -offset $found -number_of_straps 1 -nets $net
-        lappend straps [list $net $found $half]
+        lappend straps [list $net $found $half 1]
     }
 }
 
