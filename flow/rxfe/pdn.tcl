@@ -31,50 +31,41 @@ add_pdn_stripe -grid top_grid -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid top_grid -layer TopMetal1 -width 10.0 -pitch 60.0 -offset 10.0
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 8.0
 
-# Channels and streets are narrower than the TopMetal1 pitch, and straps
-# that reach a partition are dropped, so a gap may lack one supply and its
-# rows would float. Each gap gets a strap of every supply that no full
-# strap of the pattern above gives it. A pattern strap counts as full only
-# with the clearance to both edges. One that came within 0.84 um of u_chan3
-# was dropped, and with it a new strap of its net 3 um away and every row
-# of the east channel, so new straps keep three times the clearance from a
-# pattern strap of their own net and are placed first.
-proc pattern_straps {west east clearance} {
+# Channels and streets are narrower than the TopMetal1 pitch, so a gap may
+# lack one supply and its rows would float. The partition grid cuts every
+# strap that comes within its halo of a partition, as one that came 0.84 um
+# from u_chan3 was dropped with every row of the east channel. Each gap then
+# gets a strap of every supply that no remaining pattern strap gives it,
+# clear of those that remain. The halo can be no wider than the rows' own.
+set partition_halo $::env(MACRO_HALO)
+
+proc pattern_straps {west east west_partition east_partition} {
     set straps {}
     foreach {net first} {VSS 10.0 VDD 40.0} {
-        for {set center $first} {$center < $east + 5.0} {set center [expr {$center + 60.0}]} {
+        for {set center $first} {$center - 5.0 < $east} {set center [expr {$center + 60.0}]} {
             if {$center + 5.0 <= $west} continue
-            set full [expr {$center - 5.0 - $clearance >= $west && $center + 5.0 + $clearance <= $east}]
-            lappend straps [list $net $center 5.0 $full]
+            if {$west_partition && $center - 5.0 < $west + $::partition_halo} continue
+            if {$east_partition && $center + 5.0 > $east - $::partition_halo} continue
+            lappend straps [list $net $center 5.0]
         }
     }
     return $straps
 }
 
-proc fill_gap {west east die_width} {
+proc fill_gap {west east west_partition east_partition die_width} {
+    set straps    [pattern_straps $west $east $west_partition $east_partition]
     set half      1.0
     set clearance 2.0
     set edge      6.0
-    set straps    [pattern_straps $west $east $clearance]
-    set needed    {}
     foreach net {VDD VSS} {
-        set own [lsearch -all -inline -index 0 $straps $net]
-        if {[lsearch -index 3 $own 1] >= 0} continue
-        if {[llength $own]} {
-            set needed [linsert $needed 0 $net]
-        } else {
-            lappend needed $net
-        }
-    }
-    foreach net $needed {
+        if {[lsearch -index 0 $straps $net] >= 0} continue
         set found ""
         for {set center [expr {$west + $edge + $half}]} {$center <= $east - $edge - $half} \
                 {set center [expr {$center + 0.5}]} {
             set clear 1
             foreach strap $straps {
-                lassign $strap other_net other other_half
-                set gap [expr {$other_net eq $net ? 3 * $clearance : $clearance}]
-                if {abs($center - $other) < $other_half + $half + $gap} {
+                lassign $strap - other other_half
+                if {abs($center - $other) < $other_half + $half + $clearance} {
                     set clear 0
                 }
             }
@@ -88,7 +79,7 @@ proc fill_gap {west east die_width} {
         }
         add_pdn_stripe -grid top_grid -layer TopMetal1 -width [expr {2 * $half}] -pitch $die_width \
             -offset $found -number_of_straps 1 -nets $net
-        lappend straps [list $net $found $half 1]
+        lappend straps [list $net $found $half]
     }
 }
 
@@ -102,10 +93,10 @@ set center [lmap inst [$block getInsts] {
     if {[ord::dbu_to_microns [$box yMin]] > 10.0} continue
     list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
 }]
-fill_gap [lindex $partitions 0 1] [lindex $partitions 1 0] $die_width
-fill_gap [lindex $partitions 1 1] [lindex $center 0 0]     $die_width
-fill_gap [lindex $center 0 1]     [lindex $partitions 2 0] $die_width
-fill_gap [lindex $partitions 2 1] [lindex $partitions 3 0] $die_width
+fill_gap [lindex $partitions 0 1] [lindex $partitions 1 0] 1 1 $die_width
+fill_gap [lindex $partitions 1 1] [lindex $center 0 0]     1 0 $die_width
+fill_gap [lindex $center 0 1]     [lindex $partitions 2 0] 0 1 $die_width
+fill_gap [lindex $partitions 2 1] [lindex $partitions 3 0] 1 1 $die_width
 
 # Each rail joins a strap through a via stack two cuts wide. A stack as wide
 # as the strap would close a strap's width of vertical tracks at every row.
@@ -129,7 +120,7 @@ add_pdn_connect -grid bank_grid -layers {Metal5 TopMetal1}
 # Partitions
 # -----------------------------------------------------------------------------
 
-define_pdn_grid -name partition_grid -macro -cells rxchan -voltage_domains CORE
+define_pdn_grid -name partition_grid -macro -cells rxchan -voltage_domains CORE -halo $partition_halo
 add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 
 pdngen -dont_add_pins
