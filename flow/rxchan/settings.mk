@@ -6,8 +6,12 @@
 # Floorplan
 # -----------------------------------------------------------------------------
 
+# The aspect (core width to height) is the one that the top's arrangement
+# needs, where two pairs of partitions and the bank column between them span
+# the die. The top's macro script reports the outline that balances its
+# margins (532 x 1,101 um at commit ab3f3e6), and this gives 530.88 x 1,103.76.
 UTILIZATION   ?= 0.58
-ASPECT        ?= 785:880
+ASPECT        ?= 100:209
 CORE_MARGIN   ?= 3.78
 SIGNAL_LAYERS ?= Metal2-Metal4
 
