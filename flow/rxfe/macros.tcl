@@ -74,13 +74,18 @@ set partition_top [expr {$row_y + $partition_height}]
 # Streets and centre column
 # -----------------------------------------------------------------------------
 
-set west_street_x  [expr {$core_west + $pair_width}]
-set center_x       [snap_up [expr {$west_street_x + $::env(WEST_STREET)}] $site_width $core_west]
-set east_street_x  [expr {$center_x + $bank_width}]
-set east_pair_x    [dict get $partition_x 2]
-set east_street    [expr {$east_pair_x - $east_street_x}]
-if {$east_street < $::env(EAST_STREET_MIN)} {
-    error [format "east street %.2f um is below its track budget of %s um" $east_street $::env(EAST_STREET_MIN)]
+# The centre column stands midway between the pairs. Every vertical wire
+# into its lower banks passes one of the two streets, and the router spreads
+# them over both, so neither street is made wider than the other.
+set west_street_x [expr {$core_west + $pair_width}]
+set east_pair_x   [dict get $partition_x 2]
+set center_x      [snap_down [expr {($west_street_x + $east_pair_x - $bank_width) / 2.0}] $site_width $core_west]
+set east_street_x [expr {$center_x + $bank_width}]
+set west_street   [expr {$center_x - $west_street_x}]
+set east_street   [expr {$east_pair_x - $east_street_x}]
+if {min($west_street, $east_street) < $::env(STREET_MIN)} {
+    error [format "streets of %.2f and %.2f um are below their track budget of %s um" \
+        $west_street $east_street $::env(STREET_MIN)]
 }
 
 # -----------------------------------------------------------------------------
@@ -135,16 +140,16 @@ if {$band_a < $::env(BAND_A_MIN)} {
 }
 
 # The partition outline comes from the partition's own flow. Report the
-# outline of the same area that would leave band A and the east street
-# equal margins over their minimums, as the aspect to give that flow.
+# outline of the same area that would leave band A and the streets equal
+# margins over their minimums, as the aspect to give that flow.
 set partition_area [expr {$partition_width * $partition_height}]
 set narrow [expr {0.5 * $partition_width}]
 set wide   [expr {1.5 * $partition_width}]
 for {set step 0} {$step < 60} {incr step} {
     set width  [expr {($narrow + $wide) / 2.0}]
-    set street [expr {$core_east - $core_west - 4 * $width - 2 * $channel - $bank_width - ($center_x - $west_street_x)}]
+    set street [expr {($core_east - $core_west - 4 * $width - 2 * $channel - $bank_width) / 2.0}]
     set band   [expr {$row1_y - $row_y - $partition_area / $width}]
-    if {$street - $::env(EAST_STREET_MIN) > $band - $::env(BAND_A_MIN)} {
+    if {$street - $::env(STREET_MIN) > $band - $::env(BAND_A_MIN)} {
         set narrow $width
     } else {
         set wide $width
@@ -153,10 +158,14 @@ for {set step 0} {$step < 60} {incr step} {
 puts [format "macros: a partition outline of %.2f x %.2f um would leave %.2f um over both minimums" \
     $width [expr {$partition_area / $width}] [expr {$band - $::env(BAND_A_MIN)}]]
 
+# The north columns stand at the die's edges. The free corridors over the
+# pairs then lie beside the centre column, where the logic that they hold
+# works with the centre band, and global routing overflowed a fifth less
+# than with the corridors at the edges.
 set column_x [dict create \
-    west   [expr {$west_street_x - $bank_width}] \
+    west   $core_west \
     center $center_x \
-    east   $east_pair_x]
+    east   [expr {$core_east - $bank_width}]]
 
 dict for {index slot} $bank_slots {
     lassign $slot column row_index
@@ -169,7 +178,7 @@ dict for {index slot} $bank_slots {
 }
 
 puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band A %.2f um (%.2f um in the centre), band C %.2f um, lower centre bands %.2f um" \
-    $partition_width $partition_height [expr {$center_x - $west_street_x}] $east_street \
+    $partition_width $partition_height $west_street $east_street \
     $band_a $center_band [expr {$row3_y - $band_c_bottom}] $lower_band]
 
 # -----------------------------------------------------------------------------

@@ -66,32 +66,41 @@ set_io_pin_constraint -region bottom:[edge_span $chan1_east [expr {$chan1_east +
 # North edge
 # -----------------------------------------------------------------------------
 
-# Bus inputs come down the outer corridors beside the north bank columns.
-set txp_in_west [lmap bit $txp_low {format "txp_in\[%d\]" $bit}]
-set txp_in_east [lmap bit $txp_low {format "txp_in\[%d\]" [expr {$bit + 64}]}]
-set corridor_west $die_width
-set corridor_east 0.0
+# North bank columns by their west edge, each with its banks' spans in y
+set columns {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rxchan"} continue
-    set box [$inst getBBox]
-    if {[ord::dbu_to_microns [$box yMin]] < $partition_top} continue
-    set corridor_west [expr {min($corridor_west, [ord::dbu_to_microns [$box xMin]])}]
-    set corridor_east [expr {max($corridor_east, [ord::dbu_to_microns [$box xMax]])}]
+    lassign [instance_box [$inst getName]] west south east north
+    if {$south < $partition_top} continue
+    set bank_width [expr {$east - $west}]
+    dict lappend columns [format %.2f $west] [list $south $north]
 }
-set_io_pin_constraint -region top:[edge_span 10 [expr {$corridor_west - 10}]] \
+set north_columns [lsort -real [dict keys $columns]]
+
+# Bus inputs come down the corridors between the north columns and the
+# centre column.
+set txp_in_west [lmap bit $txp_low {format "txp_in\[%d\]" $bit}]
+set txp_in_east [lmap bit $txp_low {format "txp_in\[%d\]" [expr {$bit + 64}]}]
+lassign $north_columns west_column center_column east_column
+set_io_pin_constraint -region top:[edge_span [expr {$west_column + $bank_width + 10}] [expr {$center_column - 10}]] \
     -group -order -pin_names $txp_in_west
-set_io_pin_constraint -region top:[edge_span [expr {$corridor_east + 10}] [expr {$die_width - 10}]] \
+set_io_pin_constraint -region top:[edge_span [expr {$center_column + $bank_width + 10}] [expr {$east_column - 10}]] \
     -group -order -pin_names $txp_in_east
 
 # -----------------------------------------------------------------------------
 # East and west edges
 # -----------------------------------------------------------------------------
 
-# Both side edges are partition walls below the partition top, so their
-# pins go above it.
-set side_span [edge_span [expr {$partition_top + 10}] [expr {$die_height - 10}]]
-set_io_pin_constraint -region right:$side_span -pin_names [port_names {out_* dl_* tck trst_n tms tdi tdo}]
-set_io_pin_constraint -region left:$side_span  -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
+# Below the partition top both side edges are partition walls, and above
+# it the north columns stand against them, so side pins face band A and
+# band C only.
+set levels [lsort -real -index 0 [dict get $columns $west_column]]
+set band_a [edge_span [expr {$partition_top + 2}] [expr {[lindex $levels 0 0] - 2}]]
+set band_c [edge_span [expr {[lindex $levels 1 1] + 2}] [expr {[lindex $levels 2 0] - 2}]]
+set_io_pin_constraint -region right:$band_a -pin_names [port_names {out_*}]
+set_io_pin_constraint -region right:$band_c -pin_names [port_names {dl_* tck trst_n tms tdi tdo}]
+set_io_pin_constraint -region left:$band_a  -pin_names [port_names {test_mode scan_en scan_in*}]
+set_io_pin_constraint -region left:$band_c  -pin_names [port_names {scan_out*}]
 
 # -----------------------------------------------------------------------------
 # Every port on exactly one edge

@@ -19,8 +19,7 @@ SIGNAL_LAYERS     ?= Metal2-Metal5
 # Distances in um
 SOUTH_BAND        ?= 0
 PARTITION_CHANNEL ?= 26
-WEST_STREET       ?= 34
-EAST_STREET_MIN   ?= 69
+STREET_MIN        ?= 48
 BAND_C            ?= 30
 BAND_A_MIN        ?= 36
 LOWER_BAND        ?= 45
