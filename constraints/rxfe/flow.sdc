@@ -21,3 +21,9 @@ source constraints/rxfe/common.sdc
 set test_budget [expr {0.40 * $clk_period}]
 set_input_delay {*}$core -max $test_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0.0          [get_ports scan_en]
+
+# scan_en changes only while every clock runs at the 40 ns shift period, so
+# its paths get five core cycles, and hold stays at the launch edge. Timed at
+# one core cycle, its tree across the die was the worst path of the layout.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold  4 -from [get_ports scan_en]
