@@ -1,0 +1,21 @@
+# =============================================================================
+# global_route.tcl : global route trial of the placed top
+# =============================================================================
+
+set stage_name 5_1_global_route
+set stage_input $::env(BUILD_DIR)/3_2_place.odb
+source flow/common/load.tcl
+
+# Every layer keeps 30% of its tracks back, so that a full edge is a street
+# or band at the 70% use that its track budget allows.
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+global_route -allow_congestion -verbose \
+    -guide_file $reports/5_1_global_route.guide \
+    -congestion_report_file $reports/5_1_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+write_def $build/$stage_name.def
