@@ -42,12 +42,31 @@ rxfe_place_1         7a93d34  global route,     -          -           -        
                               global placement
 rxfe_place_1         7a93d34  global route,     -9.27      -           -          249,180   -      683,827
                               placement
+rxchan_place_4       8a9d0c0  floorplan         -          -           -          -         -      332,440
+rxchan_place_4       8a9d0c0  placement         +0.869     0.000       +0.281     -         -      348,539
+rxfe_place_2         0a97f67  placement         -2.642     -507.0      -          -         -      700,785
+rxfe_place_2         0a97f67  global route      -1.923     -262.1      -          132,582   -      700,785
+rxfe_place_2         f2a9f89  placement         -2.189     -8.8        -          -         -      533,091
+rxfe_place_2         da4e84f  placement         +0.146     0.000       -          -         -      527,878
+rxfe_place_2         da4e84f  global route      -1.364     -23.8       -          105,547   -      527,878
+rxfe_place_3         77bf1e9  placement         -0.365     -2.4        -          -         -      531,739
+rxfe_place_3         77bf1e9  global route      -0.987     -29.1       -          104,169   -      531,739
+rxfe_place_3         0edc170  placement         -0.052     -0.1        -          -         -      542,132
+rxfe_place_3         0edc170  global route      -0.458     -3.3        -          81,439    -      542,132
+rxfe_place_3         51af1dc  floorplan         -          -           -          -         -      483,095
+rxfe_place_3         51af1dc  placement         +0.521     0.000       -          -         -      549,531
+rxfe_place_3         51af1dc  global route      -0.447     -2.3        -          63,918    -      549,531
 ===================  =======  ================  =========  ==========  =========  ========  =====  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
-buffers. The top's areas are its own cells, without partitions and banks. The floorplan area counts every flop as its scan twin. The global route of
-run 3 was a trial by hand outside the flow. DRC counts follow from detailed
-routing, which has not run yet.
+buffers. The top's areas are its own cells, without partitions and banks.
+The floorplan area counts every flop as its scan twin. The global route of
+the partition's run 3 was a trial by hand outside the flow. The top's
+global routes from run 2 on come from ``flow/rxfe/global_route.tcl``, with
+30% of every layer held back. The top's run at 77bf1e9 had the RTL of
+da4e84f, since the registered lanes landed after it was synthesized, and
+the runs from 0edc170 on have the registered lanes. DRC counts follow from
+detailed routing, which has not run yet.
 
 2 Records
 =========
@@ -65,6 +84,9 @@ Record                     Decision
 ``rxfe_crossings_1.rst``   crossing entries of the top
 ``rxfe_floorplan_1.rst``   outline and bank arrangement of the top
 ``rxfe_place_1.rst``       congestion of the top's bands and streets
+``rxchan_place_4.rst``     partition outline for the top's arrangement
+``rxfe_place_2.rst``       crosstalk buffers and the test_mode paths
+``rxfe_place_3.rst``       east channel rows, bank columns, what blocks routing
 =========================  ==================================================
 
 3 Stage run times
