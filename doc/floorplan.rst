@@ -13,21 +13,26 @@ The die of rxfe is a 2:1 rectangle sized from the measured cell areas. The
 four channel partitions stand on the south edge in two pairs, ``u_chan0``
 and ``u_chan1`` at the west end and ``u_chan2`` and ``u_chan3`` at the east
 end, with a 26 um channel inside each pair. The 16 banks stand in three
-columns. A centre column of ten banks runs the full height between the
-pairs, and a column of three banks stands over each pair. Two streets
-flank the centre column and carry the vertical wires past the banks. Band
-A runs across the die over the partitions and holds the result queues and
-the collars of the lowest bank row. In the centre column it widens into
-the centre band, which holds the queue heads, the arbiters, the crossbar
-and the drain. Band C runs across the die between the two upper bank
-rows.
+columns. A centre column of ten banks runs the full height midway between
+the pairs, and a column of three banks stands over each pair at the die's
+west and east edges. Two equal streets flank the centre column and carry
+the vertical wires past its lower banks. Band A runs across the die over
+the partitions and holds the result queues and the collars of the lowest
+north bank row. In the centre column it widens into the centre band, which
+holds the queue heads, the arbiters, the crossbar and the drain. Band C
+runs across the die between the two upper bank rows. Between each north
+column and the centre column a corridor over the pair holds the rest of
+the top's logic.
+
+.. image:: images/rxfe_placed.png
+   :width: 600
 
 The scripts that build it are ``flow/rxfe/floorplan.tcl`` (outline),
 ``macros.tcl`` (partitions, banks and halos), ``pins.tcl`` and
 ``pdn.tcl``, with their settings in ``flow/rxfe/settings.mk``. Every size
 below is computed by these scripts from the netlist and the macro views.
 The figures in this document come from a synthesis of the RTL at commit
-7a93d34.
+ab3f3e6, which registers the write lanes.
 
 2 Outline
 =========
@@ -61,23 +66,23 @@ cell and at the measured synthesis.
 ====================================  ===============  ===============
 Figure                                Plan estimate    Synthesis
 ====================================  ===============  ===============
-Partition cells                       16,000           16,204
-Partition cell area (scan flops)      400,000 um2      331,874 um2
-Partition outline                     689,655 um2      584,907 um2
-Top cells                             13,000           17,834
-Top cell area (scan flops)            325,000 um2      457,183 um2
-Top free area at 53%                  613,208 um2      862,610 um2
+Partition cells                       16,000           16,227
+Partition cell area (scan flops)      400,000 um2      332,440 um2
+Partition outline                     689,655 um2      585,963 um2
+Top cells                             13,000           17,993
+Top cell area (scan flops)            325,000 um2      483,095 um2
+Top free area at 53%                  613,208 um2      911,500 um2
 Bank outlines (16)                    1,490,889 um2    1,490,889 um2
-Core area                             4.863 mm2        4.693 mm2
-Core                                  3,118.6 x        3,065.76 x
-                                      1,559.3 um       1,530.90 um
-Die                                   -                3,065.76 x
-                                                       1,535.94 um
+Core area                             4.863 mm2        4.746 mm2
+Core                                  3,118.6 x        3,084.96 x
+                                      1,559.3 um       1,538.46 um
+Die                                   -                3,084.96 x
+                                                       1,543.50 um
 Top utilization                       53.0%            53.0%
 ====================================  ===============  ===============
 
 The measured partition is 17% smaller than the estimate and the measured top
-41% larger, so the free area beside the macros grows from 12.6% to 18.4% of
+49% larger, so the free area beside the macros grows from 12.6% to 19.2% of
 the core. The arrangement in section 3 fits the measured outline and not
 the estimated one.
 
@@ -90,8 +95,9 @@ the estimated one.
 Banks block Metal1 to Metal4, so every bank row needs a collar band on its
 pin edge and every crossing of the bank array needs a street. The following
 arrangements were sized against both outlines with a 40 um band between
-facing bank rows (two collars take 36.4 um at 53%, section 5), a 40 um
-band A over the partitions and 45 um streets between bank columns.
+facing bank rows (two collars take 37.6 um at 53%, section 5), a 40 um
+band A over the partitions and 45 um streets between bank columns. The
+synthesis column is that of commit 7a93d34, whose die was 19 um narrower.
 
 =====================================================  ==========  ==========
 Arrangement                                            Plan        Synthesis
@@ -111,10 +117,17 @@ them need 1,569 um, more than either die height, so turned banks fit only
 in one row. With the estimated areas no arrangement holds all 16 banks,
 because the partitions take 56.7% of the core. With the measured areas a
 full-height column holds ten banks and two columns of three stand over the
-partitions. The full-height column is put between two pairs of partitions
-rather than at an edge. The lanes and the read return then split between
-two streets, clk and rst_n enter at the foot of the centre, and the outer
-north corridors stay free for the pass-through bus and the side pins.
+partitions.
+
+The full-height column is put midway between the two pairs rather than at
+an edge. The lanes and the read return then split between two streets of
+equal width, and clk and rst_n enter at the foot of the centre. The two
+north columns stand at the die's edges. The free corridors over the pairs
+then lie beside the centre column, so that the frame control, the
+configuration registers, the downlink FIFO and the result queues that the
+placer puts there are close to the centre band. With the corridors at the
+die's edges their wires ran the length of band A and over the partitions,
+and global routing overflowed a fifth more.
 
 3.2 Regions
 -----------
@@ -128,23 +141,24 @@ Region                   Size (um)              Content
 South margin             3.78, below the core   ADC and txp_out wires from the
                                                 pins to the partitions and
                                                 channels
-Partitions               529.92 x 1,103.76      ``u_chan0`` to ``u_chan3`` on the
+Partitions               530.88 x 1,103.76      ``u_chan0`` to ``u_chan3`` on the
                                                 core's south edge, channels of
                                                 26.00
-Streets                  34.00 (west),          crossing wires of the centre
-                         75.60 (east)           column, repair buffers
+Streets                  62.32 (west),          crossing wires of the centre
+                         62.64 (east)           column, repair buffers
 Centre column, lower     3 facing pairs,        banks 0 to 5 with their collars
                          bands of 45.36
-Centre band              174.02                 bank 6 and 7 collars, queue
+Centre band              181.58                 bank 6 and 7 collars, queue
                                                 heads, arbiters, crossbar, drain
-Band A                   37.80                  queues, row 1 collars, bus stage
+Band A                   45.36                  queues, row 1 collars, bus jog
 North rows 1 and 2       237.56                 banks 12, 7, 13 (row 1) and
                                                 10, 8, 14 (row 2), back to back
 Band C                   30.24                  collars of rows 2 and 3
 North row 3              118.78                 banks 11, 9, 15 at the north
                                                 edge of the core
-North corridors          301.36 wide            txp_in, first bus stage, side
-                                                pins, output at the east end
+Corridors                365.60 (west),         txp_in, first bus stage, frame
+                         365.92 (east)          control, configuration,
+                                                downlink, queues
 =======================  =====================  ==================================
 
 Banks 2j and 2j+1 share a band wherever the column allows it, so each MBIST
@@ -161,30 +175,38 @@ cut 1 um around every macro, which is the halo that the floorplan check
 holds. The halos are the only keep-outs. Soft blockages over the streets
 and channels were tried and dropped, because the logic that they kept out
 crowded the bands and the placed top routed with a third more overflow.
+Partial blockages that held the channels to 20% or the streets and
+channels to 40% of placement density routed worse as well.
 
 3.4 Partition outline
 ---------------------
 
-The top needs partitions 529.92 um wide and 1,103.76 um tall. The partition
-flow gives this with an aspect of 100:209 (width to height) for its core.
-After each synthesis ``macros.tcl`` also reports the outline of the same
-area that leaves band A and the east street equal margins (530.71 x
-1,102.12 um, 3.44 um each, at commit 7a93d34), which is the aspect to
-give the partition flow.
-With the plan's 785:880 the two pairs and the centre column need 3,724 um
-before the streets, against a die 3,066 um wide, and the floorplan stops
-with an error.
+The partition flow gives an outline of 530.88 x 1,103.76 um with an aspect
+of 100:209 (width to height) for its core. After each synthesis
+``macros.tcl`` also reports the outline of the same area that leaves band A
+and the streets equal margins over their minimums (532.14 x 1,101.15 um,
+11.97 um each, at commit ab3f3e6), which is the aspect to give the partition
+flow. With the plan's 785:880 the two pairs and the centre column need
+3,724 um before the streets, against a die 3,085 um wide, and the floorplan
+stops with an error.
 
 4 Track Budget
 ==============
 
 Vertical wires use Metal2 and Metal4 at 0.48 um pitch, 4.17 tracks per um,
 and a street is budgeted at no more than 70% of its tracks. The lower seven
-banks of the centre column stand beside the partitions and are reached
-only through the streets. The west street carries lanes 0 and 1, and the
-east street carries lanes 2 and 3 with everything that comes from or goes
-to the drain and the MBIST controller. The north banks, banks 7 to 9 and
-the bus are reached through bands A and C and the north corridors.
+banks of the centre column (0 to 6) stand beside the partitions and are
+reached only through the streets, since Metal5 runs east-west over the
+banks. The north banks and the bus are reached through bands A and C and
+the corridors.
+
+The streets' budget counts the signals that the lower centre column needs
+when its read return leaves it as one 64-bit word: the four lanes
+(4 x 41), the grants of its seven banks (7 x 3), the read return (64), the
+read request (13), the BIST controls and fail flags (24), and clock,
+resets, scan enable and one scan chain (4), 290 in all. Split over two
+streets that is 145 signals each, which needs 50 um at 70%
+(``STREET_MIN``).
 
 The following table gives the budget of every vertical path.
 
@@ -192,56 +214,62 @@ The following table gives the budget of every vertical path.
 Path                         Width    Tracks  Signals                   Count    Use
                              (um)
 ===========================  =======  ======  ========================  =======  =====
-West street                  34.00    141     lanes 0 and 1 (2 x 47),   99       70%
-                                              clk, reset, scan_en,
-                                              one scan chain
-East street                  75.60    315     lanes 2 and 3 (2 x 47),   200      63%
-                                              read request 13, read
-                                              return 64, BIST 17,
-                                              BIST fail 7, clk, reset,
-                                              scan_en, one scan chain
+Street (each)                62.32    260     half of the 290 above     145      56%
 Partition channel (each)     26.00    108     txp_out half (64)         64       65%
-North corridor (each)        301.36   1,255   txp_in half (64), pins    < 150    < 12%
+Corridor (each)              365.60   1,523   txp_in half (64), pins    < 150    < 10%
 ===========================  =======  ======  ========================  =======  =====
 
-A lane is 47 bits: valid, granted, bank (4), word (8), half and data (32).
-The bus enters over the north corridors, 64 bits in each, takes its first
-stage there, jogs along band A to the partition channel of its pair and
-leaves through the south band, so it never uses a street.
+The budget does not hold for the RTL as it stands. Its read return ORs all
+16 banks' 64-bit captures in one tree, and the placer puts the write select
+of every bank beside the crossbar, so that about 270 select outputs run to
+the banks' pins. In the last placement 559 nets cross the streets under
+bank 6 and 171 more cross the banks, where no vertical track exists, against
+365 tracks at 70% (``runs/rxfe_place_3.rst``).
+
+A lane is 41 bits: word (8), half and data (32), with the valid bit and
+lane number registered beside each arbiter. The bus enters over the
+corridors, 64 bits in each, takes its first stage there, jogs along band A
+to the partition channel of its pair and leaves through the south margin,
+so it never uses a street.
 
 Horizontal wires use Metal3 and Metal5 at 0.42 um pitch, 4.76 tracks per
-um. Band A has 180 tracks at its 37.80 um, and Metal5 over the row 1 banks
-adds about 220 once the bank straps are taken off. The lanes to the north
-columns cross on Metal5 over the banks.
+um. Band A has 216 tracks at its 45.36 um, and Metal5 over the row 1 banks
+adds about 220 once the bank straps are taken off. Between 140 and 170 nets
+cross band A in the last placement, against 151 tracks at 70% in the band
+itself.
 
 5 Bands and Channels
 ====================
 
-A collar holds 71 flops and about 320 gates, 7,577 um2 with scan flops,
-which takes 18.2 um of a 784.48 um bank edge at 53%. The following table
-gives the band heights against the collars they hold.
+A collar holds about 340 cells, 7,800 um2 with scan flops, which takes
+18.8 um of a 784.48 um bank edge at 53%. The following table gives the band
+heights against the collars they hold.
 
 =====================  ========  =======  =================  ===========================
 Band                   Height    Collars  Collars at 53%     Rest of the band
                        (um)               (um)
 =====================  ========  =======  =================  ===========================
-Lower centre bands     45.36     2        36.4               collar wiring
-Centre band            177.80    2        36.4               queue heads, arbiters,
+Lower centre bands     45.36     2        37.6               collar wiring
+Centre band            181.58    2        37.6               queue heads, arbiters,
                                                              crossbar, drain
-Band A                 37.80     1        18.2               queues, partition pins,
+Band A                 45.36     1        18.8               queues, partition pins,
                                                              bus jog
-Band C                 30.24     2        36.4               none
+Band C                 30.24     2        37.6               none
 =====================  ========  =======  =================  ===========================
 
 Band C is the tightest of them, and the top utilization rule leaves it no
-more height. Its two collars fill 64% of its area. The lower centre bands
-are kept close to what their collars need, because wider bands draw the
-central logic below the partition tops and its wires through the streets.
+more height. Its two collars fill 66% of its area, so its collars cannot be
+held to the band by fences: with the placer's cell padding they need more
+than the band's rows. The lower centre bands are kept close to what their
+collars need, because wider bands draw the central logic below the
+partition tops and its wires through the streets.
 
 The partition channels are 26 um wide, under the limit of 30 um, and carry
 the bus and the TopMetal1 straps that feed the rows in them. Two 2 um
 straps and their via stacks take about 2.4 um of a channel's tracks, so the
-bus uses 64 of the 98 tracks left, 65%.
+bus uses 64 of the 98 tracks left, 65%. The placer also puts queue and
+crossbar cells in the channels' rows, whose 41 nets take the channel over
+its budget.
 
 6 Pins
 ======
@@ -258,12 +286,16 @@ South  txp_out[63:0], txp_out[127:64]                 under the west and east
                                                       partition channels
 South  clk, rst_n                                     foot of the west street
 North  txp_in[63:0], txp_in[127:64]                   over the west and east
-                                                      north corridors
-East   out_*, dl_*, tck, trst_n, tms, tdi, tdo        above the partition tops
-West   test_mode, scan_en, scan_in, scan_out          above the partition tops
+                                                      corridors
+East   out_*                                          band A
+East   dl_*, tck, trst_n, tms, tdi, tdo               band C
+West   test_mode, scan_en, scan_in                    band A
+West   scan_out                                       band C
 =====  =============================================  ==========================
 
-Vertical pins are on Metal2 and Metal4 and horizontal pins on Metal3.
+Below the partition top both side edges are partition walls, and above it
+the north columns stand against them, so side pins face band A and band C
+only. Vertical pins are on Metal2 and Metal4 and horizontal pins on Metal3.
 
 7 Power Grid
 ============
@@ -294,6 +326,14 @@ of the banks join VDD and VSS. Each bank gets its own grid of Metal5
 straps with vias down to its Metal4 pins and up to TopMetal1. Each
 partition gets a grid with TopVia2 only, from the top's TopMetal2 straps
 to its TopMetal1 supply pins.
+
+The partition grid has the rows' halo of 1 um, which cuts every TopMetal1
+pattern strap that comes that close to a partition. A channel or street
+that is then left without a full strap of a supply gets a 2 um strap of
+it, 6 um or more from the partition edges and 2 um clear of the pattern
+straps that remain. Without the halo a pattern strap 0.84 um from
+``u_chan3`` was dropped together with the gap strap beside it, and the grid
+builder removed every row of the east channel.
 
 7.2 Taps
 --------
@@ -342,13 +382,25 @@ one channel, under 1 mA.
 8 Margins
 =========
 
-The arrangement fits with small margins. Band A is 1.8 um over its 36 um
-minimum and the east street 6.6 um over its 69 um budget. For each 1% of
-top cell area the die width moves by about 2.9 um and its height by about
-1.5 um, and band A moves in whole rows, so a top cell area about 1% smaller
-takes band A under its minimum. The scripts then stop with an error. The
-partition aspect is chosen again so that both margins are positive, and
-where no aspect gives that, the arrangement must change.
+The following table gives the margins of the arrangement at commit ab3f3e6.
 
-Global routing of the placed top does not close yet. The causes and the
-changes that follow are recorded in ``runs/rxfe_place_1.rst``.
+=====================  ==========  ==========  ==========
+Figure                 Size (um)   Minimum     Margin
+                                   (um)        (um)
+=====================  ==========  ==========  ==========
+Band A                 45.36       36          9.36
+Streets (narrower)     62.32       50          12.32
+Partition channels     26.00       -           4.00 under
+                                               the limit
+=====================  ==========  ==========  ==========
+
+For each 1% of top cell area the die width moves by about 2.9 um and its
+height by about 1.5 um, and band A moves in whole rows. The scripts stop
+with an error when band A or a street falls under its minimum. The
+partition aspect is then chosen again so that both margins are positive,
+and where no aspect gives that, the arrangement must change.
+
+Global routing of the placed top does not close yet. The vertical demand
+into the lower centre column is about twice what the streets carry, as
+section 4 gives, and the causes and the changes tried are recorded in
+``runs/rxfe_place_3.rst``.
