@@ -14,26 +14,37 @@ cells, hardened once and placed four times) and the top `rxfe`, which holds
 the banks, the crossbar, the frame controller, the drain, the downlink, the
 TAP and the MBIST controller.
 
-The layout picture is added once the top is placed within its timing target.
+![rxfe placed, partitions as hard blocks, banks hatched](doc/images/rxfe_placed.png)
 
 ## Status
 
 This is the trial netlist. The RTL of both levels, the testbench, the
 reference model, the constraints of every mode and the flow through placement
-exist; nothing is routed and nothing is signed off. The figures below come
-from commit `HEAD` of this file's commit and from the runs named in
-[runs/README.rst](runs/README.rst).
+exist, and both levels are placed at 7.35 ns. Nothing is routed and nothing is
+signed off. The figures below come from the runs named in
+[runs/README.rst](runs/README.rst), each with its commit, and from the
+testbench at commit 3d54002 and later.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.35 ns, WNS >= 0 at sign-off | rxchan placed: +0.80 ns; rxfe placed: -6.97 ns (open) | rxchan_place_3, rxfe_place_1 |
+| Core clock, slow corner, placed | 7.35 ns, WNS at least -0.37 ns at placement | rxchan +0.869 ns, rxfe +0.521 ns | rxchan_place_4, rxfe_place_3 (51af1dc) |
+| Core clock at sign-off | WNS >= 0, setup and hold, every mode, slow and fast | not run | - |
+| Global routing of the top | no overflow | 63,918 tracks over (open) | rxfe_place_3 (51af1dc) |
 | Frame latency | at most 9 cycles | 8 cycles | testbench workload |
 | Drain of a frame | at most 4,096 cycles | 4,096 cycles | testbench workload |
 | Frames checked | at least 3 | 4 | testbench workload |
-| Partition cells | about 16,000 (12 taps) | 16,204 | rxchan_synth_1 |
-| Top cells | about 13,000 | 17,834 | rxfe_floorplan_1 |
-| Partition utilization | 58% | 58.0% at floorplan | rxchan_place_3 |
-| Top utilization | 53% | 53.0% at floorplan | rxfe_floorplan_1 |
+| Partition cells | about 16,000 (filter of 12 taps) | 16,204 | rxchan_synth_1 |
+| Top cells | about 13,000 | 18,013 | synthesis at ab3f3e6 |
+| Partition utilization | 58% | 58.0% at floorplan, 60.6% placed | rxchan_place_4 |
+| Top utilization | 53% | 53.0% at floorplan, 60.3% placed | rxfe_place_3 |
+| Outline | 2:1 | 3,084.96 x 1,543.50 um die | rxfe_place_3 |
+| Channels between partitions | at most 30 um | 26 um | rxfe_floorplan_1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | rxfe 24 of 30 (open), 17 of 20; rxchan passes | landing check |
+| Static IR drop, EM, clock width | 2% at 1.25 x peak, 80% of derated EM, 2 x width | not run | - |
+
+Open items are listed in [signoff/pending](signoff/pending). The filter
+length is 12 taps, the value within 8 to 16 that brings the partition nearest
+its planned size (12,136 cells at 8 taps, 19,337 at 16).
 
 ## Building
 
