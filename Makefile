@@ -16,7 +16,7 @@ ifeq ($(LEVEL),)
 
 .DEFAULT_GOAL := all
 
-STAGES := synth floorplan place_gp place abstract equiv check early clean
+STAGES := synth floorplan place_gp place cts global_route route fill final gds views abstract equiv check early clean
 
 define level_stage
 $(1).$(2):
@@ -108,8 +108,14 @@ FLOORPLAN_INPUTS := $(NETLIST) $(LOAD) flow/common/floorplan.tcl flow/common/tra
 PLACE_GP_INPUTS  := $(BUILD_DIR)/2_floorplan.odb $(LOAD) flow/common/place_gp.tcl \
                     flow/common/scan_stitch.tcl
 PLACE_INPUTS     := $(BUILD_DIR)/3_1_place_gp.odb $(LOAD) flow/common/place.tcl
+CTS_INPUTS       := $(BUILD_DIR)/3_2_place.odb $(LOAD) flow/common/cts.tcl
+GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(LOAD) flow/common/global_route.tcl
+ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(LOAD) flow/common/route.tcl
+FILL_INPUTS      := $(BUILD_DIR)/5_2_route.odb $(LOAD) flow/common/fill.tcl
+FINAL_INPUTS     := $(BUILD_DIR)/5_3_fill.odb $(LOAD) flow/common/final.tcl
+GDS_INPUTS       := $(BUILD_DIR)/6_final.def flow/common/gds.py
 
-.PHONY: FORCE synth floorplan place_gp place abstract equiv check early clean
+.PHONY: FORCE synth floorplan place_gp place cts global_route route fill final gds views abstract equiv check early clean
 
 # A stage runs again only when the content of its inputs or settings changes.
 # Each stamp holds their checksums and is rewritten only when these differ.
@@ -124,6 +130,12 @@ $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,place_gp,$(PLACE_GP_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,global_route,$(GRT_INPUTS)))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,fill,$(FILL_INPUTS)))
+$(eval $(call content_stamp,final,$(FINAL_INPUTS)))
+$(eval $(call content_stamp,gds,$(GDS_INPUTS)))
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -154,6 +166,47 @@ $(BUILD_DIR)/3_2_place.odb: $(STAMPS)/place.sha
 	$(call run_pnr,flow/common/place.tcl,$(LOGS)/3_2_place.log)
 
 # -----------------------------------------------------------------------------
+# Clock tree and routing
+# -----------------------------------------------------------------------------
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call run_pnr,flow/common/cts.tcl,$(LOGS)/4_cts.log)
+
+global_route: $(BUILD_DIR)/5_1_grt.odb
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	$(call run_pnr,flow/common/global_route.tcl,$(LOGS)/5_1_grt.log)
+
+route: $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
+	$(call run_pnr,flow/common/route.tcl,$(LOGS)/5_2_route.log)
+
+fill: $(BUILD_DIR)/5_3_fill.odb
+
+$(BUILD_DIR)/5_3_fill.odb: $(STAMPS)/fill.sha
+	$(call run_pnr,flow/common/fill.tcl,$(LOGS)/5_3_fill.log)
+
+# -----------------------------------------------------------------------------
+# Final timing and GDS
+# -----------------------------------------------------------------------------
+
+final: $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
+	$(call run_pnr,flow/common/final.tcl,$(LOGS)/6_final.log)
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
+
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	python3 flow/common/gds.py $(BUILD_DIR)/6_final.def $@ > $(LOGS)/6_final_gds.log 2>&1 || \
+	{ tail -20 $(LOGS)/6_final_gds.log; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Views for the level above
 # -----------------------------------------------------------------------------
 
@@ -169,6 +222,21 @@ $(BUILD_DIR)/abstract/$(TOP).lef: $(STAMPS)/abstract.sha
 	CORNER=fast $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/abstract_fast.log)
 	CORNER=typ  $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/abstract_typ.log)
 	CORNER=slow $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/abstract_slow.log)
+
+# The hand-off views come from the routed layout, with its tree and extracted
+# wires, one corner to a session.
+VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(LOAD) flow/common/abstract.tcl
+$(eval $(call content_stamp,views,$(VIEWS_INPUTS)))
+
+views: $(BUILD_DIR)/views/$(TOP).lef
+
+$(BUILD_DIR)/views/$(TOP).lef: export ABSTRACT_SOURCE = $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/views/$(TOP).lef: export VIEWS_DIR = $(BUILD_DIR)/views
+$(BUILD_DIR)/views/$(TOP).lef: export ABSTRACT_ROUTED = 1
+$(BUILD_DIR)/views/$(TOP).lef: $(STAMPS)/views.sha
+	CORNER=fast $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/views_fast.log)
+	CORNER=typ  $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/views_typ.log)
+	CORNER=slow $(call run_pnr,flow/common/abstract.tcl,$(LOGS)/views_slow.log)
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -17,19 +17,34 @@ foreach block $::env(BLOCK_LEFS) {
     read_lef $block
 }
 
-# Stages time at the slow corner. Timing views are written one corner to a
+# Stages up to placement time at the slow corner. From the clock tree on a
+# stage sets corners to {slow fast}, so that repair sees setup at the slow
+# corner and hold at the fast one. Timing views are written one corner to a
 # session, because a view written with several corners loaded takes the slow
 # clock-to-output.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro $::env(MACROS) {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+if {![info exists corners]} {
+    set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 }
-foreach block $::env(BLOCK_LIBS) {
-    read_liberty $block
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+
+foreach corner $corners {
+    set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+
+    read_liberty {*}$scope $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach macro $::env(MACROS) {
+        read_liberty {*}$scope $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+    }
+
+    # A block's views are named by corner, and the slow one stands for the
+    # others where they are missing.
+    foreach block $::env(BLOCK_LIBS) {
+        set view [string map [list _slow.lib _$corner.lib] $block]
+        read_liberty {*}$scope [expr {[file exists $view] ? $view : $block}]
+    }
 }
 
 if {[info exists stage_input] && [file extension $stage_input] eq ".odb"} {

@@ -29,6 +29,24 @@ SCAN_CHAIN_LIMIT ?= 1000
 PLACE_DENSITY ?= 0.66
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Cluster size and diameter in sinks and um, skew and hold margin in ns
+CTS_CLUSTER_SIZE     ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_MAX_SKEW         ?= 0.10
+HOLD_MARGIN          ?= 0.05
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global routing
+LAYER_ADJUSTMENTS ?= Metal2:0.60 Metal3:0.15 Metal4:0.15
+ANTENNA_MARGIN    ?= 30
+
+# -----------------------------------------------------------------------------
 # Floorplan check
 # -----------------------------------------------------------------------------
 

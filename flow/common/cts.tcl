@@ -1,0 +1,96 @@
+# =============================================================================
+# cts.tcl : clock tree, clock net rules and repair
+# =============================================================================
+
+set stage_name 4_cts
+set stage_input $::env(BUILD_DIR)/3_2_place.odb
+set corners {slow fast}
+source flow/common/load.tcl
+source flow/common/checks.tcl
+
+check_constraints_matched $sdc_messages
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds for clock nets too, so no leaf cluster
+# may take more sinks than that. A skew bound is an option of the layout
+# tool's own and comes with its settings.
+if {![info exists tree_options]} {
+    set tree_options {}
+}
+clock_tree_synthesis \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -apply_ndr none \
+    {*}$tree_options
+
+# -----------------------------------------------------------------------------
+# Clock net widths
+# -----------------------------------------------------------------------------
+
+# Every clock net above the leaf buffers is routed at twice the minimum width
+# and spacing for the lifetime rating. Leaf nets, which reach register clock
+# pins, keep the default rule.
+create_ndr -name clock_double -width *2 -spacing *2
+
+set leaf_nets {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    dict set leaf_nets [$net getName] 1
+}
+
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $leaf_nets [$net getName]]} continue
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr ruled
+}
+puts "clock nets above the leaves on the double rule: $ruled"
+
+# -----------------------------------------------------------------------------
+# Constraints against the built tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which only
+# exists now, so the constraints are read again.
+set clock_tree_built 1
+utl::teeStringBegin
+read_sdc $::env(FLOW_SDC)
+check_constraints_matched [utl::teeStringEnd]
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+check_timing_setup
+check_supplies
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_cts -out_file $reports/4_cts.rpt
+report_clock_skew -digits 3
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 3 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/4_cts_hold.rpt
+foreach corner $corners {
+    puts "corner $corner"
+    report_checks -path_delay min_max -corner $corner -format summary -digits 3
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/common/save.tcl

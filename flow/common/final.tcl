@@ -1,0 +1,49 @@
+# =============================================================================
+# final.tcl : extracted timing at the slow and fast corners
+# =============================================================================
+
+set stage_name 6_final
+set stage_input $::env(BUILD_DIR)/5_3_fill.odb
+set corners {slow fast}
+set clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/checks.tcl
+
+check_constraints_matched $sdc_messages
+set_propagated_clock [all_clocks]
+
+# Extraction drops the router's patches, so the layout is saved before it.
+source flow/common/save.tcl
+write_sdc -no_timestamp $build/$stage_name.sdc
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/$stage_name.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/$stage_name.spef
+}
+
+check_timing_setup
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 3 > $reports/6_final_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 3 > $reports/6_final_hold_$corner.rpt
+    puts "corner $corner"
+    report_checks -path_delay min_max -corner $corner -format summary -digits 3
+    report_clock_skew -corner $corner -digits 3
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_tns -min -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
