@@ -6,7 +6,8 @@ build = "build"
 
 [files]
 synth = "$build/rxchan/synth/synth.v"
-def   = "$build/rxchan/3_2_place.def"
+def   = "$build/rxchan/6_final.def"
+gds   = "$build/rxchan/6_final.gds"
 
 # The partition is tested where it stands in the top, whose banks the bench
 # simulates with the kit's model.
