@@ -254,9 +254,12 @@ module rxfe (
   logic [3:0]        sample_record;
   logic [3:0]        sample_last;
   logic              queue_flush;
+  logic [3:0]        last_granted;
+  logic [3:0]        last_granted_record;
   logic [3:0]        last_written;
   logic [3:0]        last_written_record;
   logic [1:0]        set_full;
+  logic [1:0]        prefetch_ready;
   logic              drain_done;
   logic              drain_done_set;
   logic              first_taken;
@@ -289,9 +292,12 @@ module rxfe (
     .sample_record       (sample_record),
     .sample_last         (sample_last),
     .queue_flush         (queue_flush),
+    .last_granted        (last_granted),
+    .last_granted_record (last_granted_record),
     .last_written        (last_written),
     .last_written_record (last_written_record),
     .set_full            (set_full),
+    .prefetch_ready      (prefetch_ready),
     .drain_done          (drain_done),
     .drain_done_set      (drain_done_set),
     .first_taken         (first_taken),
@@ -376,6 +382,8 @@ module rxfe (
     .lane_half           (lane_half),
     .bank_write          (bank_write),
     .bank_lane           (bank_lane),
+    .last_granted        (last_granted),
+    .last_granted_record (last_granted_record),
     .last_written        (last_written),
     .last_written_record (last_written_record)
   );
@@ -384,15 +392,33 @@ module rxfe (
   // Frame store
   // ===========================================================================
 
+  // Read returns are chained down the floorplan's bank columns towards the
+  // drain in the centre band: banks 0 to 6 and 9 to 7 in the centre column,
+  // 11, 10, 12 in the west column and 15, 14, 13 in the east column. A bank
+  // listed as -1 heads its column.
+  localparam int RETURN_FROM [16] = '{-1, 0, 1, 2, 3, 4, 5, 8, 9, -1, 11, -1, 10, 14, 15, -1};
+
   logic              read_valid;
   logic [3:0]        read_bank;
   logic [7:0]        read_word;
-  logic [15:0][63:0] read_data;
+  logic [15:0][63:0] bank_return;
+  logic [3:0][63:0]  column_return;
 
   for (genvar b = 0; b < 16; b++) begin : gen_bank
 
+    localparam bit HEAD = RETURN_FROM[b] < 0;
+
+    logic [63:0] return_in;
+
+    if (HEAD) begin : gen_head
+      assign return_in = 64'd0;
+    end else begin : gen_link
+      assign return_in = bank_return[RETURN_FROM[b]];
+    end
+
     rxfe_bank_collar #(
-      .BANK (4'(b))
+      .BANK        (4'(b)),
+      .COLUMN_HEAD (HEAD)
     ) u_collar (
       .clk          (clk),
       .rst_n        (core_rst_n),
@@ -405,7 +431,8 @@ module rxfe (
       .read_valid   (read_valid),
       .read_bank    (read_bank),
       .read_word    (read_word),
-      .read_data    (read_data[b]),
+      .return_in    (return_in),
+      .return_out   (bank_return[b]),
       .bist_active  (bist_active),
       .bist_pair    (bist_pair),
       .bist_write   (bist_write),
@@ -419,6 +446,12 @@ module rxfe (
 
   end
 
+  // column feet, read by the drain
+  assign column_return[0] = bank_return[6];
+  assign column_return[1] = bank_return[7];
+  assign column_return[2] = bank_return[12];
+  assign column_return[3] = bank_return[13];
+
   // ===========================================================================
   // Drain and output stream
   // ===========================================================================
@@ -429,12 +462,14 @@ module rxfe (
     .scan_en         (scan_en),
     .restart         (datapath_restart),
     .set_full        (set_full),
+    .prefetch_ready  (prefetch_ready),
+    .bank0_write ({bank_write[8], bank_write[0]}),
     .drain_done      (drain_done),
     .drain_done_set  (drain_done_set),
     .read_valid      (read_valid),
     .read_bank       (read_bank),
     .read_word       (read_word),
-    .read_data       (read_data),
+    .column_return   (column_return),
     .out_data        (out_data),
     .out_valid       (out_valid),
     .out_last        (out_last),

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module rxfe_bank_collar #(
-  parameter logic [3:0] BANK = 4'd0
+  parameter logic [3:0] BANK        = 4'd0,
+  parameter bit         COLUMN_HEAD = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,7 +17,8 @@ module rxfe_bank_collar #(
   input  logic             read_valid,
   input  logic [3:0]       read_bank,
   input  logic [7:0]       read_word,
-  output logic [63:0]      read_data,
+  input  logic [63:0]      return_in,
+  output logic [63:0]      return_out,
   input  logic             bist_active,
   input  logic [2:0]       bist_pair,
   input  logic             bist_write,
@@ -32,16 +34,45 @@ module rxfe_bank_collar #(
   // Write-port select
   // ===========================================================================
 
+  // The selected write is registered here, so the lane select sits at the
+  // bank and only the four lanes and the grant cross the bank array.
   logic        write;
+  logic        read;
   logic [7:0]  write_word;
   logic        write_half;
   logic [31:0] write_sample;
+  logic        write_clk;
 
-  // the grant and the lanes come from flops beside the queues
-  assign write        = write_valid;
-  assign write_word   = lane_word[write_lane];
-  assign write_half   = lane_half[write_lane];
-  assign write_sample = lane_data[write_lane];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+    end else begin
+      write <= write_valid;
+
+      // the drain holds a read back while this bank has a write to land
+      assert (!(write && read))
+        else $error("bank %0d: a drain read met a write", BANK);
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word   <= 8'd0;
+      write_half   <= 1'b0;
+      write_sample <= 32'd0;
+    end else begin
+      write_word   <= lane_word[write_lane];
+      write_half   <= lane_half[write_lane];
+      write_sample <= lane_data[write_lane];
+    end
+  end
 
   // ===========================================================================
   // BIST controls
@@ -98,7 +129,6 @@ module rxfe_bank_collar #(
   // Macro
   // ===========================================================================
 
-  logic        read;
   logic [7:0]  address;
   logic [63:0] bit_mask;
   logic [63:0] sram_data;
@@ -172,9 +202,22 @@ module rxfe_bank_collar #(
     end
   end
 
-  // each collar drives zero unless it holds the word just read, so the
-  // drain's read mux is an OR that can be split along the bank rows
-  assign read_data = capture & {64{capture_valid}};
+  // ===========================================================================
+  // Read return chain
+  // ===========================================================================
+
+  // The collar drives zero unless it holds the word just read, and adds its
+  // word to the return of the collar behind it in the column. One 64-bit
+  // word then leaves each column for the drain.
+  logic [63:0] own_return;
+
+  assign own_return = capture & {64{capture_valid}};
+
+  if (COLUMN_HEAD) begin : gen_head
+    assign return_out = own_return;
+  end else begin : gen_link
+    assign return_out = return_in | own_return;
+  end
 
   // ===========================================================================
   // BIST comparator

@@ -19,6 +19,8 @@ module rxfe_crossbar (
   output logic [3:0]       lane_half,
   output logic [15:0]      bank_write,
   output logic [15:0][1:0] bank_lane,
+  output logic [3:0]       last_granted,
+  output logic [3:0]       last_granted_record,
   output logic [3:0]       last_written,
   output logic [3:0]       last_written_record
 );
@@ -55,9 +57,10 @@ module rxfe_crossbar (
   // Write lanes
   // ===========================================================================
 
-  // A granted head is popped in the grant cycle and held here for the write
-  // in the next cycle. The last-sample flag is taken in the same step, so a
-  // frame completes on the write that lands.
+  // A granted head is popped in the grant cycle and held here. The collar
+  // of the granted bank registers it in the next cycle and writes it in the
+  // cycle after. The last-sample flag follows the same two steps, so a frame
+  // completes on the write that lands.
   for (genvar p = 0; p < 4; p++) begin : gen_lane
 
     logic lane_clk;
@@ -74,20 +77,24 @@ module rxfe_crossbar (
         lane_data[p]           <= 32'd0;
         lane_word[p]           <= 8'd0;
         lane_half[p]           <= 1'b0;
-        last_written_record[p] <= 1'b0;
+        last_granted_record[p] <= 1'b0;
       end else begin
         lane_data[p]           <= head_data[p];
         lane_word[p]           <= head_word[p];
         lane_half[p]           <= head_half[p];
-        last_written_record[p] <= head_record[p];
+        last_granted_record[p] <= head_record[p];
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        last_written[p] <= 1'b0;
+        last_granted[p]        <= 1'b0;
+        last_written[p]        <= 1'b0;
+        last_written_record[p] <= 1'b0;
       end else begin
-        last_written[p] <= lane_granted[p] && head_last[p];
+        last_granted[p]        <= lane_granted[p] && head_last[p];
+        last_written[p]        <= last_granted[p];
+        last_written_record[p] <= last_granted_record[p];
       end
     end
 

@@ -8,12 +8,14 @@ module rxfe_drain (
   input  logic              scan_en,
   input  logic              restart,
   input  logic [1:0]        set_full,
+  input  logic [1:0]        prefetch_ready,
+  input  logic [1:0]        bank0_write,
   output logic              drain_done,
   output logic              drain_done_set,
   output logic              read_valid,
   output logic [3:0]        read_bank,
   output logic [7:0]        read_word,
-  input  logic [15:0][63:0] read_data,
+  input  logic [3:0][63:0]  column_return,
   output logic [31:0]       out_data,
   output logic              out_valid,
   output logic              out_last,
@@ -33,19 +35,38 @@ module rxfe_drain (
   logic [4:0] aperture;
   logic [5:0] word_step;
   logic [3:0] buffer_count;
+  logic [3:0] held_count;
   logic       read_stage1;
   logic       read_stage2;
-  logic [2:0] tag_stage1;
-  logic [2:0] tag_stage2;
+  logic [3:0] tag_stage1;
+  logic [3:0] tag_stage2;
   logic       read_first;
   logic       read_last;
+  logic       credit;
+  logic       prefetch;
+  logic       prefetch_flush;
+  logic [1:0] write_landing;
   logic       unused_half;
 
   // credits count words already in flight, so out_ready never reaches the
   // read port in the same cycle
-  assign read_valid = set_full[drain_set] && ((buffer_count + 4'(read_stage1) + 4'(read_stage2)) < 4'(BUFFER_WORDS));
+  assign credit     = (buffer_count + 4'(read_stage1) + 4'(read_stage2)) < 4'(BUFFER_WORDS);
   assign read_first = (aperture == 5'd0) && (word_step == 6'd0);
   assign read_last  = (aperture == 5'd31) && (word_step == 6'd63);
+
+  // Aperture 0 of a frame that has begun its last window is written up to
+  // word 62, so those words are read ahead and held until the frame
+  // completes. Such a read waits while bank 0 of the set has a write to land.
+  assign prefetch = !set_full[drain_set]
+                 && prefetch_ready[drain_set]
+                 && (aperture == 5'd0)
+                 && (word_step != 6'd63)
+                 && !write_landing[drain_set];
+
+  // a frame that was read ahead but will never complete gives up its words
+  assign prefetch_flush = !set_full[drain_set] && !prefetch_ready[drain_set];
+
+  assign read_valid = credit && (set_full[drain_set] || prefetch);
 
   assign drain_done     = read_valid && read_last;
   assign drain_done_set = drain_set;
@@ -68,6 +89,8 @@ module rxfe_drain (
       drain_set <= 1'b0;
       aperture  <= 5'd0;
       word_step <= 6'd0;
+    end else if (prefetch_flush) begin
+      word_step <= 6'd0;
     end else if (read_valid) begin
       word_step <= word_step + 6'd1;
       if (word_step == 6'd63) begin
@@ -79,37 +102,52 @@ module rxfe_drain (
     end
   end
 
+  // the collar of bank 0 of each set writes in the cycle after its grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_landing <= 2'd0;
+    end else begin
+      write_landing <= bank0_write;
+    end
+  end
+
   // ===========================================================================
   // Read return
   // ===========================================================================
+
+  logic stage1_held;
+  logic stage2_held;
+
+  assign stage1_held = tag_stage1[3] && !set_full[drain_set];
+  assign stage2_held = tag_stage2[3] && !set_full[drain_set];
 
   // one cycle for the macro, one for the capture register in the collar
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-      tag_stage1  <= 3'd0;
-      tag_stage2  <= 3'd0;
+      tag_stage1  <= 4'd0;
+      tag_stage2  <= 4'd0;
     end else if (restart) begin
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-      tag_stage1  <= 3'd0;
-      tag_stage2  <= 3'd0;
+      tag_stage1  <= 4'd0;
+      tag_stage2  <= 4'd0;
     end else begin
       read_stage1 <= read_valid;
-      read_stage2 <= read_stage1;
-      tag_stage1  <= {drain_set, read_first, read_last};
-      tag_stage2  <= tag_stage1;
+      read_stage2 <= read_stage1 && !(prefetch_flush && stage1_held);
+      tag_stage1  <= {!set_full[drain_set], drain_set, read_first, read_last};
+      tag_stage2  <= {stage1_held, tag_stage1[2:0]};
     end
   end
 
-  // read mux
+  // read mux over the four column returns
   logic [63:0] read_word_data;
 
   always_comb begin
     read_word_data = 64'd0;
-    for (int b = 0; b < 16; b++) begin
-      read_word_data = read_word_data | read_data[b];
+    for (int column = 0; column < 4; column++) begin
+      read_word_data = read_word_data | column_return[column];
     end
   end
 
@@ -117,18 +155,26 @@ module rxfe_drain (
   // Read-ahead buffer
   // ===========================================================================
 
+  // Words read ahead stay at the tail of the buffer, held_count of them,
+  // until their set is marked full. A flush drops them from the tail.
   logic [66:0] buffer_entry [BUFFER_WORDS];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic        buffer_push;
   logic        buffer_pop;
+  logic        push_held;
+  logic [3:0]  held_now;
+  logic [3:0]  dropped;
   logic        half;
   logic        out_load;
   logic [66:0] head;
 
-  assign buffer_push = read_stage2;
+  assign buffer_push = read_stage2 && !(prefetch_flush && stage2_held);
+  assign push_held   = buffer_push && stage2_held;
+  assign held_now    = set_full[drain_set] ? 4'd0 : held_count;
+  assign dropped     = prefetch_flush ? held_count : 4'd0;
   assign head        = buffer_entry[read_pointer];
-  assign out_load    = (!out_valid || out_ready) && (buffer_count != 4'd0);
+  assign out_load    = (!out_valid || out_ready) && (buffer_count != held_now);
   assign buffer_pop  = out_load && half;
 
   for (genvar i = 0; i < BUFFER_WORDS; i++) begin : gen_buffer
@@ -147,7 +193,7 @@ module rxfe_drain (
       if (!rst_n) begin
         entry <= '0;
       end else begin
-        entry <= {tag_stage2, read_word_data};
+        entry <= {tag_stage2[2:0], read_word_data};
       end
     end
 
@@ -160,23 +206,24 @@ module rxfe_drain (
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
       buffer_count  <= 4'd0;
+      held_count    <= 4'd0;
       half          <= 1'b0;
     end else if (restart) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
       buffer_count  <= 4'd0;
+      held_count    <= 4'd0;
       half          <= 1'b0;
     end else begin
-      if (buffer_push) begin
-        write_pointer <= write_pointer + 3'd1;
+      write_pointer <= write_pointer + 3'(buffer_push) - dropped[2:0];
+      buffer_count  <= buffer_count + 4'(buffer_push) - 4'(buffer_pop) - dropped;
+      if (prefetch_flush) begin
+        held_count <= 4'd0;
+      end else begin
+        held_count <= held_now + 4'(push_held);
       end
       if (buffer_pop) begin
         read_pointer <= read_pointer + 3'd1;
-      end
-      if (buffer_push && !buffer_pop) begin
-        buffer_count <= buffer_count + 4'd1;
-      end else if (buffer_pop && !buffer_push) begin
-        buffer_count <= buffer_count - 4'd1;
       end
       if (out_load) begin
         half <= !half;
@@ -220,7 +267,7 @@ module rxfe_drain (
     end else if (restart) begin
       out_valid <= 1'b0;
     end else if (!out_valid || out_ready) begin
-      out_valid <= buffer_count != 4'd0;
+      out_valid <= buffer_count != held_now;
     end
   end
 

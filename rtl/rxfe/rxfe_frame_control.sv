@@ -29,9 +29,12 @@ module rxfe_frame_control (
   output logic [3:0]      sample_record,
   output logic [3:0]      sample_last,
   output logic            queue_flush,
+  input  logic [3:0]      last_granted,
+  input  logic [3:0]      last_granted_record,
   input  logic [3:0]      last_written,
   input  logic [3:0]      last_written_record,
   output logic [1:0]      set_full,
+  output logic [1:0]      prefetch_ready,
   input  logic            drain_done,
   input  logic            drain_done_set,
   input  logic            first_taken,
@@ -183,20 +186,25 @@ module rxfe_frame_control (
     end
   end
 
-  // A write lands one cycle after its grant. A frame whose last write lands
-  // in the START cycle was granted in full before it, so it is kept and
-  // closes in the next cycle, as a frame granted in full does.
+  // A write lands two cycles after its grant. A frame whose last samples
+  // were all granted before the START cycle is kept, and closes when the
+  // last of them lands, as a frame granted in full does.
   logic [1:0][3:0] landed_now;
+  logic [1:0][3:0] granted_now;
 
   always_comb begin
-    landed_now = '0;
+    landed_now  = '0;
+    granted_now = '0;
     for (int p = 0; p < 4; p++) begin
       if (last_written[p]) begin
         landed_now[last_written_record[p]][p] = 1'b1;
       end
+      if (last_granted[p]) begin
+        granted_now[last_granted_record[p]][p] = 1'b1;
+      end
     end
     for (int r = 0; r < 2; r++) begin
-      record_clear[r] = record_close[r] || datapath_restart || (acq_start && !(&(record_done[r] | landed_now[r])));
+      record_clear[r] = record_close[r] || datapath_restart || (acq_start && !(&(record_done[r] | landed_now[r] | granted_now[r])));
     end
   end
 
@@ -231,6 +239,55 @@ module rxfe_frame_control (
       end
     end
     done_now = done_now | landed_now;
+  end
+
+  // ===========================================================================
+  // Read-ahead permission
+  // ===========================================================================
+
+  // A record has begun its last window once every partition has presented a
+  // step 127 sample of it. Each partition's step 125 was presented at least
+  // 57 cycles earlier and has been written, so the drain may read ahead the
+  // words of aperture 0 up to word 62.
+  logic [1:0][3:0] last_window;
+  logic [1:0][3:0] last_window_now;
+
+  always_comb begin
+    last_window_now = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (sample_valid[p] && (step_now[p] == 7'd127)) begin
+        last_window_now[parity_now[p]][p] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_window <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (record_clear[r]) begin
+          last_window[r] <= 4'd0;
+        end else if (record_open[r] || record_opening[r]) begin
+          last_window[r] <= last_window[r] | last_window_now[r];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_ready <= 2'd0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        prefetch_ready[s] <= 1'b0;
+        for (int r = 0; r < 2; r++) begin
+          if (record_open[r] && !record_dropped[r] && !record_clear[r] && (record_set[r] == 1'(s)) && (&last_window[r])) begin
+            prefetch_ready[s] <= acq_enable && !acq_start;
+          end
+        end
+      end
+    end
   end
 
   for (genvar r = 0; r < 2; r++) begin : gen_record
@@ -325,7 +382,7 @@ module rxfe_frame_control (
   // Output lag
   // ===========================================================================
 
-  // counted from the edge that writes the last sample, which is one cycle
+  // counted from the edge at which the last write lands, which is one cycle
   // before its set is marked full
   logic [1:0]       lag_running;
   logic [1:0][15:0] lag_count;
