@@ -38,6 +38,13 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set blackboxes [lmap module $::env(BLACKBOXES) {list -blackbox $module}]
 read_rtl -top $top {*}[concat {*}$blackboxes] {*}$::env(RTL_FILES)
 
+# Each bank collar stays a module of its own, built where it stands. Its lane
+# select and its link of the read return chain then stay at its bank, where
+# a flat build merged the 16 returns into one tree beside the drain.
+if {$top eq "rxfe"} {
+    set_keep_hierarchy -in_place rxfe_bank_collar
+}
+
 # Registers pair one to one with the RTL, as the sign-off comparison expects,
 # and none may hold its complement.
 set_register_policy keep
