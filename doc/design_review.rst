@@ -271,6 +271,42 @@ table.
        controller holds the BIST port one cycle longer.
      - placement of the top, maps (latency of each map), mbist
 
+1.4 Change after the first global route
+---------------------------------------
+
+Global routing of the top showed that the streets beside the lower centre
+banks carry far more than their budget. The architecture change that
+followed is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Global routing of the placed top overflowed by 63,918 tracks. At
+       y = 800 um, beside bank 5, 730 nets had to reach the six banks
+       below against 365 tracks at 70% in the two streets. Of these, 269
+       were the outputs of the write and BIST select into the banks'
+       pins, placed beside the crossbar, and 138 ran between gates of the
+       read return, which synthesis built as one OR tree of 16 x 64 bits
+       near the drain.
+     - serious
+     - Each collar selects its own lane and registers its write beside
+       its bank. The read return is chained down each bank column, so
+       one 64-bit word leaves each column, and synthesis keeps each
+       collar as a module of its own. The signals between the lower six
+       collars and the rest of the top fall from 778 to 286 in the
+       synthesized netlist. The write lands one cycle later, and the
+       drain reads the first words of a frame ahead during its last
+       window, so the latency falls from 8 to 6 cycles.
+     - global routing of the top (nets across the line beside bank 5),
+       maps (latency of each map)
+
 2 Checked without fault
 =======================
 

@@ -353,11 +353,12 @@ Result queue          rxfe_result_queue   4      head and 7 entries
 Arbiter and crossbar  rxfe_crossbar,      1,     four write lanes, last
                       rxfe_bank_arbiter   16     and registered grant per
                                                  bank
-Bank collar           rxfe_bank_collar    16     read capture, copy of the
-                                                 BIST controls, BIST fail
-                                                 flag
+Bank collar           rxfe_bank_collar    16     write register, read
+                                                 capture, copy of the BIST
+                                                 controls, BIST fail flag
 Drain                 rxfe_drain          1      read pointer, read-ahead
-                                                 buffer of 8 words
+                                                 buffer of 8 words, count
+                                                 of words read ahead
 Downlink receiver     rxfe_downlink_rx    1      packet state, CRC
 CDC FIFO              rxfe_cdc_fifo       1      4 entries, Gray pointers
 Configuration         rxfe_config_regs    1      CTRL, shadow maps
@@ -393,7 +394,7 @@ not yet drained) the record is marked dropped, and every sample of that
 frame is discarded at the queue input (section 6.4 of the interface
 specification). A frame closes when all four partitions have written
 their step 127 slot 7 sample. A sample counts as written in the cycle in
-which its write reaches the bank, one cycle after its grant. A closing
+which its write reaches the bank, two cycles after its grant. A closing
 frame that was not dropped marks its set full in the next cycle, which is
 the swap. A dropped frame marks no set.
 
@@ -449,46 +450,76 @@ wins the first contest after reset). The grant returns to its queue as a
 pop in the same cycle, so a queue moves on by one sample per grant and
 the depth of section 5.2 is unchanged.
 
-The write takes the next cycle. The crossbar registers every granted
-head as a write lane, and every arbiter registers its grant as a valid
-bit and a lane number. These registers are the only write signals that
-cross the bank array, so no logic path runs from the queues to the
-banks. The following table lists them.
+The write takes the two cycles after the grant. The crossbar registers
+every granted head as a write lane, and every arbiter registers its
+grant as a valid bit and a lane number. Lanes and grants are broadcast
+to all 16 collars and are the only write signals that cross the bank
+array. In the next cycle each ``rxfe_bank_collar`` selects the lane that
+its grant names and loads it into its own write register, and the SRAM
+writes from that register in the cycle after. The lane select therefore
+sits beside its bank, and only the choice of address between write and
+read stands between the write register and the SRAM pins. The following
+table lists the registers of the write path.
 
-==================  =====================  =================================
-Register            Width                  Content
-==================  =====================  =================================
-Write lane          4 x 41 bits            sample, word and half of a
-                                           granted head
-Bank grant          16 x 3 bits            write valid and lane number
-==================  =====================  =================================
+==============  =============  =========  ==================================
+Register        Width          Place      Content
+==============  =============  =========  ==================================
+Write lane      4 x 41 bits    crossbar   sample, word and half of a
+                                          granted head
+Bank grant      16 x 3 bits    arbiters   write valid and lane number
+Collar write    16 x 42 bits   collars    enable, word, half and sample of
+                                          the bank's own write
+==============  =============  =========  ==================================
 
-In the cycle after the grant each ``rxfe_bank_collar`` selects the lane
-that its grant names and drives it straight into the SRAM write port.
 Bank and set need no lane field, because every collar receives only the
 grant of its own bank. A lane register loads only when its head is
-granted and is clock gated. The crossbar also registers the last-sample
-flag and frame record of each granted head, so the frame controller
-counts a frame's last samples in the cycle in which they are written
-(section 4.2).
+granted, and a collar's write register only when its bank is granted.
+Both are clock gated, and the enable bit is not. The crossbar carries
+the last-sample flag and frame record of each granted head through two
+registers, in step with the write, so the frame controller counts a
+frame's last samples in the cycle in which they are written (section
+4.2).
 
 Each collar writes the 32-bit sample into both halves of the 64-bit data
 input and selects the half with the bit mask. A write takes the address
 port ahead of a read, but a drain read and a write never meet at one
-bank. The drain reads a set only after the set is marked full, which is
-one cycle after its last write has landed, and a frame takes a set only
-after the last read of that set has been issued.
+bank. A full set takes no writes, because a frame takes a set only after
+the last read of that set has been issued, and the drain reads a full
+set from one cycle after its last write has landed. The only reads of a
+set that is still filling are the read-ahead reads of section 4.6, and
+the drain holds each of them back while bank 0 of that set has a write
+to land. Each collar asserts in simulation that a read and a write never
+meet.
 
 The read data goes straight from the SRAM pins to the collar's capture
-register, with no logic in between, and each collar drives zero on its
-read return unless it holds the word just read. The drain's read mux is
-therefore an OR of 16 returns, which can be split along the bank rows.
-It has a cycle of its own, from the capture registers into the
-read-ahead buffer, and nothing else shares that cycle. The read request
-still reaches the collars in the cycle in which the drain issues it,
-from the drain's registers through the address map and the credit
-check. Every flop takes the synchronized core reset directly at its
-reset pin, and no reset passes through logic.
+register, with no logic in between. Each collar drives zero unless it
+holds the word just read, ORs its word into the return of the collar
+behind it in its column and passes the result on towards the drain. The
+chains follow the bank columns of the rxfe Floorplan, as the following
+table gives, so one 64-bit word leaves each column and the drain's read
+mux is an OR of four words.
+
+==============  ====================================
+Chain           Banks, from its head to the drain
+==============  ====================================
+Centre, lower   0, 1, 2, 3, 4, 5, 6
+Centre, upper   9, 8, 7
+West            11, 10, 12
+East            15, 14, 13
+==============  ====================================
+
+The chains and the final OR share the read-mux cycle, from the capture
+registers into the read-ahead buffer, and nothing else is in that cycle.
+The longest chain passes seven collars over about 1.2 mm of the centre
+column. Synthesis keeps each collar as a module of its own, because a
+flat build merges the chains back into one OR tree of 16 words beside
+the drain, and the placer then brings every bank's 64 capture bits to
+the centre.
+
+The read request still reaches the collars in the cycle in which the
+drain issues it, from the drain's registers through the address map and
+the credit check. Every flop takes the synchronized core reset directly
+at its reset pin, and no reset passes through logic.
 
 4.6 Drain and output stream
 ---------------------------
@@ -506,6 +537,23 @@ Because the drain can read a word every cycle and the output takes one
 every second cycle, the read-ahead buffer runs full in steady state, and
 the last read of a frame comes about 19 cycles before its last word is
 taken.
+
+The drain also reads ahead into a set that is still filling. Once every
+partition has presented a step 127 sample of the frame in that set, the
+frame controller permits read-ahead for the set. Every partition's step
+125 was presented at least 57 cycles before and has been written, so
+words 0 to 62 of aperture 0 hold their final data, and the drain reads
+them while the buffer has room. Aperture 0 lies in bank 0 of the set.
+The drain registers the grants of banks 0 and 8, and each read-ahead
+read waits in a cycle in which that bank's collar writes.
+
+Words read ahead stay at the tail of the buffer and are not sent until
+their set is marked full. If the permission falls first, because
+acquisition was disabled or restarted or the frame was discarded, the
+drain drops them from the tail, clears any that are still in flight and
+starts the set again at word 0. Read-ahead is permitted only while
+acquisition is enabled, so a BIST start, which disables acquisition,
+still finds the drain idle once the frames already complete have left.
 
 4.7 Downlink and configuration
 ------------------------------
@@ -597,23 +645,29 @@ Edge    Stage                  Register loaded
 ======  =====================  ===============================================
 C       input register         queue head of the last sample
 C+1     arbitration            write lane and bank grant, queue pop
-C+2     write                  bank write from the registered lane
-C+3     swap                   frame record closed, set marked full
-C+4     SRAM read              first word of the set read by the drain
-C+5     read capture           collar capture register at the bank pins
-C+6     read mux               OR of the returns into the read-ahead buffer
-C+7     output register        ``out_data`` and ``out_valid``
+C+2     lane select            collar write register
+C+3     write                  bank write from the collar register, frame
+                               record updated
+C+4     swap                   frame record closed, set marked full
+C+5     output register        ``out_data`` and ``out_valid``, from the words
+                               read ahead
 ======  =====================  ===============================================
 
-The path has 8 register stages, one per cycle, so the first word is
-presented in cycle C+8 and taken at the end of it. That leaves 1 cycle in
-hand against the bound of 9. The write stage took the other spare cycle,
-so that the grant and the write lanes cross the bank array from flops.
+The path has 6 register stages, one per cycle, so the first word is
+presented in cycle C+6 and taken at the end of it. That leaves 3 cycles
+in hand against the bound of 9. The SRAM read, the read capture and the
+read mux are not on this path, because the first words of aperture 0
+are read ahead from the first step 127 results on, which are presented
+7 cycles before C (section 4.6). A frame that completes without its words
+read ahead is read from the swap on, which adds those three stages and
+gives 9 cycles.
+
 With both default maps the last window of a frame writes with no
 contention. A permutation map that sends the four samples of one cycle
 to one bank delays the last write by up to 3 cycles, so its latency can
-reach 11. Such maps are allowed, and the delay counts as lag (section
-5.3).
+reach 9. Such maps are allowed, and the delay counts as lag (section
+5.3). The testbench measures 6 cycles with the row and column maps and
+9 with a map whose last slot meets on one bank.
 
 5.2 Queue depth
 ---------------
@@ -637,18 +691,18 @@ is removed only by a dropped frame or a pause in acquisition. OUTPUT_LAG
 reports, for the latest frame, the cycles from completion to its first
 word taken (rxfe Interface Specification, section 8).
 
-OUTPUT_LAG counts from the edge that writes the frame's last sample
-(edge C+2 in section 5.1), so without stalls or contention it reads 6
-while the latency is 8.
+OUTPUT_LAG counts from the edge at which the frame's last write lands
+(edge C+3 in section 5.1), so without stalls or contention it reads 3
+while the latency is 6.
 
 The stall budget follows from the drop rule. Let C be the cycle in which
 the last sample of frame N + 1 is presented. Frame N + 2 opens 25 cycles
 later, when slot 0 of the next window is presented, and needs the set of
-frame N. Without lag, the first word of frame N is taken 8 cycles after
+frame N. Without lag, the first word of frame N is taken 6 cycles after
 its own last sample, which was presented at C - 4,096, so its last word
-is taken at C + 7. With the read-ahead buffer full, its last read is at
-about C - 12. Frame N + 2 is therefore dropped once the accumulated lag
-exceeds about 36 cycles, for example after about 36 frames with one
+is taken at C + 5. With the read-ahead buffer full, its last read is at
+about C - 14. Frame N + 2 is therefore dropped once the accumulated lag
+exceeds about 38 cycles, for example after about 38 frames with one
 cycle of ``out_ready`` low in each. The exact outcome is given by the
 rule in section 6.4 of the interface specification, which the reference
 model implements. A dropped frame lets the drain catch up by one frame
@@ -683,9 +737,10 @@ clock tree sees the macros as ordinary leaf pins.
 
 The collar paths into A_DIN, A_BM and A_ADDR are short and meet setup
 easily, but they miss the macro's hold time. Delay is added where nets
-fan out (lane roots, the write mux output and the BIST pattern bits)
-rather than pin by pin, about 50 cells per collar or 800 in all, and is
-counted in the top's cell budget. Figures that rest on the macro's
+fan out (the write register's half select, which drives 64 mask pins,
+and the BIST pattern bits) and otherwise at the write register's
+outputs, about 50 cells per collar or 800 in all, and is counted in the
+top's cell budget. Figures that rest on the macro's
 Liberty, which has no extracted layout behind it, are estimates.
 
 7 Test
