@@ -147,6 +147,8 @@ module rxfe_tb;
   logic         pending_last   = 1'b0;
   int           reset_age      = 0;
   bit           quiet_reported = 1'b0;
+  bit           word_seen      = 1'b0;
+  bit           idle_reported  = 1'b0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -176,7 +178,15 @@ module rxfe_tb;
           fail("out_valid is high while rst_n is asserted");
         pending_word = 1'b0;
         word_index   = 0;
-      end else begin
+        word_seen    = 1'b0;
+      end else if (out_valid === 1'b1) begin
+        word_seen = 1'b1;
+      end
+      if (!word_seen && out_data !== '0 && !idle_reported) begin
+        fail($sformatf("out_data is %08h after reset, before the first word", out_data));
+        idle_reported = 1'b1;
+      end
+      if (rst_n) begin
         if ($isunknown(out_valid) || (out_valid && $isunknown(out_last)))
           fail("out_valid or out_last is unknown");
         if (pending_word && (out_valid !== 1'b1 || out_data !== pending_data || out_last !== pending_last))
