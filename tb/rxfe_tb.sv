@@ -57,6 +57,7 @@ module rxfe_tb;
   logic         tdi       = 1'b0;
   logic         tdo;
   logic [23:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   rxfe dut (
     .clk       (clk),
@@ -85,7 +86,7 @@ module rxfe_tb;
     .tms       (tms),
     .tdi       (tdi),
     .tdo       (tdo),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   (24'h0),
     .scan_out  (scan_out)
@@ -167,7 +168,7 @@ module rxfe_tb;
       if (!rst_n) begin
         if (txp_out !== '0)
           fail($sformatf("txp_out is %032h while rst_n is asserted", txp_out));
-      end else if (reset_age >= 6) begin
+      end else if (reset_age >= (test_mode ? 3 : 6)) begin
         if (txp_out !== txp_past[1])
           fail($sformatf("txp_out %032h, expected %032h", txp_out, txp_past[1]));
       end
@@ -719,6 +720,37 @@ module rxfe_tb;
     configure_channels(1'b0);
     enable(1'b0);
     wait_frames(2);
+
+    // In test mode the resets bypass their synchronizers.
+    wait_word(300);
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n    = 1'b0;
+    dl_rst_n = 1'b0;
+    trst_n   = 1'b0;
+    board.reset_design();
+    repeat (4) @(negedge tck);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge dl_clk);
+    dl_rst_n = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    jtag_idle(1);
+    for (int i = 0; i < 64 && dl_ready !== 1'b1; i++)
+      @(posedge dl_clk);
+    if (dl_ready !== 1'b1) begin
+      fail("dl_ready stays low after the resets in test mode");
+    end else begin
+      dl_write(8'h05, 32'h0);
+      wait_landed();
+      read_status(status);
+      expect_status("test mode", status, 0, -1, 0, 1'b0, 1'b1);
+    end
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (100) @(posedge clk);
   endtask
 
   task automatic run_downlink();
