@@ -389,6 +389,39 @@ module rxfe_tb;
       fail("MBIST reports DONE while BUSY");
   endtask
 
+  // Every read of an inverted run fails, so the fail flags rise a bank pair
+  // at a time (banks 2j and 2j + 1 together, j rising).
+  task automatic mbist_watch(output logic [17:0] value);
+    int polls;
+    int pairs;
+    int steps;
+    int count;
+
+    polls = 0;
+    pairs = 0;
+    steps = 0;
+    do begin
+      read_mbist(value);
+      polls++;
+      count = 0;
+      while (count < 8 && value[2 + 2 * count +: 2] === 2'b11)
+        count++;
+      if (value[17:2] !== 16'((32'h1 << (2 * count)) - 1))
+        fail($sformatf("MBIST fail flags %04h are not whole pairs in order", value[17:2]));
+      else if (count < pairs)
+        fail($sformatf("MBIST fail flags fell from %0d pairs to %0d", pairs, count));
+      else if (count > pairs)
+        steps++;
+      if (count > pairs)
+        pairs = count;
+    end while ((value[1] !== 1'b1 || value[0] !== 1'b0) && polls < 400);
+    if (value[1] !== 1'b1)
+      fail($sformatf("MBIST did not finish, status %05h", value));
+    if (steps < 5)
+      fail($sformatf("only %0d steps of the pair order were seen in %0d reads", steps, polls));
+    $display("NOTE inverted MBIST: %0d reads, %0d pair steps seen", polls, steps);
+  endtask
+
   // ===========================================================================
   // Common steps
   // ===========================================================================
@@ -857,6 +890,10 @@ module rxfe_tb;
     board.stop_acquisition(cycle + LANDING_CYCLES);
     wait_frames(1);
     expect_quiet = 1'b1;
+
+    // a frequency word and a coefficient written during the run
+    #5us;
+    dl_write_burst('{REG_NCO_FREQ + 8'd5, REG_COEF + 8'd4}, '{32'h00a5c3e1, 32'h00001234});
     mbist_wait(bist);
     if (bist[17:2] !== 16'h0)
       fail($sformatf("MBIST reports failing banks %04h", bist[17:2]));
@@ -871,7 +908,7 @@ module rxfe_tb;
     repeat (3) @(negedge tck);
     trst_n = 1'b1;
     jtag_idle(3);
-    mbist_wait(bist);
+    mbist_watch(bist);
     if (bist[17:2] !== 16'hffff)
       fail($sformatf("inverted MBIST reports failing banks %04h, expected all", bist[17:2]));
     repeat (2000) @(posedge clk);
