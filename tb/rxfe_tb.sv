@@ -1068,8 +1068,8 @@ module rxfe_tb;
     wait_frames(1);
     check_equal_pair();
 
-    // stop after step 59 of frame 2
-    stop_after = board.epoch_restart[0][3] + 32 * (STEPS * 2 + 59) + SLOTS + RESULT_LATENCY;
+    // stop after step 59 of frame 3
+    stop_after = board.epoch_restart[0][3] + 32 * (STEPS * 3 + 59) + SLOTS + RESULT_LATENCY;
     while (cycle < stop_after)
       @(posedge clk);
     disable_acquisition();
