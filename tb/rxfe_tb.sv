@@ -585,12 +585,21 @@ module rxfe_tb;
     $display("FIGURE frames %0d", board.frames_checked);
   endtask
 
+  localparam int LAST_ON_PARTITION0 [CHANNELS] = '{1, 2, 3, 4, 5, 0, 7, 14, 9, 10, 11, 12, 13, 15, 8, 20,
+                                                   17, 18, 19, 21, 22, 23, 16, 26, 25, 27, 28, 29, 30, 31, 24, 6};
+
+  // Uneven contention on every bank, chosen so that the frame end moves when
+  // the round-robin order of bank 0 changes
+  localparam int UNEVEN [CHANNELS] = '{3, 5, 1, 7, 11, 15, 9, 13, 2, 19, 25, 17, 0, 21, 4, 23,
+                                       6, 12, 31, 14, 10, 8, 22, 20, 29, 18, 27, 16, 26, 28, 24, 30};
+
   task automatic run_maps();
     logic [7:0]  addresses [$];
     logic [31:0] values [$];
     int          latency_row;
     int          latency_column;
     int          latency_contended;
+    int          late_frames;
     status_t     status;
     int          lag_row;
 
@@ -607,12 +616,39 @@ module rxfe_tb;
     // column order from the frame after the one filling now
     wait_word(1000);
     enable(1'b1);
-    wait_frames(3);
+    for (int f = 0; f < 3; f++) begin
+      wait_frames(1);
+      check_completion(latency_row);
+    end
     latency_column = board.last_latency;
+
+    // Partition 0's slot 5 and the slot 7 samples of partitions 0 to 2 share
+    // bank 0, so partition 0 loses the last contest of every window.
+    wait_word(1000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_ROW_MAP + 8'(c));
+      values.push_back(32'(LAST_ON_PARTITION0[c]));
+    end
+    addresses.push_back(REG_CTRL);
+    values.push_back(32'h1);
+    addresses.push_back(REG_COMMIT);
+    values.push_back(32'h0);
+    dl_write_burst(addresses, values);
+    late_frames = 0;
+    for (int f = 0; f < 3; f++) begin
+      wait_frames(1);
+      check_completion(latency_row);
+      if (board.last_partition == 0 && board.last_latency > latency_row)
+        late_frames++;
+    end
+    if (late_frames == 0)
+      fail("no frame end waited for partition 0's last write");
 
     // Slot s of every partition names bank s + 1, so all four contend and
     // the last slot lands on bank 0.
     wait_word(1000);
+    addresses.delete();
+    values.delete();
     for (int c = 0; c < CHANNELS; c++) begin
       addresses.push_back(REG_ROW_MAP + 8'(c));
       values.push_back(32'(8 * (c / SLOTS) + ((c % SLOTS) + 1 - 2 * (c / SLOTS) + 8) % 8));
@@ -622,18 +658,49 @@ module rxfe_tb;
     addresses.push_back(REG_COMMIT);
     values.push_back(32'h0);
     dl_write_burst(addresses, values);
-    wait_frames(2);
+    late_frames       = 0;
+    latency_contended = 0;
+    for (int f = 0; f < 4; f++) begin
 
-    // Completion waits for the contended last write, so the lag is unchanged.
-    wait_word(20);
-    read_status(status);
-    if (int'(status.output_lag) != lag_row)
-      fail($sformatf("OUTPUT_LAG is %0d with contention, %0d without", status.output_lag, lag_row));
-    wait_frames(1);
-    latency_contended = board.last_latency;
-    wait_frames(1);
-    if (board.last_latency > latency_contended)
-      latency_contended = board.last_latency;
+      // Completion waits for the contended last write, so the lag is unchanged.
+      if (f == 2) begin
+        wait_word(20);
+        read_status(status);
+        if (int'(status.output_lag) != lag_row)
+          fail($sformatf("OUTPUT_LAG is %0d with contention, %0d without", status.output_lag, lag_row));
+      end
+
+      wait_frames(1);
+      check_completion(latency_row);
+      if (board.last_latency > latency_row)
+        late_frames++;
+      if (f >= 2 && board.last_latency > latency_contended)
+        latency_contended = board.last_latency;
+    end
+    if (late_frames == 0)
+      fail("the contending map delayed no frame end");
+
+    // Each contended map so far adds to the delay, so every frame end
+    // still shows in the latency.
+    wait_word(1000);
+    addresses.delete();
+    values.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_ROW_MAP + 8'(c));
+      values.push_back(32'(UNEVEN[c]));
+    end
+    addresses.push_back(REG_COMMIT);
+    values.push_back(32'h0);
+    dl_write_burst(addresses, values);
+    late_frames = 0;
+    for (int f = 0; f < 4; f++) begin
+      wait_frames(1);
+      check_completion(latency_row);
+      if (board.last_latency > board.previous_latency)
+        late_frames++;
+    end
+    if (late_frames == 0)
+      fail("the uneven map delayed no frame end beyond the lag");
 
     if (latency_row > 9)
       fail($sformatf("latency with the row map is %0d", latency_row));
@@ -642,6 +709,27 @@ module rxfe_tb;
     $display("FIGURE row_map_latency_cycles %0d", latency_row);
     $display("FIGURE column_map_latency_cycles %0d", latency_column);
     $display("FIGURE contended_latency_cycles %0d", latency_contended);
+  endtask
+
+  // The round-robin order fixes which step 127 sample is written last, and
+  // a frame completes on that write. A frame also waits for the previous
+  // one to leave.
+  task automatic check_completion(input int base_latency);
+    int delay;
+    int expected;
+    delay = board.completion_delay(board.last_epoch, board.last_frame, 0);
+    if (delay < 0) begin
+      fail($sformatf("the grant order at the end of frame %0d is not known", board.last_frame));
+      return;
+    end
+    expected = base_latency + delay;
+    if (board.previous_latency > expected)
+      expected = board.previous_latency;
+    if (board.last_latency != expected)
+      fail($sformatf("frame %0d took its first word %0d cycles after its last sample, expected %0d", board.last_frame,
+                     board.last_latency, expected));
+    $display("NOTE frame %0d: last write from partition %0d, %0d cycles late, latency %0d", board.last_frame,
+             board.last_partition, delay, board.last_latency);
   endtask
 
   task automatic run_skew();

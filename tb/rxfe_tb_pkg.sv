@@ -291,6 +291,13 @@ package rxfe_tb_pkg;
   // Frame scoreboard
   // ===========================================================================
 
+  // one sample waiting in a result queue
+  typedef struct {
+    int frame;
+    int bank;
+    bit last;
+  } queued_sample_t;
+
   class frame_scoreboard;
 
     // ADC samples as sampled by the design, and the slot the bench drove
@@ -345,6 +352,8 @@ package rxfe_tb_pkg;
     int          last_epoch;
     int          last_frame;
     int          last_latency;
+    int          previous_latency;
+    int          last_partition;
     int          last_drain;
     int          max_latency;
     int          max_drain;
@@ -360,6 +369,8 @@ package rxfe_tb_pkg;
       last_epoch     = -1;
       last_frame     = -1;
       last_latency   = 0;
+      previous_latency = -1;
+      last_partition = -1;
       last_drain     = 0;
       max_latency    = 0;
       max_drain      = 0;
@@ -691,6 +702,105 @@ package rxfe_tb_pkg;
     endfunction
 
     // -------------------------------------------------------------------------
+    // Bank arbitration
+    // -------------------------------------------------------------------------
+
+    // Queues and round-robin grants of epoch e, replayed sample by sample up
+    // to the end of frame f. Frame k of the epoch is taken to use set
+    // (first_set + k) mod 2. Returns how many cycles later than at an
+    // uncontended frame end the last step 127 sample is granted, or -1 when
+    // a contest meets a bank whose last grant is not known.
+    function int completion_delay(input int e, input int f, input int first_set);
+      int             frame_map [][CHANNELS];
+      queued_sample_t queue [PARTITIONS][$];
+      queued_sample_t sample;
+      int             last_grant [16];
+      logic [3:0]     requests [16];
+      longint         first_cycle;
+      longint         end_cycle;
+      longint         last_grant_cycle;
+      longint         offset;
+      int             window;
+      int             slot;
+      int             a;
+      int             chosen;
+      bit             granted [PARTITIONS];
+
+      frame_map = new[f + 1];
+      for (int k = 0; k <= f; k++)
+        map_at(open_cycle(e, k), frame_map[k]);
+      for (int b = 0; b < 16; b++)
+        last_grant[b] = -1;
+
+      first_cycle = epoch_restart[e][0];
+      for (int p = 1; p < PARTITIONS; p++)
+        if (epoch_restart[e][p] < first_cycle)
+          first_cycle = epoch_restart[e][p];
+      first_cycle += RESULT_LATENCY;
+      end_cycle        = last_result_cycle(e, f) + 64;
+      last_grant_cycle = -1;
+      last_partition   = -1;
+
+      for (longint x = first_cycle; x <= end_cycle; x++) begin
+
+        // grants among the queue heads
+        for (int b = 0; b < 16; b++)
+          requests[b] = 4'b0000;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          granted[p] = 1'b0;
+          if (queue[p].size() > 0)
+            requests[queue[p][0].bank][p] = 1'b1;
+        end
+        for (int b = 0; b < 16; b++) begin
+          if (requests[b] == 4'b0000)
+            continue;
+          if (!$onehot(requests[b]) && last_grant[b] < 0)
+            return -1;
+          for (int step = 1; step <= PARTITIONS; step++) begin
+            chosen = (last_grant[b] + step + PARTITIONS) % PARTITIONS;
+            if (requests[b][chosen])
+              break;
+          end
+          last_grant[b]   = chosen;
+          granted[chosen] = 1'b1;
+        end
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (!granted[p])
+            continue;
+          sample = queue[p].pop_front();
+          if (sample.frame == f && sample.last && x >= last_grant_cycle) begin
+            last_grant_cycle = x;
+            last_partition   = p;
+          end
+        end
+
+        // results presented in this cycle reach the heads in the next
+        for (int p = 0; p < PARTITIONS; p++) begin
+          offset = x - epoch_restart[e][p] - RESULT_LATENCY;
+          if (offset < 0 || offset % 32 >= SLOTS)
+            continue;
+          window = int'(offset / 32);
+          slot   = int'(offset % 32);
+          if (window / STEPS > f)
+            continue;
+          a = frame_map[window / STEPS][SLOTS * p + slot];
+          sample.frame = window / STEPS;
+          sample.bank  = (a + 2 * (a / SLOTS)) % SLOTS + SLOTS * ((first_set + sample.frame) % 2);
+          sample.last  = (window % STEPS == STEPS - 1);
+          queue[p].push_back(sample);
+          if (queue[p].size() > 8)
+            error($sformatf("the arbitration model holds %0d samples in queue %0d", queue[p].size(), p));
+        end
+      end
+
+      if (last_grant_cycle < 0) begin
+        error($sformatf("the arbitration model did not finish frame %0d", f));
+        return -1;
+      end
+      return int'(last_grant_cycle - last_result_cycle(e, f) - 1);
+    endfunction
+
+    // -------------------------------------------------------------------------
     // Frame check
     // -------------------------------------------------------------------------
 
@@ -783,6 +893,7 @@ package rxfe_tb_pkg;
       if (epoch_broken[e])
         error($sformatf("epoch %0d frame %0d was checked without a known restart", e, f));
 
+      previous_latency = (e == last_epoch && f == last_frame + 1) ? last_latency : -1;
       last_epoch   = e;
       last_frame   = f;
       last_latency = int'(first_cycle - last_result_cycle(e, f));
