@@ -25,7 +25,9 @@ module rxfe_drain (
   output logic              drain_idle
 );
 
-  localparam int BUFFER_WORDS = 8;
+  // Four words cover the three cycles from a read to the buffer at one
+  // sample a cycle. A deeper buffer would exceed the top's scan flop budget.
+  localparam int BUFFER_WORDS = 4;
 
   // ===========================================================================
   // Read sequence
@@ -158,8 +160,8 @@ module rxfe_drain (
   // Words read ahead stay at the tail of the buffer, held_count of them,
   // until their set is marked full. A flush drops them from the tail.
   logic [66:0] buffer_entry [BUFFER_WORDS];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
   logic        buffer_push;
   logic        buffer_pop;
   logic        push_held;
@@ -184,7 +186,7 @@ module rxfe_drain (
 
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (buffer_push && (write_pointer == 3'(i))),
+      .enable    (buffer_push && (write_pointer == 2'(i))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -203,19 +205,19 @@ module rxfe_drain (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
       buffer_count  <= 4'd0;
       held_count    <= 4'd0;
       half          <= 1'b0;
     end else if (restart) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
       buffer_count  <= 4'd0;
       held_count    <= 4'd0;
       half          <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 3'(buffer_push) - dropped[2:0];
+      write_pointer <= write_pointer + 2'(buffer_push) - dropped[1:0];
       buffer_count  <= buffer_count + 4'(buffer_push) - 4'(buffer_pop) - dropped;
       if (prefetch_flush) begin
         held_count <= 4'd0;
@@ -223,7 +225,7 @@ module rxfe_drain (
         held_count <= held_now + 4'(push_held);
       end
       if (buffer_pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 2'd1;
       end
       if (out_load) begin
         half <= !half;
