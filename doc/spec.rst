@@ -357,7 +357,7 @@ Bank collar           rxfe_bank_collar    16     write register, read
                                                  capture, copy of the BIST
                                                  controls, BIST fail flag
 Drain                 rxfe_drain          1      read pointer, read-ahead
-                                                 buffer of 8 words, count
+                                                 buffer of 4 words, count
                                                  of words read ahead
 Downlink receiver     rxfe_downlink_rx    1      packet state, CRC
 CDC FIFO              rxfe_cdc_fifo       1      4 entries, Gray pointers
@@ -529,14 +529,17 @@ aperture order, one 64-bit word (two time steps) per read. A read is
 issued when the set is full and the read-ahead buffer has room, counting
 the reads already in flight, so ``out_ready`` never reaches the read
 port in the same cycle. The returned word passes the read mux into a
-buffer of 8 words (16 samples), and the output register presents the
+buffer of 4 words (8 samples), and the output register presents the
 even step first, then the odd one. ``out_last`` is set with step 127 of
 aperture 31. The read of a set's last word frees the set.
 
 Because the drain can read a word every cycle and the output takes one
 every second cycle, the read-ahead buffer runs full in steady state, and
-the last read of a frame comes about 19 cycles before its last word is
-taken.
+the last read of a frame comes about 11 cycles before its last word is
+taken. Four words cover the three cycles from a read to the buffer. The
+buffer held 8 words until each collar gained its write register, and
+went down to 4 to keep the top's clk flops within the scan budget of
+section 7.1.
 
 The drain also reads ahead into a set that is still filling. Once every
 partition has presented a step 127 sample of the frame in that set, the
@@ -701,8 +704,8 @@ later, when slot 0 of the next window is presented, and needs the set of
 frame N. Without lag, the first word of frame N is taken 6 cycles after
 its own last sample, which was presented at C - 4,096, so its last word
 is taken at C + 5. With the read-ahead buffer full, its last read is at
-about C - 14. Frame N + 2 is therefore dropped once the accumulated lag
-exceeds about 38 cycles, for example after about 38 frames with one
+about C - 6. Frame N + 2 is therefore dropped once the accumulated lag
+exceeds about 30 cycles, for example after about 30 frames with one
 cycle of ``out_ready`` low in each. The exact outcome is given by the
 rule in section 6.4 of the interface specification, which the reference
 model implements. A dropped frame lets the drain catch up by one frame
@@ -761,6 +764,8 @@ Domain              Chains   Flop budget    Content
 clk, per partition  4        4,000          the partition (3,326 at 12 taps)
 clk, top            6        6,000          queues, collars, drain, maps,
                                             configuration, BIST, bus
+                                            (5,867 in the present
+                                            synthesis)
 dl_clk              1        1,000          receiver and FIFO write side
 tck                 1        1,000          TAP and request side
 ==================  =======  =============  ================================
