@@ -303,7 +303,9 @@ followed is given in the following table.
        collars and the rest of the top fall from 778 to 286 in the
        synthesized netlist. The write lands one cycle later, and the
        drain reads the first words of a frame ahead during its last
-       window, so the latency falls from 8 to 6 cycles.
+       window, so the latency falls from 8 to 6 cycles. The read-ahead
+       buffer goes from 8 to 4 words, so the top's clk flops stay
+       within its six scan chains.
      - global routing of the top (nets across the line beside bank 5),
        maps (latency of each map)
 
