@@ -16,7 +16,7 @@ ifeq ($(LEVEL),)
 
 .DEFAULT_GOAL := all
 
-STAGES := synth floorplan place_gp place cts global_route route fill final gds views abstract equiv check early clean
+STAGES := synth floorplan place_gp place route_trial cts global_route route fill final gds views abstract equiv check early clean
 
 define level_stage
 $(1).$(2):
@@ -52,8 +52,8 @@ model-test:
 	python3 -m pytest -q tests
 
 function:
-	signoff run signoff/rxfe.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxfe
-	signoff run signoff/rxchan.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxchan
+	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxfe
+	signoff run signoff/rxchan.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxchan
 
 # Rebuild every level from the committed files alone.
 fresh:
@@ -115,7 +115,7 @@ FILL_INPUTS      := $(BUILD_DIR)/5_2_route.odb $(LOAD) flow/common/fill.tcl
 FINAL_INPUTS     := $(BUILD_DIR)/5_3_fill.odb $(LOAD) flow/common/final.tcl
 GDS_INPUTS       := $(BUILD_DIR)/6_final.def flow/common/gds.py
 
-.PHONY: FORCE synth floorplan place_gp place cts global_route route fill final gds views abstract equiv check early clean
+.PHONY: FORCE synth floorplan place_gp place route_trial cts global_route route fill final gds views abstract equiv check early clean
 
 # A stage runs again only when the content of its inputs or settings changes.
 # Each stamp holds their checksums and is rewritten only when these differ.
@@ -164,6 +164,16 @@ place: $(BUILD_DIR)/3_2_place.odb
 
 $(BUILD_DIR)/3_2_place.odb: $(STAMPS)/place.sha
 	$(call run_pnr,flow/common/place.tcl,$(LOGS)/3_2_place.log)
+
+# The top is routed globally straight after placement, before its clock
+# tree, to judge the floorplan by its overflow.
+TRIAL_INPUTS := $(BUILD_DIR)/3_2_place.odb $(LOAD) $(wildcard flow/$(LEVEL)/global_route.tcl)
+$(eval $(call content_stamp,route_trial,$(TRIAL_INPUTS)))
+
+route_trial: $(BUILD_DIR)/5_1_global_route.def
+
+$(BUILD_DIR)/5_1_global_route.def: $(STAMPS)/route_trial.sha
+	$(call run_pnr,flow/$(LEVEL)/global_route.tcl,$(LOGS)/5_1_global_route.log)
 
 # -----------------------------------------------------------------------------
 # Clock tree and routing

@@ -55,8 +55,8 @@ OpenROAD, KLayout, Verilator and Python 3 with pytest and numpy.
 
 The test command is `make test`: the reference model's tests, the partition
 flow through global placement with its equivalence proof and floorplan check,
-the early constraint checks of both levels, and the lock, design, bench and
-mutant checks of both levels. `.ci/run` installs what it needs and runs it.
+the early constraint checks of both levels, and the lock, design, bench,
+coverage and mutant checks of both levels. `.ci/run` installs what it needs and runs it.
 
 `make all` builds every level as far as the flow goes; `make fresh` rebuilds
 from the committed files alone. Documents are in [doc/](doc/).
