@@ -32,19 +32,25 @@ clock_tree_synthesis \
 # -----------------------------------------------------------------------------
 
 # Every clock net above the leaf buffers is routed at twice the minimum width
-# and spacing for the lifetime rating. Leaf nets, which reach register clock
-# pins, keep the default rule.
+# and spacing for the lifetime rating. A leaf net reaches a sink (a register,
+# macro or block clock pin) and keeps the default rule. The nets above the
+# leaves drive only buffers, inverters and clock gates of the tree.
 create_ndr -name clock_double -width *2 -spacing *2
 
-set leaf_nets {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-    dict set leaf_nets [$net getName] 1
+proc drives_only_tree_cells {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_|gcp_} $master]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 set ruled 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [dict exists $leaf_nets [$net getName]]} continue
+    if {[$net getSigType] ne "CLOCK" || ![drives_only_tree_cells $net]} continue
     assign_ndr -ndr clock_double -net [$net getName]
     incr ruled
 }
