@@ -19,6 +19,80 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # -----------------------------------------------------------------------------
+# Gaps between macros in the partition row
+# -----------------------------------------------------------------------------
+
+set partitions [lsort -real -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxchan"} continue
+    list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]
+}]]
+set center [lmap inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rxchan"} continue
+    if {[ord::dbu_to_microns [$box yMin]] > 10.0} continue
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}]
+set channels [list \
+    [list [lindex $partitions 0 1] [lindex $partitions 1 0]] \
+    [list [lindex $partitions 2 1] [lindex $partitions 3 0]]]
+
+# -----------------------------------------------------------------------------
+# TopMetal1 pattern
+# -----------------------------------------------------------------------------
+
+# Pattern straps are 10 um wide and alternate between the supplies every
+# 30 um. A channel of 26 um can hold one of them, and then has no room left
+# for a strap of the other supply. The pattern's phase is therefore chosen
+# in the middle of the widest range that keeps every pattern strap out of
+# both channels. Straps that overlap a channel's edge are cut by the
+# partition halo, and the channel takes one narrow strap of each supply.
+set partition_halo $::env(MACRO_HALO)
+set strap_width    10.0
+set strap_pitch    60.0
+set strap_step     [expr {$strap_pitch / 2.0}]
+
+proc strap_fits {center west east} {
+    set half [expr {$::strap_width / 2.0}]
+    expr {$center - $half >= $west + $::partition_halo && $center + $half <= $east - $::partition_halo}
+}
+
+set free_phases {}
+for {set tenth 0} {$tenth < 10 * $strap_step} {incr tenth} {
+    set phase [expr {$tenth / 10.0}]
+    set clear 1
+    foreach channel $channels {
+        lassign $channel west east
+        set first [expr {$phase + ceil(($west - $phase) / $strap_step) * $strap_step}]
+        if {[strap_fits $first $west $east]} {
+            set clear 0
+        }
+    }
+    lappend free_phases $clear
+}
+set best_start  -1
+set best_length 0
+for {set start 0} {$start < [llength $free_phases]} {incr start} {
+    set previous [expr {($start - 1) % [llength $free_phases]}]
+    if {![lindex $free_phases $start] || [lindex $free_phases $previous]} continue
+    set length 0
+    while {$length < [llength $free_phases] &&
+           [lindex $free_phases [expr {($start + $length) % [llength $free_phases]}]]} {
+        incr length
+    }
+    if {$length > $best_length} {
+        set best_start  $start
+        set best_length $length
+    }
+}
+if {$best_length == 0} {
+    error "every TopMetal1 pattern phase puts a strap inside a partition channel"
+}
+set strap_phase [expr {fmod(($best_start + $best_length / 2) / 10.0, $strap_step)}]
+set strap_offset [expr {$strap_phase < $strap_width / 2.0 ? $strap_phase + $strap_step : $strap_phase}]
+puts [format "grid: TopMetal1 pattern offset %.1f um, %.1f um of phase clear of the channels" \
+    $strap_offset [expr {$best_length / 10.0}]]
+
+# -----------------------------------------------------------------------------
 # Top grid
 # -----------------------------------------------------------------------------
 
@@ -28,7 +102,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top_grid -voltage_domains CORE
 
 add_pdn_stripe -grid top_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid top_grid -layer TopMetal1 -width 10.0 -pitch 60.0 -offset 10.0
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 8.0
 
 # Channels and streets are narrower than the TopMetal1 pitch, so a gap may
@@ -37,16 +111,15 @@ add_pdn_stripe -grid top_grid -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 8
 # from u_chan3 was dropped with every row of the east channel. Each gap then
 # gets a strap of every supply that no remaining pattern strap gives it,
 # clear of those that remain. The halo can be no wider than the rows' own.
-set partition_halo $::env(MACRO_HALO)
-
 proc pattern_straps {west east west_partition east_partition} {
+    set half [expr {$::strap_width / 2.0}]
     set straps {}
-    foreach {net first} {VSS 10.0 VDD 40.0} {
-        for {set center $first} {$center - 5.0 < $east} {set center [expr {$center + 60.0}]} {
-            if {$center + 5.0 <= $west} continue
-            if {$west_partition && $center - 5.0 < $west + $::partition_halo} continue
-            if {$east_partition && $center + 5.0 > $east - $::partition_halo} continue
-            lappend straps [list $net $center 5.0]
+    foreach {net first} [list VSS $::strap_offset VDD [expr {$::strap_offset + $::strap_step}]] {
+        for {set center $first} {$center - $half < $east} {set center [expr {$center + $::strap_pitch}]} {
+            if {$center + $half <= $west} continue
+            if {$west_partition && $center - $half < $west + $::partition_halo} continue
+            if {$east_partition && $center + $half > $east - $::partition_halo} continue
+            lappend straps [list $net $center $half]
         }
     }
     return $straps
@@ -83,20 +156,10 @@ proc fill_gap {west east west_partition east_partition die_width} {
     }
 }
 
-set partitions [lsort -real -index 0 [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "rxchan"} continue
-    list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]
-}]]
-set center [lmap inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rxchan"} continue
-    if {[ord::dbu_to_microns [$box yMin]] > 10.0} continue
-    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
-}]
-fill_gap [lindex $partitions 0 1] [lindex $partitions 1 0] 1 1 $die_width
-fill_gap [lindex $partitions 1 1] [lindex $center 0 0]     1 0 $die_width
-fill_gap [lindex $center 0 1]     [lindex $partitions 2 0] 0 1 $die_width
-fill_gap [lindex $partitions 2 1] [lindex $partitions 3 0] 1 1 $die_width
+fill_gap {*}[lindex $channels 0]              1 1 $die_width
+fill_gap [lindex $partitions 1 1] [lindex $center 0 0] 1 0 $die_width
+fill_gap [lindex $center 0 1] [lindex $partitions 2 0] 0 1 $die_width
+fill_gap {*}[lindex $channels 1]              1 1 $die_width
 
 # Each rail joins a strap through a via stack two cuts wide. A stack as wide
 # as the strap would close a strap's width of vertical tracks at every row.
