@@ -6,9 +6,12 @@ set stage_name 5_1_global_route
 set stage_input $::env(BUILD_DIR)/3_2_place.odb
 source flow/common/load.tcl
 
-# Every layer keeps 30% of its tracks back, so that a full edge is a street
-# or band at the 70% use that its track budget allows.
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+# The same shares of each layer are held back as in the routing stage, so
+# that a trial without overflow predicts a detailed route that closes.
+foreach adjustment $::env(LAYER_ADJUSTMENTS) {
+    lassign [split $adjustment :] layer share
+    set_global_routing_layer_adjustment $layer $share
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 global_route -allow_congestion -verbose \

@@ -22,7 +22,6 @@ PARTITION_CHANNEL ?= 26
 STREET_MIN        ?= 50
 BAND_C            ?= 30
 BAND_A_MIN        ?= 36
-LOWER_BAND        ?= 45
 CENTER_BAND_MIN   ?= 68
 MACRO_HALO        ?= 1
 
@@ -38,6 +37,17 @@ SCAN_CHAIN_LIMIT ?= 1000
 # -----------------------------------------------------------------------------
 
 PLACE_DENSITY ?= 0.64
+
+# Pins that one tie cell may hold, the Liberty fanout limit
+TIE_FANOUT    ?= 8
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global routing. Metal2 carries
+# the pin access of every cell and keeps the most back.
+LAYER_ADJUSTMENTS ?= Metal2:0.65 Metal3:0.50 Metal4:0.15 Metal5:0.15
 
 # -----------------------------------------------------------------------------
 # Floorplan check
