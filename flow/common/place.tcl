@@ -13,6 +13,10 @@ check_constraints_matched $sdc_messages
 # one known load and drive.
 buffer_ports
 
+if {[info exists ::env(TIE_FANOUT)]} {
+    source flow/common/ties.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
