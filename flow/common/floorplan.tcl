@@ -17,6 +17,11 @@ if {[file exists flow/$level/macros.tcl]} {
 }
 
 source flow/common/scan_swap.tcl
+
+# Fences are made after the scan swap, which rebuilds every flop.
+if {[file exists flow/$level/regions.tcl]} {
+    source flow/$level/regions.tcl
+}
 source flow/$level/pins.tcl
 source flow/$level/pdn.tcl
 

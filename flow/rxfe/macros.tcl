@@ -119,7 +119,24 @@ set north_levels [list [list $row1_y R0] [list $row2_y MX] [list $row3_y R0]]
 # crossbar sit between the two pairs. Wide bands lower down would draw
 # that logic below the partition tops, and all its wires through the
 # streets.
-set lower_band [snap_up $::env(LOWER_BAND) $row_height 0.0]
+#
+# A lower band holds two collars at the top's utilization, inside the
+# halos of the banks on either side. The collar area is the mean of the
+# 16 collars, with every flop counted as its scan twin.
+set collar_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match {gen_bank*u_collar/*} [$inst getName]]} continue
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set collar_area [expr {$collar_area + [ord::dbu_to_microns [$master getWidth]] *
+                                          [ord::dbu_to_microns [$master getHeight]] / 16.0}]
+}
+set lower_band [snap_up [expr {2.0 * $collar_area / $::env(TOP_UTILIZATION) / $bank_width + 2 * $::env(MACRO_HALO)}] \
+    $row_height 0.0]
+puts [format "macros: a collar holds %.0f um2 of cells, so a lower band of two collars is %.2f um" \
+    $collar_area $lower_band]
 set center_levels {}
 set y $core_south
 for {set pair 0} {$pair < 3} {incr pair} {
@@ -187,6 +204,24 @@ puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band 
 
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# Streets and channels get no placement blockage. With soft blockages
-# there, the logic crowded the bands and the placed top routed with a third
-# more overflow, so the halos are the only keep-outs.
+# -----------------------------------------------------------------------------
+# Street and channel blockages
+# -----------------------------------------------------------------------------
+
+# The streets carry every wire into the lower centre column, which has no
+# other way past the partitions and banks. Logic placed there took the tracks
+# that these wires need, so global placement keeps the streets free up to the
+# top of bank 6. The blockages are soft, because the buffers of the reset,
+# scan enable and lane trees into the fenced lower bands can stand nowhere
+# else. The channels stay open, because the bus registers that drive their
+# pins otherwise settle in the lower centre bands and their wires run over
+# the partitions.
+proc block_placement {west south east north} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [ord::microns_to_dbu $west] [ord::microns_to_dbu $south] \
+        [ord::microns_to_dbu $east] [ord::microns_to_dbu $north]]
+    $blockage setSoft
+}
+
+block_placement $west_street_x $core_south $center_x $center_band_bottom
+block_placement $east_street_x $core_south $east_pair_x $center_band_bottom

@@ -1,0 +1,36 @@
+# =============================================================================
+# regions.tcl : lower centre bands fenced for their own collars
+# =============================================================================
+
+# The lower centre bands are reached only through the streets. Result queue,
+# bus and crossbar cells that the placer put there sent their wires up the
+# streets, so each band takes only the collars of its two banks. Buffers that
+# repair adds later join no group and stand outside the bands.
+set block [ord::get_db_block]
+
+set banks {}
+foreach inst [$block getInsts] {
+    if {[regexp {^gen_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
+        dict set banks $index $inst
+    }
+}
+
+set members 0
+foreach {lower upper} {0 1 2 3 4 5} {
+    set south [[dict get $banks $lower] getBBox]
+    set north [[dict get $banks $upper] getBBox]
+    set region [odb::dbRegion_create $block lower_band_$lower]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$south xMin] [$south yMax] [$south xMax] [$north yMin]
+    set group [odb::dbGroup_create $region lower_band_$lower]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match "gen_bank\\\[$lower\\\].u_collar/*" $name] ||
+            [string match "gen_bank\\\[$upper\\\].u_collar/*" $name]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+}
+puts "regions: $members collar cells fenced into the lower centre bands"
