@@ -164,7 +164,8 @@ module rxfe_tb;
 
     if (checks_on) begin
 
-      // pass-through bus
+      // Pass-through bus. In test mode its reset skips the synchronizer, so
+      // it carries data two edges sooner.
       if (!rst_n) begin
         if (txp_out !== '0)
           fail($sformatf("txp_out is %032h while rst_n is asserted", txp_out));
@@ -588,10 +589,13 @@ module rxfe_tb;
   localparam int LAST_ON_PARTITION0 [CHANNELS] = '{1, 2, 3, 4, 5, 0, 7, 14, 9, 10, 11, 12, 13, 15, 8, 20,
                                                    17, 18, 19, 21, 22, 23, 16, 26, 25, 27, 28, 29, 30, 31, 24, 6};
 
-  // Uneven contention on every bank, chosen so that the frame end moves when
-  // the round-robin order of bank 0 changes
-  localparam int UNEVEN [CHANNELS] = '{3, 5, 1, 7, 11, 15, 9, 13, 2, 19, 25, 17, 0, 21, 4, 23,
-                                       6, 12, 31, 14, 10, 8, 22, 20, 29, 18, 27, 16, 26, 28, 24, 30};
+  // Uneven contention, chosen so that the frame end moves when the
+  // round-robin order of many banks changes
+  localparam int UNEVEN [3][CHANNELS] = '{
+    '{3, 5, 1, 7, 11, 15, 9, 13, 2, 19, 25, 17, 0, 21, 4, 23, 6, 12, 31, 14, 10, 8, 22, 20, 29, 18, 27, 16, 26, 28, 24, 30},
+    '{3, 2, 6, 7, 5, 8, 9, 11, 4, 13, 10, 0, 1, 17, 15, 12, 22, 23, 19, 14, 16, 31, 20, 28, 30, 26, 21, 29, 25, 27, 18, 24},
+    '{6, 1, 4, 3, 15, 7, 0, 2, 14, 21, 9, 13, 8, 10, 12, 18, 20, 5, 23, 16, 22, 24, 28, 30, 11, 19, 26, 25, 17, 27, 31, 29}
+  };
 
   task automatic run_maps();
     logic [7:0]  addresses [$];
@@ -600,6 +604,7 @@ module rxfe_tb;
     int          latency_column;
     int          latency_contended;
     int          late_frames;
+    int          epoch;
     status_t     status;
     int          lag_row;
 
@@ -680,27 +685,35 @@ module rxfe_tb;
     if (late_frames == 0)
       fail("the contending map delayed no frame end");
 
-    // Each contended map so far adds to the delay, so every frame end
-    // still shows in the latency.
-    wait_word(1000);
-    addresses.delete();
-    values.delete();
-    for (int c = 0; c < CHANNELS; c++) begin
-      addresses.push_back(REG_ROW_MAP + 8'(c));
-      values.push_back(32'(UNEVEN[c]));
-    end
-    addresses.push_back(REG_COMMIT);
-    values.push_back(32'h0);
-    dl_write_burst(addresses, values);
-    late_frames = 0;
-    for (int f = 0; f < 4; f++) begin
+    // Each uneven map fills frame 0 of two acquisitions, one on each set, so
+    // that no lag from an earlier frame hides its end.
+    for (int run = 0; run < 6; run++) begin
+      disable_acquisition();
+      addresses.delete();
+      values.delete();
+      for (int c = 0; c < CHANNELS; c++) begin
+        addresses.push_back(REG_ROW_MAP + 8'(c));
+        values.push_back(32'(UNEVEN[run / 2][c]));
+      end
+      addresses.push_back(REG_COMMIT);
+      values.push_back(32'h0);
+      dl_write_burst(addresses, values);
+      enable(1'b0);
+      epoch = board.epoch_count - 1;
+
+      // stop at the first word of frame 0, before frame 1 can complete
+      while (cycle < board.epoch_start[epoch] + FRAME_CYCLES)
+        @(posedge clk);
+      @(frame_started);
+      disable_acquisition();
       wait_frames(1);
+      if (board.last_epoch != epoch || board.last_frame != 0)
+        fail($sformatf("frame %0d of epoch %0d was sent, expected frame 0 of epoch %0d", board.last_frame,
+                       board.last_epoch, epoch));
       check_completion(latency_row);
-      if (board.last_latency > board.previous_latency)
-        late_frames++;
+      if (board.last_latency <= latency_row)
+        fail($sformatf("uneven map %0d delayed no frame end", run / 2));
     end
-    if (late_frames == 0)
-      fail("the uneven map delayed no frame end beyond the lag");
 
     if (latency_row > 9)
       fail($sformatf("latency with the row map is %0d", latency_row));
@@ -713,7 +726,8 @@ module rxfe_tb;
 
   // The round-robin order fixes which step 127 sample is written last, and
   // a frame completes on that write. A frame also waits for the previous
-  // one to leave.
+  // one to leave. Frame k uses set k mod 2, since the run starts from reset
+  // and drops no frame.
   task automatic check_completion(input int base_latency);
     int delay;
     int expected;
@@ -858,12 +872,17 @@ module rxfe_tb;
     dl_rst_n = 1'b1;
     @(negedge tck);
     trst_n = 1'b1;
+
+    // One TCK edge leaves Test-Logic-Reset, where the synchronizer would
+    // need three.
     jtag_idle(1);
     for (int i = 0; i < 64 && dl_ready !== 1'b1; i++)
       @(posedge dl_clk);
     if (dl_ready !== 1'b1) begin
       fail("dl_ready stays low after the resets in test mode");
     end else begin
+
+      // an unlisted address sets BAD_ADDR
       dl_write(8'h05, 32'h0);
       wait_landed();
       read_status(status);

@@ -705,14 +705,35 @@ package rxfe_tb_pkg;
     // Bank arbitration
     // -------------------------------------------------------------------------
 
-    // Queues and round-robin grants of epoch e, replayed sample by sample up
-    // to the end of frame f. Frame k of the epoch is taken to use set
-    // (first_set + k) mod 2. Returns how many cycles later than at an
-    // uncontended frame end the last step 127 sample is granted, or -1 when
-    // a contest meets a bank whose last grant is not known.
+    // How many cycles later than at an uncontended frame end the last step
+    // 127 sample of frame f is granted, or -1 when that is not known. Frame k
+    // of epoch e is taken to use set (first_set + k) mod 2.
     function int completion_delay(input int e, input int f, input int first_set);
+      int delay;
+      int result;
+
+      result = replay_grants(e, f, first_set, -1);
+      if (result >= 0)
+        return result;
+
+      // The arbiters keep their last grants across a pause, which the model
+      // does not follow. The end is accepted only if every start state tried
+      // gives the same one.
+      for (int trial = 0; trial < 4; trial++) begin
+        delay = replay_grants(e, f, first_set, trial);
+        if (delay < 0 || (trial > 0 && delay != result))
+          return -1;
+        result = delay;
+      end
+      return result;
+    endfunction
+
+    // Queues and round-robin grants of epoch e, replayed sample by sample up
+    // to the end of frame f. A negative start_state leaves every last grant
+    // unknown and gives -1 when a contest meets one.
+    function int replay_grants(input int e, input int f, input int first_set, input int start_state);
       int             frame_map [][CHANNELS];
-      queued_sample_t queue [PARTITIONS][$];
+      queued_sample_t waiting [PARTITIONS][$];
       queued_sample_t sample;
       int             last_grant [16];
       logic [3:0]     requests [16];
@@ -730,7 +751,7 @@ package rxfe_tb_pkg;
       for (int k = 0; k <= f; k++)
         map_at(open_cycle(e, k), frame_map[k]);
       for (int b = 0; b < 16; b++)
-        last_grant[b] = -1;
+        last_grant[b] = (start_state < 0) ? -1 : (b + start_state * (b % 3 + 1)) % PARTITIONS;
 
       first_cycle = epoch_restart[e][0];
       for (int p = 1; p < PARTITIONS; p++)
@@ -748,8 +769,8 @@ package rxfe_tb_pkg;
           requests[b] = 4'b0000;
         for (int p = 0; p < PARTITIONS; p++) begin
           granted[p] = 1'b0;
-          if (queue[p].size() > 0)
-            requests[queue[p][0].bank][p] = 1'b1;
+          if (waiting[p].size() > 0)
+            requests[waiting[p][0].bank][p] = 1'b1;
         end
         for (int b = 0; b < 16; b++) begin
           if (requests[b] == 4'b0000)
@@ -767,7 +788,7 @@ package rxfe_tb_pkg;
         for (int p = 0; p < PARTITIONS; p++) begin
           if (!granted[p])
             continue;
-          sample = queue[p].pop_front();
+          sample = waiting[p].pop_front();
           if (sample.frame == f && sample.last && x >= last_grant_cycle) begin
             last_grant_cycle = x;
             last_partition   = p;
@@ -787,9 +808,9 @@ package rxfe_tb_pkg;
           sample.frame = window / STEPS;
           sample.bank  = (a + 2 * (a / SLOTS)) % SLOTS + SLOTS * ((first_set + sample.frame) % 2);
           sample.last  = (window % STEPS == STEPS - 1);
-          queue[p].push_back(sample);
-          if (queue[p].size() > 8)
-            error($sformatf("the arbitration model holds %0d samples in queue %0d", queue[p].size(), p));
+          waiting[p].push_back(sample);
+          if (waiting[p].size() > 8)
+            error($sformatf("the arbitration model holds %0d samples in queue %0d", waiting[p].size(), p));
         end
       end
 
