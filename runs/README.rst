@@ -56,6 +56,10 @@ rxfe_place_3         0edc170  global route      -0.458     -3.3        -        
 rxfe_place_3         51af1dc  floorplan         -          -           -          -         -      483,095
 rxfe_place_3         51af1dc  placement         +0.521     0.000       -          -         -      549,531
 rxfe_place_3         51af1dc  global route      -0.447     -2.3        -          63,918    -      549,531
+rxfe_place_4         9e1cbbf  placement         +0.442     0.000       -          -         -      573,156
+rxfe_place_4         9e1cbbf  global route      +0.389     0.000       -          57,214    -      573,156
+rxfe_place_4         44206fd  placement         -0.158     -1.8        -          -         -      559,850
+rxfe_place_4         44206fd  global route      -0.359     -1.6        -          53,398    -      559,850
 ===================  =======  ================  =========  ==========  =========  ========  =====  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -65,7 +69,11 @@ the partition's run 3 was a trial by hand outside the flow. The top's
 global routes from run 2 on come from ``flow/rxfe/global_route.tcl``, with
 30% of every layer held back. The top's run at 77bf1e9 had the RTL of
 da4e84f, since the registered lanes landed after it was synthesized, and
-the runs from 0edc170 on have the registered lanes. DRC counts follow from
+the runs from 0edc170 on have the registered lanes. The top's runs from
+9e1cbbf on have the collar write registers and column read chains, and
+their global routes hold back 65% of Metal2, 50% of Metal3 and 15% above.
+The area of 44206fd follows from the utilization that the floorplan check
+reports. DRC counts follow from
 detailed routing, which has not run yet.
 
 2 Records
@@ -87,6 +95,7 @@ Record                     Decision
 ``rxchan_place_4.rst``     partition outline for the top's arrangement
 ``rxfe_place_2.rst``       crosstalk buffers and the test_mode paths
 ``rxfe_place_3.rst``       east channel rows, bank columns, what blocks routing
+``rxfe_place_4.rst``       grid phase, collar bands, street blockages, ties
 =========================  ==================================================
 
 3 Stage run times

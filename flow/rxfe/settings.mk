@@ -19,7 +19,7 @@ SIGNAL_LAYERS     ?= Metal2-Metal5
 # Distances in um
 SOUTH_BAND        ?= 0
 PARTITION_CHANNEL ?= 26
-STREET_MIN        ?= 50
+STREET_MIN        ?= 58
 BAND_C            ?= 30
 BAND_A_MIN        ?= 36
 CENTER_BAND_MIN   ?= 68
