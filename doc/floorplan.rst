@@ -32,7 +32,8 @@ The scripts that build it are ``flow/rxfe/floorplan.tcl`` (outline),
 ``pdn.tcl``, with their settings in ``flow/rxfe/settings.mk``. Every size
 below is computed by these scripts from the netlist and the macro views.
 The figures in this document come from a synthesis of the RTL at commit
-ab3f3e6, which registers the write lanes.
+2327bb7, in which each collar selects and registers its own write and the
+read return is chained down each bank column.
 
 2 Outline
 =========
@@ -69,20 +70,20 @@ Figure                                Plan estimate    Synthesis
 Partition cells                       16,000           16,227
 Partition cell area (scan flops)      400,000 um2      332,440 um2
 Partition outline                     689,655 um2      585,963 um2
-Top cells                             13,000           17,993
-Top cell area (scan flops)            325,000 um2      483,095 um2
-Top free area at 53%                  613,208 um2      911,500 um2
+Top cells                             13,000           18,927
+Top cell area (scan flops)            325,000 um2      518,597 um2
+Top free area at 53%                  613,208 um2      978,485 um2
 Bank outlines (16)                    1,490,889 um2    1,490,889 um2
-Core area                             4.863 mm2        4.746 mm2
-Core                                  3,118.6 x        3,084.96 x
-                                      1,559.3 um       1,538.46 um
-Die                                   -                3,084.96 x
-                                                       1,543.50 um
+Core area                             4.863 mm2        4.813 mm2
+Core                                  3,118.6 x        3,105.60 x
+                                      1,559.3 um       1,549.80 um
+Die                                   -                3,105.60 x
+                                                       1,554.84 um
 Top utilization                       53.0%            53.0%
 ====================================  ===============  ===============
 
 The measured partition is 17% smaller than the estimate and the measured top
-49% larger, so the free area beside the macros grows from 12.6% to 19.2% of
+60% larger, so the free area beside the macros grows from 12.6% to 20.3% of
 the core. The arrangement in section 3 fits the measured outline and not
 the estimated one.
 
@@ -144,20 +145,20 @@ South margin             3.78, below the core   ADC and txp_out wires from the
 Partitions               530.88 x 1,103.76      ``u_chan0`` to ``u_chan3`` on the
                                                 core's south edge, channels of
                                                 26.00
-Streets                  62.32 (west),          crossing wires of the centre
-                         62.64 (east)           column, repair buffers
+Streets                  72.40 (west),          crossing wires of the centre
+                         73.20 (east)           column, repair buffers
 Centre column, lower     3 facing pairs,        banks 0 to 5 with their collars
-                         bands of 45.36
-Centre band              181.58                 bank 6 and 7 collars, queue
+                         bands of 60.48
+Centre band              147.56                 bank 6 and 7 collars, queue
                                                 heads, arbiters, crossbar, drain
-Band A                   45.36                  queues, row 1 collars, bus jog
+Band A                   56.70                  queues, row 1 collars, bus jog
 North rows 1 and 2       237.56                 banks 12, 7, 13 (row 1) and
                                                 10, 8, 14 (row 2), back to back
 Band C                   30.24                  collars of rows 2 and 3
 North row 3              118.78                 banks 11, 9, 15 at the north
                                                 edge of the core
-Corridors                365.60 (west),         txp_in, first bus stage, frame
-                         365.92 (east)          control, configuration,
+Corridors                375.68 (west),         txp_in, first bus stage, frame
+                         376.48 (east)          control, configuration,
                                                 downlink, queues
 =======================  =====================  ==================================
 
@@ -172,11 +173,20 @@ A bank in R0 has its pins on its south edge, and in MX on its north edge.
 Every bank is turned so that its pin edge faces its band, and banks stand
 back to back elsewhere. Partitions stand in R0, ADC pins south. Rows are
 cut 1 um around every macro, which is the halo that the floorplan check
-holds. The halos are the only keep-outs. Soft blockages over the streets
-and channels were tried and dropped, because the logic that they kept out
-crowded the bands and the placed top routed with a third more overflow.
-Partial blockages that held the channels to 20% or the streets and
-channels to 40% of placement density routed worse as well.
+holds.
+
+The streets beside the lower centre column (banks 0 to 6) carry soft
+placement blockages up to the top of bank 6, so that global placement puts
+no logic there. Repair buffers may still stand in them, and the buffers of
+the reset, scan enable and lane trees into the lower bands need them. Each
+lower centre band is an exclusive region that holds only the collars of its
+two banks (``flow/rxfe/regions.tcl``). Without the region the placer put
+result queue, bus and crossbar cells there, about 20,000 um2 in all, whose
+wires then ran up the streets. The partition channels stay open. With hard
+blockages over them the second bus stage settled in the lower centre bands
+and its wires crossed the partitions. With soft ones the queues left the
+channels, but the reset tree into the fenced collars missed by 1.69 ns and
+the centre band routed worse (``runs/rxfe_place_4.rst``).
 
 3.4 Partition outline
 ---------------------
@@ -193,38 +203,45 @@ stops with an error.
 4 Track Budget
 ==============
 
-Vertical wires use Metal2 and Metal4 at 0.48 um pitch, 4.17 tracks per um,
-and a street is budgeted at no more than 70% of its tracks. The lower seven
-banks of the centre column (0 to 6) stand beside the partitions and are
-reached only through the streets, since Metal5 runs east-west over the
-banks. The north banks and the bus are reached through bands A and C and
-the corridors.
+Vertical wires use Metal2 and Metal4 at 0.48 um pitch, 2.08 tracks per um
+on each layer. Global routing holds back 65% of Metal2, which carries the
+pin access of every cell, and 15% of Metal4, so a gap between macros gives
+2.5 usable vertical tracks per um. The lower seven banks of the centre
+column (0 to 6) stand beside the partitions and are reached only through
+the streets, since Metal5 runs east-west over the banks. The north banks
+are reached through bands A and C and the corridors, and the bus through
+the corridors and the partition channels.
 
-The streets' budget counts the signals that the lower centre column needs
-when its read return leaves it as one 64-bit word: the four lanes
-(4 x 41), the grants of its seven banks (7 x 3), the read return (64), the
-read request (13), the BIST controls and fail flags (24), and clock,
-resets, scan enable and one scan chain (4), 290 in all. Split over two
-streets that is 145 signals each, which needs 50 um at 70%
-(``STREET_MIN``).
+Each collar selects and registers its own write from four broadcast lanes,
+and the read return is chained from collar to collar down the column, so
+one 64-bit hop of the chain crosses each bank pair. The streets' budget
+counts the signals between the lower column and the rest of the top: the
+four lanes (4 x 41), the write valid and lane number of its seven banks
+(7 x 3), one hop of the read return (64), the read request (13), the BIST
+controls (17) and fail flags (7), and clock, resets, scan enable and one
+scan chain (4), 290 in all. Split over two streets that is 145 signals
+each, which needs 58 um (``STREET_MIN``).
 
 The following table gives the budget of every vertical path.
 
 ===========================  =======  ======  ========================  =======  =====
-Path                         Width    Tracks  Signals                   Count    Use
-                             (um)
+Path                         Width    Usable  Signals                   Count    Use
+                             (um)     tracks
 ===========================  =======  ======  ========================  =======  =====
-Street (each)                62.32    260     half of the 290 above     145      56%
-Partition channel (each)     26.00    108     txp_out half (64)         64       65%
-Corridor (each)              365.60   1,523   txp_in half (64), pins    < 150    < 10%
+Street (each)                72.40    180     half of the 290 above     145      81%
+Partition channel (each)     26.00    61      txp_out half (64)         64       105%
+Corridor (each)              375.68   940     txp_in half (64), pins    < 150    < 16%
 ===========================  =======  ======  ========================  =======  =====
 
-The budget does not hold for the RTL as it stands. Its read return ORs all
-16 banks' 64-bit captures in one tree, and the placer puts the write select
-of every bank beside the crossbar, so that about 270 select outputs run to
-the banks' pins. In the last placement 559 nets cross the streets under
-bank 6 and 171 more cross the banks, where no vertical track exists, against
-365 tracks at 70% (``runs/rxfe_place_3.rst``).
+The channel's usable tracks exclude the via stacks of its two 2 um
+straps. A channel of 26 um is too narrow for its half of the bus at these
+shares and needs 28 um, within the limit of 30 um.
+
+In the placement of ``runs/rxfe_place_4.rst`` the route guides cross the
+line y = 550 um (beside bank 3) with 158 nets in the west street and 144
+in the east street, 302 in all, and 25 more cross the banks. Before the
+streets were kept free of logic and the lower bands fenced, the west
+street alone carried 314 nets there.
 
 A lane is 41 bits: word (8), half and data (32), with the valid bit and
 lane number registered beside each arbiter. The bus enters over the
@@ -232,44 +249,43 @@ corridors, 64 bits in each, takes its first stage there, jogs along band A
 to the partition channel of its pair and leaves through the south margin,
 so it never uses a street.
 
-Horizontal wires use Metal3 and Metal5 at 0.42 um pitch, 4.76 tracks per
-um. Band A has 216 tracks at its 45.36 um, and Metal5 over the row 1 banks
-adds about 220 once the bank straps are taken off. Between 140 and 170 nets
-cross band A in the last placement, against 151 tracks at 70% in the band
-itself.
+Horizontal wires use Metal3 and Metal5 at 0.42 um pitch, 2.38 tracks per
+um on each layer. With 50% of Metal3 and 15% of Metal5 held back, band A
+gives 182 usable tracks at its 56.70 um, and Metal5 over the row 1 banks
+adds about 200 more once the bank straps are taken off.
 
 5 Bands and Channels
 ====================
 
-A collar holds about 340 cells, 7,800 um2 with scan flops, which takes
-18.8 um of a 784.48 um bank edge at 53%. The following table gives the band
-heights against the collars they hold.
+A collar holds about 475 cells, 11,583 um2 with scan flops, which takes
+27.9 um of a 784.48 um bank edge at 53%. The lower centre bands are derived
+from this area by ``macros.tcl``: two collars at 53% and the two halos of
+1 um come to 57.7 um, rounded up to 16 rows (60.48 um). The following
+table gives the band heights against the collars they hold.
 
 =====================  ========  =======  =================  ===========================
 Band                   Height    Collars  Collars at 53%     Rest of the band
                        (um)               (um)
 =====================  ========  =======  =================  ===========================
-Lower centre bands     45.36     2        37.6               collar wiring
-Centre band            181.58    2        37.6               queue heads, arbiters,
+Lower centre bands     60.48     2        55.7               none (fenced)
+Centre band            147.56    2        55.7               queue heads, arbiters,
                                                              crossbar, drain
-Band A                 45.36     1        18.8               queues, partition pins,
+Band A                 56.70     1        27.9               queues, partition pins,
                                                              bus jog
-Band C                 30.24     2        37.6               none
+Band C                 30.24     2        55.7               none
 =====================  ========  =======  =================  ===========================
 
-Band C is the tightest of them, and the top utilization rule leaves it no
-more height. Its two collars fill 66% of its area, so its collars cannot be
-held to the band by fences: with the placer's cell padding they need more
-than the band's rows. The lower centre bands are kept close to what their
-collars need, because wider bands draw the central logic below the
-partition tops and its wires through the streets.
+Band C holds only 54% of what its two collars need, and bands A and C
+share the 87 um that the partitions and the three north bank rows leave of
+the core height. The band C collars therefore spill sideways into the
+corridors, which lie beside the band for 376 um on each side of the centre
+column. The lower centre bands take their height from the centre band,
+which keeps 147.56 um.
 
 The partition channels are 26 um wide, under the limit of 30 um, and carry
-the bus and the TopMetal1 straps that feed the rows in them. Two 2 um
-straps and their via stacks take about 2.4 um of a channel's tracks, so the
-bus uses 64 of the 98 tracks left, 65%. The placer also puts queue and
-crossbar cells in the channels' rows, whose 41 nets take the channel over
-its budget.
+the bus and the TopMetal1 straps that feed the rows in them. The placer
+also puts result queue cells in the channels' rows, which takes about 40
+more nets down each channel.
 
 6 Pins
 ======
@@ -327,6 +343,14 @@ straps with vias down to its Metal4 pins and up to TopMetal1. Each
 partition gets a grid with TopVia2 only, from the top's TopMetal2 straps
 to its TopMetal1 supply pins.
 
+The TopMetal1 pattern alternates between the supplies every 30 um. A
+channel of 26 um that held one 10 um pattern strap had no room left for a
+strap of the other supply, which stopped the floorplan. The pattern's
+offset is therefore derived by ``pdn.tcl``: it is taken in the middle of
+the widest range of phases that keeps every pattern strap out of both
+channels (22.8 um, with a range of 8.1 um, at commit 2327bb7), and each
+channel takes one 2 um strap of each supply.
+
 The partition grid has the rows' halo of 1 um, which cuts every TopMetal1
 pattern strap that comes that close to a partition. A channel or street
 that is then left without a full strap of a supply gets a 2 um strap of
@@ -382,14 +406,14 @@ one channel, under 1 mA.
 8 Margins
 =========
 
-The following table gives the margins of the arrangement at commit ab3f3e6.
+The following table gives the margins of the arrangement at commit 2327bb7.
 
 =====================  ==========  ==========  ==========
 Figure                 Size (um)   Minimum     Margin
                                    (um)        (um)
 =====================  ==========  ==========  ==========
-Band A                 45.36       36          9.36
-Streets (narrower)     62.32       50          12.32
+Band A                 56.70       36          20.70
+Streets (narrower)     72.40       58          14.40
 Partition channels     26.00       -           4.00 under
                                                the limit
 =====================  ==========  ==========  ==========
@@ -400,7 +424,7 @@ with an error when band A or a street falls under its minimum. The
 partition aspect is then chosen again so that both margins are positive,
 and where no aspect gives that, the arrangement must change.
 
-Global routing of the placed top does not close yet. The vertical demand
-into the lower centre column is about twice what the streets carry, as
-section 4 gives, and the causes and the changes tried are recorded in
-``runs/rxfe_place_3.rst``.
+Global routing of the placed top does not close yet. The streets now carry
+their demand, and the overflow lies in the centre band, band A, the
+partition channels and over the banks, as recorded in
+``runs/rxfe_place_4.rst``.
