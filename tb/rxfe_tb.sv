@@ -726,8 +726,9 @@ module rxfe_tb;
 
   // The round-robin order fixes which step 127 sample is written last, and
   // a frame completes on that write. A frame also waits for the previous
-  // one to leave. Frame k uses set k mod 2, since the run starts from reset
-  // and drops no frame.
+  // one to leave. Frame k is taken to use set k mod 2, which holds for the
+  // first acquisition after reset. The end of a frame does not depend on its
+  // set, only on the last grants that its banks start from.
   task automatic check_completion(input int base_latency);
     int delay;
     int expected;
