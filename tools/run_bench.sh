@@ -22,8 +22,11 @@ design = json.load(open("designs/rxfe.json"))
 lines = ["--timescale 1ns/1ps", "+notimingchecks"]
 lines.append("-v " + sys.argv[2] + "/sg13g2_stdcell/verilog/sg13g2_udp.v")
 lines.append("-v " + sys.argv[2] + "/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
+# kit SRAMs only: the hardened partition is simulated as its RTL
 for macro in design["macros"]:
-    lines.append("-v " + sys.argv[2] + "/sg13g2_sram/verilog/" + macro + ".v")
+    model = sys.argv[2] + "/sg13g2_sram/verilog/" + macro + ".v"
+    if glob.glob(model):
+        lines.append("-v " + model)
 lines.append("-v " + sys.argv[2] + "/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 for pattern in design["files"] + design["bench"]["files"]:
     lines += sorted(glob.glob(pattern))
