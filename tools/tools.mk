@@ -44,4 +44,9 @@ run_equiv = env TOP=$(1) NETLIST=$(2) OUT_DIR=$(3) RTL_FILES="$(4)" MACROS="$(5)
 # $(1) file list, $(2) bench top, $(3) seed, $(4) log file
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
+# $(1) sources, $(2) bench top, $(3) log file, $(4) cell and macro models; four
+# states at zero delay, with the models' specify blocks and timing checks off
+run_check_sim = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify +notimingchecks \
+	$(addprefix -v ,$(4)) $(1) --top $(2) --seed 1 > $(3) 2>&1
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
