@@ -60,6 +60,14 @@ rxfe_place_4         9e1cbbf  placement         +0.442     0.000       -        
 rxfe_place_4         9e1cbbf  global route      +0.389     0.000       -          57,214    -      573,156
 rxfe_place_4         44206fd  placement         -0.158     -1.8        -          -         -      559,850
 rxfe_place_4         44206fd  global route      -0.359     -1.6        -          53,398    -      559,850
+rxchan_route_1       4df14a9  clock tree        +0.768     0.000       +0.050     -         -      358,899
+rxchan_route_1       4df14a9  global route,     +0.511     0.000       +0.056     2         -      360,004
+                              Metal2 at 0.65
+rxchan_route_1       4df14a9  global route      +0.776     0.000       +0.056     0         -      360,846
+rxchan_route_1       4df14a9  detailed route    +0.876     0.000       +0.061     -         0      360,846
+rxchan_signoff_1     635e78d  sign-off          +0.881     0.000       +0.050     -         0      360,846
+rxchan_signoff_2     5caf6db  sign-off          +0.881     0.000       +0.050     -         0      360,846
+rxchan_signoff_3     8ccb941  sign-off          +0.881     0.000       +0.050     -         0      360,846
 ===================  =======  ================  =========  ==========  =========  ========  =====  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -73,8 +81,9 @@ the runs from 0edc170 on have the registered lanes. The top's runs from
 9e1cbbf on have the collar write registers and column read chains, and
 their global routes hold back 65% of Metal2, 50% of Metal3 and 15% above.
 The area of 44206fd follows from the utilization that the floorplan check
-reports. DRC counts follow from
-detailed routing, which has not run yet.
+reports. From the partition's clock tree on, hold is taken at the fast
+corner with the built tree. The DRC count of a routing run is the router's own
+check, and that of a sign-off run is the kit's rule deck.
 
 2 Records
 =========
@@ -96,27 +105,37 @@ Record                     Decision
 ``rxfe_place_2.rst``       crosstalk buffers and the test_mode paths
 ``rxfe_place_3.rst``       east channel rows, bank columns, what blocks routing
 ``rxfe_place_4.rst``       grid phase, collar bands, street blockages, ties
+``rxchan_route_1.rst``     clock tree rules, layer adjustments, routing to GDS
+``rxchan_signoff_1.rst``   first whole sign-off of the partition
 =========================  ==================================================
 
 3 Stage run times
 =================
 
 The partition's stages were timed from an empty build folder on commit
-fdec210, with 4 threads a run and a sign-off run going beside them. The
+635e78d, with 4 threads a run and a sign-off run going beside them. The
 following table gives the wall time of each make target.
 
-==============  ===========  ==============================================
-Target          Time (s)     Work
-==============  ===========  ==============================================
-``synth``       6.8          synthesis at the slow corner
-``floorplan``   1.7          outline, scan flops, pins, grid
-``place_gp``    2.5          global placement, chains, second pass
-``place``       6.3          port buffers, repair, detailed placement
-``abstract``    6.2          LEF abstract and three timing views
-``equiv``       9.6          netlist after global placement against RTL
-``check``       0.3          floorplan and scan check
-``early``       26.6         early sign-off of the constraints
-==============  ===========  ==============================================
+==================  ===========  ==============================================
+Target              Time (s)     Work
+==================  ===========  ==============================================
+``synth``           11.1         synthesis at the slow corner
+``floorplan``       1.5          outline, scan flops, pins, grid
+``place_gp``        2.5          global placement, chains, second pass
+``place``           21.5         port buffers, repair, detailed placement
+``cts``             17.9         clock tree, clock net rules, repair
+``global_route``    10.7         global route, repair, antenna diodes
+``route``           9.2          detailed route, extracted timing
+``fill``            2.0          filler cells
+``final``           6.0          extraction, timing at slow and fast
+``gds``             5.2          GDS merge
+``views``           20.3         LEF abstract and three routed timing views
+``abstract``        19.6         LEF abstract and three placed timing views
+``equiv``           10.1         netlist after global placement against RTL
+``check``           0.3          floorplan and scan check
+``early``           28.9         early sign-off of the constraints
+==================  ===========  ==============================================
 
-The whole of ``make ci``, with the top's synthesis and early sign-off, took
-about 2 minutes.
+On commit fdec210 the whole of ``make ci``, with the top's synthesis and early
+sign-off, took about 2 minutes. A whole sign-off of the routed partition
+takes about 20 minutes with 8 cores.
