@@ -65,6 +65,88 @@ fresh:
 versions:
 	@$(TOOL_VERSIONS)
 
+# =============================================================================
+# Project checks
+# =============================================================================
+
+# Checks that sign-off does not make, each on the latest netlist or layout of
+# its level. Paths can be given on the command line (MBIST_NETLIST for the
+# final netlist of the top).
+CHECK_DIR   ?= $(BUILD)/check
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+TECH_LEF    := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+RTL_COMMON  := $(sort $(wildcard rtl/pkg/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+RTL_CHANNEL := $(sort $(wildcard rtl/rxchan/*.sv))
+RTL_TOP     := $(sort $(wildcard rtl/rxfe/*.sv))
+
+# $(1) log file, $(2) the pass line of its bench
+check_verdict = tail -n 4 $(1); grep -q '^$(2)' $(1)
+
+.PHONY: checks check-reset check-scan check-scan-top check-mbist check-clock-width
+
+checks: check-reset check-scan check-scan-top check-mbist check-clock-width
+
+# -----------------------------------------------------------------------------
+# Control outputs known after reset
+# -----------------------------------------------------------------------------
+
+RESET_NETLIST ?= $(BUILD)/rxchan/synth/synth.v
+
+check-reset: $(RESET_NETLIST)
+	@mkdir -p $(CHECK_DIR)/reset
+	$(call run_check_sim,$(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP) tests/reset_rxfe_tb.sv,reset_rxfe_tb,$(CHECK_DIR)/reset/rxfe_rtl.log,$(CELL_MODELS) $(SRAM_MODELS)); \
+	$(call check_verdict,$(CHECK_DIR)/reset/rxfe_rtl.log,RESET CHECK PASS)
+	$(call run_check_sim,$(RESET_NETLIST) tests/reset_rxchan_tb.sv,reset_rxchan_tb,$(CHECK_DIR)/reset/rxchan_netlist.log,$(CELL_MODELS)); \
+	$(call check_verdict,$(CHECK_DIR)/reset/rxchan_netlist.log,RESET CHECK PASS)
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+
+# $(1) folder, $(2) top, $(3) netlists, the top's first
+define scan_shift
+	@test -n "$(3)" || { echo "no placed or routed netlist under $(BUILD)"; exit 1; }
+	@mkdir -p $(1)
+	python3 flow/check/scan_chains.py --top $(2) --netlist $(3) --cells $(CELL_MODELS) $(SRAM_MODELS) --out $(1)
+	$(call run_check_sim,$(1)/scan_chains_pkg.sv $(3) $(1)/scan_dut.sv tests/scan_shift_tb.sv,scan_shift_tb,$(1)/shift.log,$(CELL_MODELS) $(SRAM_MODELS)); \
+	$(call check_verdict,$(1)/shift.log,SCAN SHIFT PASS)
+endef
+
+SCAN_NETLIST     ?= $(lastword $(wildcard $(BUILD)/rxchan/3_2_place.v $(BUILD)/rxchan/5_2_route.v))
+SCAN_TOP_NETLIST ?= $(lastword $(wildcard $(BUILD)/rxfe/3_2_place.v $(BUILD)/rxfe/5_2_route.v))
+
+check-scan: $(SCAN_NETLIST)
+	$(call scan_shift,$(CHECK_DIR)/scan_rxchan,rxchan,$(SCAN_NETLIST))
+
+# The top with the partition's netlist in each of its four places
+check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_NETLIST)
+	$(call scan_shift,$(CHECK_DIR)/scan_rxfe,rxfe,$(SCAN_TOP_NETLIST) $(SCAN_NETLIST))
+
+# -----------------------------------------------------------------------------
+# Memory BIST on a netlist of the top
+# -----------------------------------------------------------------------------
+
+MBIST_NETLIST ?= $(BUILD)/rxfe/synth/synth.v
+
+check-mbist: $(MBIST_NETLIST)
+	@mkdir -p $(CHECK_DIR)/mbist
+	$(call run_check_sim,$(RTL_COMMON) $(RTL_CHANNEL) $(MBIST_NETLIST) tests/mbist_tb.sv,mbist_tb,$(CHECK_DIR)/mbist/mbist.log,$(CELL_MODELS) $(SRAM_MODELS)); \
+	$(call check_verdict,$(CHECK_DIR)/mbist/mbist.log,MBIST PASS)
+
+# -----------------------------------------------------------------------------
+# Clock net width
+# -----------------------------------------------------------------------------
+
+CLOCK_DEF   ?= $(lastword $(wildcard $(BUILD)/rxchan/5_2_route.def $(BUILD)/rxchan/6_final.def))
+CLOCK_PORTS ?= clk
+
+check-clock-width: $(CLOCK_DEF)
+	@test -n "$(CLOCK_DEF)" || { echo "no routed DEF of rxchan under $(BUILD)"; exit 1; }
+	python3 flow/check/clock_width.py --def $(CLOCK_DEF) --tech-lef $(TECH_LEF) --clocks $(CLOCK_PORTS)
+
 else
 
 # =============================================================================

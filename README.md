@@ -58,5 +58,17 @@ flow through global placement with its equivalence proof and floorplan check,
 the early constraint checks of both levels, and the lock, design, bench,
 coverage and mutant checks of both levels. `.ci/run` installs what it needs and runs it.
 
+The project's own checks, which sign-off does not make, run with `make
+checks` or one by one, as listed below. Each takes the latest netlist or
+layout under the build folder, or the file named in its variable.
+
+| Target | Check | Input |
+|---|---|---|
+| `check-reset` | four-state run of the RTL of rxfe and the synthesized partition: every control output known from two cycles after reset is asserted | `RESET_NETLIST` |
+| `check-scan` | a pattern shifted through every chain of the partition's placed or routed netlist | `SCAN_NETLIST` |
+| `check-scan-top` | the same through every chain of the placed top, with the partition's netlist | `SCAN_TOP_NETLIST` |
+| `check-mbist` | March C- through JTAG on the top's netlist: no bank fails, then every bank fails with INVERT | `MBIST_NETLIST` |
+| `check-clock-width` | every clock net above the leaf buffers of the routed partition on the double-width rule | `CLOCK_DEF` |
+
 `make all` builds every level as far as the flow goes; `make fresh` rebuilds
 from the committed files alone. Documents are in [doc/](doc/).
