@@ -115,8 +115,8 @@ define scan_shift
 	$(call check_verdict,$(1)/shift.log,SCAN SHIFT PASS)
 endef
 
-SCAN_NETLIST     ?= $(lastword $(wildcard $(BUILD)/rxchan/3_2_place.v $(BUILD)/rxchan/5_2_route.v))
-SCAN_TOP_NETLIST ?= $(lastword $(wildcard $(BUILD)/rxfe/3_2_place.v $(BUILD)/rxfe/5_2_route.v))
+SCAN_NETLIST     ?= $(lastword $(wildcard $(addprefix $(BUILD)/rxchan/,3_2_place.v 5_2_route.v 6_final.v)))
+SCAN_TOP_NETLIST ?= $(lastword $(wildcard $(addprefix $(BUILD)/rxfe/,3_2_place.v 5_2_route.v 6_final.v)))
 
 check-scan: $(SCAN_NETLIST)
 	$(call scan_shift,$(CHECK_DIR)/scan_rxchan,rxchan,$(SCAN_NETLIST))
