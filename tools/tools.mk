@@ -45,8 +45,10 @@ run_equiv = env TOP=$(1) NETLIST=$(2) OUT_DIR=$(3) RTL_FILES="$(4)" MACROS="$(5)
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # $(1) sources, $(2) bench top, $(3) log file, $(4) cell and macro models; four
-# states at zero delay, with the models' specify blocks and timing checks off
-run_check_sim = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify +notimingchecks \
+# states at zero delay with the models' specify blocks and timing checks off,
+# simulated on one thread and built on THREADS
+run_check_sim = $(SIM_TOOL) sim --threads 1 --build-threads $(THREADS) \
+	--timescale 1ns/1ps -nospecify +notimingchecks \
 	$(addprefix -v ,$(4)) $(1) --top $(2) --seed 1 > $(3) 2>&1
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
