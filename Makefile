@@ -24,9 +24,10 @@ $(1).$(2):
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
 
-.PHONY: all synth ci fresh versions test model-test function
+.PHONY: all synth ci fresh versions test model-test function signoff
 
-all: rxchan.abstract rxfe.synth
+# The partition to GDS with its routed views, the top as far as its flow goes.
+all: rxchan.gds rxchan.views rxchan.abstract rxfe.place
 
 synth: $(addsuffix .synth,$(LEVELS))
 
@@ -54,6 +55,14 @@ model-test:
 function:
 	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxfe
 	signoff run signoff/rxchan.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxchan
+
+# Every level rebuilt, then judged whole by sign-off, partition first, and
+# held to the project's own checks. The top is not routed yet, so its run
+# fails until it is.
+signoff: all
+	signoff run signoff/rxchan.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rxchan
+	signoff run signoff/rxfe.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rxfe
+	+$(MAKE) --no-print-directory checks
 
 # Rebuild every level from the committed files alone.
 fresh:
