@@ -17,9 +17,61 @@ if {[info exists ::env(TIE_FANOUT)]} {
     source flow/common/ties.tcl
 }
 
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Repair buffers join no group, so a buffer that drives only cells of one
+# fenced region stood outside it and reached in across the region's whole
+# width. The top's reset recovery into the fenced collars failed that way.
+# Such buffers join the group of their loads, up the tree until none is
+# left, and legalization then moves them inside.
+proc load_groups {inst} {
+    set groups {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            lappend groups none
+        }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set group [[$load getInst] getGroup]
+            lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+        }
+    }
+    lsort -unique $groups
+}
+
+proc join_fenced_loads {} {
+    set block  [ord::get_db_block]
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL"} continue
+            if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] &&
+                ![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} continue
+            set groups [load_groups $inst]
+            if {[llength $groups] == 1 && $groups ne "none"} {
+                [$block findGroup $groups] addInst $inst
+                incr joined
+                set changed 1
+            }
+        }
+    }
+    puts "buffers joined to fenced groups: $joined"
+}
+
 estimate_parasitics -placement
 repair_design
+join_fenced_loads
+detailed_placement
+
+estimate_parasitics -placement
 repair_timing -setup
+join_fenced_loads
 detailed_placement
 improve_placement
 check_placement -verbose

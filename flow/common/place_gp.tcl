@@ -9,12 +9,14 @@ source flow/common/checks.tcl
 
 check_constraints_matched $sdc_messages
 
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# A layout is compared with another over several seeds of the placer.
+set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -random_seed $seed
 
 # Chains follow the first placement, and a second, incremental pass takes up
 # the new scan wires.
 source flow/common/scan_stitch.tcl
-global_placement -incremental -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -incremental -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -random_seed $seed
 
 check_timing_setup
 check_macros
