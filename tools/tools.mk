@@ -28,6 +28,10 @@ run_synth = mkdir -p $(3) && \
 run_pnr = PNR_SETTINGS=tools/pnr_settings.tcl $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
 	{ tail -30 $(2); exit 1; }
 
+# Command for a timing script that runs without the layout settings, such as
+# the flat timing of both levels. The script name follows it.
+TIMER = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
