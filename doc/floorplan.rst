@@ -177,16 +177,21 @@ holds.
 
 The streets beside the lower centre column (banks 0 to 6) carry soft
 placement blockages up to the top of bank 6, so that global placement puts
-no logic there. Repair buffers may still stand in them, and the buffers of
-the reset, scan enable and lane trees into the lower bands need them. Each
-lower centre band is an exclusive region that holds only the collars of its
-two banks (``flow/rxfe/regions.tcl``). Without the region the placer put
-result queue, bus and crossbar cells there, about 20,000 um2 in all, whose
-wires then ran up the streets. The partition channels stay open. With hard
-blockages over them the second bus stage settled in the lower centre bands
-and its wires crossed the partitions. With soft ones the queues left the
-channels, but the reset tree into the fenced collars missed by 1.69 ns and
-the centre band routed worse (``runs/rxfe_place_4.rst``).
+no logic there. Repair buffers may still stand in them, and the lane trees
+into the lower bands need them. Each lower centre band is an exclusive
+region that holds only the collars of its two banks
+(``flow/rxfe/regions.tcl``). Without the region the placer put result queue,
+bus and crossbar cells there, about 20,000 um2 in all, whose wires then ran
+up the streets. A repair buffer whose loads all lie in one band joins the
+band's region before legalization (``flow/common/place.tcl``), so the reset
+and scan enable trees reach the collars from inside the band. Left outside,
+their last buffers drove the band's whole width, and the reset recovery into
+the collars missed by up to 2.28 ns. The partition channels stay open. With
+hard blockages over them the second bus stage settled in the lower centre
+bands and its wires crossed the partitions. With soft ones, or with the
+channel fenced for the bus output stage, the queues left the channels for
+the centre band and the streets, which routed worse
+(``runs/rxfe_place_4.rst``, ``runs/rxfe_place_5.rst``).
 
 3.4 Partition outline
 ---------------------
@@ -235,24 +240,34 @@ Corridor (each)              375.68   940     txp_in half (64), pins    < 150   
 
 The channel's usable tracks exclude the via stacks of its two 2 um
 straps. A channel of 26 um is too narrow for its half of the bus at these
-shares and needs 28 um, within the limit of 30 um.
+shares and needs 28 um, within the limit of 30 um. Channels of 30 um were
+placed and routed with three seeds of the placer and overflowed more than
+those of 26 um at each seed, 61,386 against 55,980 tracks on average,
+because each street then loses 4 um and the streets are shorter of tracks
+than the channels. The channels therefore stay at 26 um.
 
-In the placement of ``runs/rxfe_place_4.rst`` the route guides cross the
-line y = 550 um (beside bank 3) with 158 nets in the west street and 144
-in the east street, 302 in all, and 25 more cross the banks. Before the
-streets were kept free of logic and the lower bands fenced, the west
-street alone carried 314 nets there.
+In the placements of ``runs/rxfe_place_5.rst`` the route guides cross the
+streets between y = 550 um and y = 1,000 um with 401 to 496 nets, against
+the 362 usable tracks of both streets and the 290 signals of the budget.
+The lanes take up to 221 of them, because buffer trees split a lane bit over
+both streets, and the read return hop takes 64 to 73.
 
 A lane is 41 bits: word (8), half and data (32), with the valid bit and
 lane number registered beside each arbiter. The bus enters over the
 corridors, 64 bits in each, takes its first stage there, jogs along band A
 to the partition channel of its pair and leaves through the south margin,
-so it never uses a street.
+so it needs no street. Some placements still take up to about 20 of its
+bits down a street.
 
 Horizontal wires use Metal3 and Metal5 at 0.42 um pitch, 2.38 tracks per
-um on each layer. With 50% of Metal3 and 15% of Metal5 held back, band A
-gives 182 usable tracks at its 56.70 um, and Metal5 over the row 1 banks
-adds about 200 more once the bank straps are taken off.
+um on each layer. The partition's abstract blocks Metal1 to Metal4 over the
+whole partition and gives its Metal5 grid straps (2 um at 37.8 um) exactly,
+so the top may route east-west between them. These tracks are reached only
+from a channel or street at the same height, since no vertical layer is
+open over a partition, and they relieve band A little. With 50% of Metal3
+and 15% of Metal5 held back, band A gives 182 usable tracks at its 56.70
+um, and Metal5 over the row 1 banks adds about 200 more once the bank
+straps are taken off.
 
 5 Bands and Channels
 ====================
@@ -424,7 +439,12 @@ with an error when band A or a street falls under its minimum. The
 partition aspect is then chosen again so that both margins are positive,
 and where no aspect gives that, the arrangement must change.
 
-Global routing of the placed top does not close yet. The streets now carry
-their demand, and the overflow lies in the centre band, band A, the
-partition channels and over the banks, as recorded in
-``runs/rxfe_place_4.rst``.
+Global routing of the placed top does not close yet. Over three seeds of
+the placer it overflows by 50,237 to 63,263 tracks at the routing stage's
+shares, and by 27,270 at the partition's shares for one of them. The
+overflow is spread over the streets, the centre band, bands A and C, the
+lower centre bands and the channels, none with more than a quarter of it,
+as recorded in ``runs/rxfe_place_5.rst``. The sides of the centre band carry
+494 and 641 nets against about 476 usable tracks each, mostly lanes and
+read returns, which the arrangements tried inside the outline did not
+shorten.

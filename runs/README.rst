@@ -60,6 +60,8 @@ rxfe_place_4         9e1cbbf  placement         +0.442     0.000       -        
 rxfe_place_4         9e1cbbf  global route      +0.389     0.000       -          57,214    -      573,156
 rxfe_place_4         44206fd  placement         -0.158     -1.8        -          -         -      559,850
 rxfe_place_4         44206fd  global route      -0.359     -1.6        -          53,398    -      559,850
+rxfe_place_5         01aca72  placement         +1.035     0.000       -          -         -      563,860
+rxfe_place_5         01aca72  global route      +0.660     0.000       -          54,441    -      563,860
 rxchan_route_1       4df14a9  clock tree        +0.768     0.000       +0.050     -         -      358,899
 rxchan_route_1       4df14a9  global route,     +0.511     0.000       +0.056     2         -      360,004
                               Metal2 at 0.65
@@ -80,8 +82,11 @@ da4e84f, since the registered lanes landed after it was synthesized, and
 the runs from 0edc170 on have the registered lanes. The top's runs from
 9e1cbbf on have the collar write registers and column read chains, and
 their global routes hold back 65% of Metal2, 50% of Metal3 and 15% above.
-The area of 44206fd follows from the utilization that the floorplan check
-reports. From the partition's clock tree on, hold is taken at the fast
+The areas of 44206fd and 01aca72 follow from the utilization that the
+floorplan check reports. The top's run 5 lists the placer's seed 1, and its
+record gives seeds 2 and 3, since the overflow of one seed differs from the
+next by up to a quarter. From the partition's clock tree on, hold is taken
+at the fast
 corner with the built tree. The DRC count of a routing run is the router's own
 check, and that of a sign-off run is the kit's rule deck.
 
@@ -105,6 +110,7 @@ Record                     Decision
 ``rxfe_place_2.rst``       crosstalk buffers and the test_mode paths
 ``rxfe_place_3.rst``       east channel rows, bank columns, what blocks routing
 ``rxfe_place_4.rst``       grid phase, collar bands, street blockages, ties
+``rxfe_place_5.rst``       repair buffers in the fences, exact Metal5, channels
 ``rxchan_route_1.rst``     clock tree rules, layer adjustments, routing to GDS
 ``rxchan_signoff_1.rst``   first whole sign-off of the partition
 =========================  ==================================================
