@@ -1,0 +1,522 @@
+#!/usr/bin/env python3
+# =============================================================================
+# supply_em.py : supply segment and via current against derated limit
+# =============================================================================
+
+import argparse
+import csv
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+PEAK_MARGIN = 1.25
+LIFETIME_DERATE = 0.5
+LIMIT_SHARE = 0.8
+
+CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+
+TOLERANCE = 0.005
+PIN_REACH = 0.25
+BIN = 20.0
+
+
+def fail(message):
+    print(f"EM CHECK FAIL: {message}")
+    sys.exit(1)
+
+
+# -----------------------------------------------------------------------------
+# Technology and cell LEF
+# -----------------------------------------------------------------------------
+
+def read_tech(path):
+    layers = {}
+    order = []
+    layer = None
+    for line in open(path):
+        words = line.replace(";", " ; ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2 and layer is None:
+            layer = words[1]
+            layers[layer] = {"type": None, "width": None, "limit": None}
+        elif layer and words[0] == "END" and words[1:2] == [layer]:
+            layer = None
+        elif layer and words[0] == "TYPE":
+            layers[layer]["type"] = words[1]
+            if words[1] in ("ROUTING", "CUT"):
+                order.append(layer)
+        elif layer and words[0] == "WIDTH" and len(words) >= 2 and layers[layer]["width"] is None:
+            layers[layer]["width"] = float(words[1])
+        elif layer and words[0] == "DCCURRENTDENSITY":
+            if len(words) < 3 or words[1] != "AVERAGE" or not re.match(r"^[\d.]+$", words[2]):
+                fail(f"{layer} gives its DC current limit as a table, which this check does not read")
+            layers[layer]["limit"] = float(words[2])
+    return layers, order
+
+
+def read_vias_lef(path, layers):
+    """Cut count and footprint of the fixed vias of a LEF."""
+    vias = {}
+    name = None
+    current = None
+    for line in open(path):
+        words = line.replace(";", " ; ").split()
+        if not words:
+            continue
+        if words[0] == "VIA" and len(words) >= 2 and name is None:
+            name = words[1]
+            vias[name] = {"layers": [], "cuts": 0, "box": None}
+        elif name and words[0] == "END" and words[1:2] == [name]:
+            name = None
+        elif name and words[0] == "LAYER":
+            current = words[1]
+            if current not in vias[name]["layers"]:
+                vias[name]["layers"].append(current)
+        elif name and words[0] == "RECT" and current:
+            box = tuple(float(value) for value in words[1:5])
+            if layers.get(current, {}).get("type") == "CUT":
+                vias[name]["cuts"] += 1
+            vias[name]["box"] = merge(vias[name]["box"], box)
+    return vias
+
+
+def read_macros(paths):
+    """Size and supply pin rectangles of every macro in the cell LEFs."""
+    macros = {}
+    for path in paths:
+        name = pin = layer = None
+        supply = False
+        for line in open(path):
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": (0.0, 0.0), "pins": defaultdict(list)}
+            elif not name:
+                continue
+            elif words[0] == "SIZE" and pin is None:
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin, supply, layer = words[1], False, None
+            elif pin and words[0] == "USE":
+                supply = words[1] in ("POWER", "GROUND")
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and supply and layer and words[0] == "RECT":
+                values = [float(value) for value in words[1:5] if value != "MASK"]
+                macros[name]["pins"][layer].append(tuple(values[:4]))
+            elif words[0] == "END" and words[1:2] == [pin]:
+                pin = None
+            elif words[0] == "END" and words[1:2] == [name]:
+                name = None
+    return macros
+
+
+def merge(box, other):
+    if box is None:
+        return other
+    return (min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3]))
+
+
+# -----------------------------------------------------------------------------
+# DEF
+# -----------------------------------------------------------------------------
+
+def def_sections(path):
+    sections = defaultdict(list)
+    section = None
+    text = []
+    units = 1000
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] in ("VIAS", "COMPONENTS", "SPECIALNETS") and len(words) >= 2:
+                section = words[0]
+            continue
+        if words[0] == "END" and words[1:2] == [section]:
+            section = None
+            continue
+        text.append(line)
+        if line.rstrip().endswith(";"):
+            sections[section].append(" ".join(text))
+            text = []
+    return sections, units
+
+
+def def_vias(statements, units, layers):
+    vias = {}
+    for statement in statements:
+        words = statement.replace(";", " ").split()
+        name = words[1]
+        if "VIARULE" in words:
+            field = {}
+            index = 2
+            while index < len(words):
+                if words[index] == "+":
+                    key = words[index + 1]
+                    values = []
+                    index += 2
+                    while index < len(words) and words[index] != "+":
+                        values.append(words[index])
+                        index += 1
+                    field[key] = values
+                else:
+                    index += 1
+            bottom, cut, top = field["LAYERS"]
+            rows, columns = (int(value) for value in field.get("ROWCOL", ["1", "1"]))
+            cut_x, cut_y = (int(value) for value in field["CUTSIZE"])
+            space_x, space_y = (int(value) for value in field["CUTSPACING"])
+            enclosure = [int(value) for value in field["ENCLOSURE"]]
+            origin = [int(value) for value in field.get("ORIGIN", ["0", "0"])]
+            offset = [int(value) for value in field.get("OFFSET", ["0", "0", "0", "0"])]
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            box = None
+            for index, (enclose_x, enclose_y) in enumerate((enclosure[0:2], enclosure[2:4])):
+                shift_x, shift_y = offset[2 * index], offset[2 * index + 1]
+                box = merge(box, (origin[0] + shift_x - half_x - enclose_x, origin[1] + shift_y - half_y - enclose_y,
+                                  origin[0] + shift_x + half_x + enclose_x, origin[1] + shift_y + half_y + enclose_y))
+            vias[name] = {"layers": [bottom, cut, top], "cuts": rows * columns,
+                          "box": tuple(value / units for value in box)}
+        else:
+            found = {"layers": [], "cuts": 0, "box": None}
+            for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT (\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                if layer not in found["layers"]:
+                    found["layers"].append(layer)
+                if layers.get(layer, {}).get("type") == "CUT":
+                    found["cuts"] += 1
+                found["box"] = merge(found["box"], tuple(int(value) / units for value in (x1, y1, x2, y2)))
+            if found["box"] is None:
+                fail(f"via {name} of the DEF has a form that this check does not read")
+            vias[name] = found
+    return vias
+
+
+def def_components(statements, units):
+    components = []
+    for statement in statements:
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        if found:
+            name, master, x, y, orient = found.groups()
+            components.append((name, master, int(x) / units, int(y) / units, orient))
+    return components
+
+
+def def_supply_nets(statements, units):
+    """Wire rectangles and placed vias of every power and ground net."""
+    nets = {}
+    for statement in statements:
+        use = re.search(r"\+\s+USE\s+(POWER|GROUND)\b", statement)
+        if not use:
+            continue
+        name = statement.split()[1]
+        wires = []
+        vias = []
+        tokens = re.findall(r"\(|\)|[^\s()]+", statement.replace(";", " "))
+        index = 0
+        layer = None
+        width = 0
+        last = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD"):
+                index += 1
+                if token == "SHIELD":
+                    index += 1
+                layer, width, last = tokens[index], int(tokens[index + 1]), None
+                index += 2
+                continue
+            if token == "+" and tokens[index + 1] == "RECT":
+                rect_layer = tokens[index + 2]
+                x1, y1, x2, y2 = (int(tokens[position]) for position in (index + 4, index + 5, index + 8, index + 9))
+                wires.append((rect_layer, tuple(value / units for value in (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))))
+                index += 11
+                continue
+            if token == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN"):
+                index += 3
+                continue
+            if token == "(" and layer:
+                values = []
+                index += 1
+                while tokens[index] != ")":
+                    values.append(tokens[index])
+                    index += 1
+                index += 1
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                if last is not None and (x, y) != last:
+                    half = width / 2
+                    wires.append((layer, (
+                        (min(x, last[0]) - (half if y != last[1] else 0)) / units,
+                        (min(y, last[1]) - (half if x != last[0] else 0)) / units,
+                        (max(x, last[0]) + (half if y != last[1] else 0)) / units,
+                        (max(y, last[1]) + (half if x != last[0] else 0)) / units)))
+                last = (x, y)
+                continue
+            if layer and last is not None and token not in ("+", "NEW") and re.match(r"^[A-Za-z_]", token):
+                columns = rows = 1
+                step_x = step_y = 0
+                if index + 1 < len(tokens) and tokens[index + 1] == "DO":
+                    columns, rows = int(tokens[index + 2]), int(tokens[index + 4])
+                    step_x, step_y = int(tokens[index + 6]), int(tokens[index + 7])
+                    index += 7
+                for column in range(columns):
+                    for row in range(rows):
+                        vias.append((token, (last[0] + column * step_x) / units, (last[1] + row * step_y) / units))
+            index += 1
+        nets[name] = {"use": use.group(1), "wires": wires, "vias": vias}
+    return nets
+
+
+# -----------------------------------------------------------------------------
+# Geometry
+# -----------------------------------------------------------------------------
+
+class Grid:
+    def __init__(self):
+        self.bins = defaultdict(list)
+
+    def add(self, box, item):
+        for column in range(int(box[0] // BIN), int(box[2] // BIN) + 1):
+            for row in range(int(box[1] // BIN), int(box[3] // BIN) + 1):
+                self.bins[(column, row)].append((box, item))
+
+    def holding(self, points, reach=TOLERANCE):
+        x, y = points[0]
+        for box, item in self.bins.get((int(x // BIN), int(y // BIN)), ()):
+            if all(box[0] - reach <= px <= box[2] + reach and box[1] - reach <= py <= box[3] + reach for px, py in points):
+                yield box, item
+
+
+def placed_box(box, size, x, y, orient):
+    width, height = size
+    corners = [(box[0], box[1]), (box[2], box[3])]
+    moved = []
+    for px, py in corners:
+        if orient == "N":
+            point = (px, py)
+        elif orient == "S":
+            point = (width - px, height - py)
+        elif orient == "FN":
+            point = (width - px, py)
+        elif orient == "FS":
+            point = (px, height - py)
+        elif orient == "W":
+            point = (height - py, px)
+        elif orient == "E":
+            point = (py, width - px)
+        elif orient == "FW":
+            point = (py, px)
+        else:
+            point = (height - py, width - px)
+        moved.append((x + point[0], y + point[1]))
+    return (min(moved[0][0], moved[1][0]), min(moved[0][1], moved[1][1]),
+            max(moved[0][0], moved[1][0]), max(moved[0][1], moved[1][1]))
+
+
+def width_across(box, start, end):
+    """Extent of a rectangle across the direction of a segment in it."""
+    dx, dy = abs(end[0] - start[0]), abs(end[1] - start[1])
+    if dy < TOLERANCE and dx >= TOLERANCE:
+        return box[3] - box[1]
+    if dx < TOLERANCE and dy >= TOLERANCE:
+        return box[2] - box[0]
+    return min(box[2] - box[0], box[3] - box[1])
+
+
+# -----------------------------------------------------------------------------
+# Current files
+# -----------------------------------------------------------------------------
+
+def read_currents(path):
+    with open(path) as handle:
+        reader = csv.reader(handle)
+        header = [column.strip() for column in next(reader, [])]
+        if header[:7] != CURRENT_COLUMNS:
+            fail(f"{path} has the columns {header}, not the node pairs and current that this check reads")
+        rows = []
+        for row in reader:
+            rows.append((row[0], (float(row[1]), float(row[2])), row[3], (float(row[4]), float(row[5])), abs(float(row[6]))))
+    return header, rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True, help="sign-off output folder of one level")
+    parser.add_argument("--def", dest="def_path", help="layout of that run; default: its layout/final.def")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEFs")
+    args = parser.parse_args()
+
+    run = Path(args.run)
+    def_path = Path(args.def_path) if args.def_path else run / "layout" / "final.def"
+    for path in [run, def_path, Path(args.tech_lef), *map(Path, args.lef)]:
+        if not path.exists():
+            fail(f"missing {path}")
+
+    layers, order = read_tech(args.tech_lef)
+    lef_vias = read_vias_lef(args.tech_lef, layers)
+    macros = read_macros(args.lef)
+    sections, units = def_sections(def_path)
+    vias = {**lef_vias, **def_vias(sections["VIAS"], units, layers)}
+    nets = def_supply_nets(sections["SPECIALNETS"], units)
+    if not nets:
+        fail(f"{def_path} has no power or ground net")
+
+    instances = Grid()
+    for name, master, x, y, orient in def_components(sections["COMPONENTS"], units):
+        if master not in macros:
+            fail(f"no LEF given for {master} ({name})")
+        macro = macros[master]
+        outline = placed_box((0.0, 0.0, *macro["size"]), macro["size"], x, y, orient)
+        pins = {layer: [placed_box(box, macro["size"], x, y, orient) for box in boxes]
+                for layer, boxes in macro["pins"].items()}
+        instances.add(outline, (name, master, pins))
+
+    # Derated limits of the layers that carry supply current
+    limits = {layer: layers[layer]["limit"] * LIFETIME_DERATE * LIMIT_SHARE
+              for layer in order if layers[layer]["limit"] is not None}
+
+    print(f"layout {def_path}")
+    print(f"limit: LEF DC limit x {LIFETIME_DERATE} (lifetime) x {LIMIT_SHARE}, current x {PEAK_MARGIN}")
+    print()
+
+    worst = {}
+    counts = defaultdict(int)
+    bounded = defaultdict(int)
+    unmatched = []
+
+    for net, shapes in sorted(nets.items()):
+        current_file = run / "ir" / f"{net}.current.csv"
+        if not current_file.exists():
+            fail(f"supply net {net} has no current file {current_file}")
+        _, rows = read_currents(current_file)
+        if not rows:
+            fail(f"{current_file} holds no segment")
+
+        wires = defaultdict(Grid)
+        for layer, box in shapes["wires"]:
+            wires[layer].add(box, None)
+        placed = defaultdict(Grid)
+        for index, (via, x, y) in enumerate(shapes["vias"]):
+            if via not in vias:
+                fail(f"via {via} of {net} is defined neither in the DEF nor in the technology LEF")
+            definition = vias[via]
+            box = definition["box"]
+            routing = [layer for layer in definition["layers"] if layers.get(layer, {}).get("type") == "ROUTING"]
+            key = tuple(sorted(routing, key=order.index))
+            placed[key].add((x + box[0], y + box[1], x + box[2], y + box[3]), (index, definition["cuts"]))
+
+        # Vias first, so that a via split into several resistors shares its cuts
+        matched = []
+        sharing = defaultdict(int)
+        for layer_a, start, layer_b, end, amperes in rows:
+            if layer_a == layer_b:
+                matched.append(("wire", layer_a, start, end, amperes, None))
+                continue
+            if layer_a not in order or layer_b not in order:
+                fail(f"{current_file} names a layer that the technology LEF lacks ({layer_a}, {layer_b})")
+            low, high = sorted((layer_a, layer_b), key=order.index)
+            if order.index(high) - order.index(low) != 2:
+                fail(f"{current_file} joins {low} and {high}, which are not adjacent metals")
+            cut = order[order.index(low) + 1]
+            # The solver may put one end of a via on the nearest node of its
+            # layer, off the via, so one end inside the via is enough.
+            hit = next(placed[(low, high)].holding([start]), None) or next(placed[(low, high)].holding([end]), None)
+            if hit:
+                via_index, cuts = hit[1]
+                sharing[via_index] += 1
+                matched.append(("via", cut, start, end, amperes, (via_index, cuts)))
+            elif next(instances.holding([start, end], PIN_REACH), None):
+                matched.append(("via", cut, start, end, amperes, None))
+            else:
+                unmatched.append(f"{net} {cut} at ({start[0]:.3f}, {start[1]:.3f})")
+
+        for kind, layer, start, end, amperes, via in matched:
+            if layer not in limits:
+                fail(f"{layer} carries supply current but has no DCCURRENTDENSITY in {args.tech_lef}")
+            milliamps = amperes * 1000 * PEAK_MARGIN
+            note = ""
+            if kind == "via":
+                if via:
+                    via_index, cuts = via
+                    per_cut = milliamps * sharing[via_index] / cuts
+                    size = f"{cuts} cuts"
+                else:
+                    per_cut = milliamps
+                    size = "1 cut"
+                    note = "inside a cell, at one cut"
+                    bounded[(layer, kind)] += 1
+                use = 100 * per_cut / limits[layer]
+            else:
+                hit = next(wires[layer].holding([start, end]), None)
+                if hit:
+                    width = width_across(hit[0], start, end)
+                else:
+                    found = next(instances.holding([start, end], PIN_REACH), None)
+                    if not found:
+                        ends_held = all(next(instances.holding([point], PIN_REACH), None) or next(wires[layer].holding([point]), None)
+                                        for point in (start, end))
+                        if not ends_held:
+                            unmatched.append(f"{net} {layer} from ({start[0]:.3f}, {start[1]:.3f}) to ({end[0]:.3f}, {end[1]:.3f})")
+                            continue
+                        found = (None, (None, "abutting cells", {}))
+                    name, master, pins = found[1]
+                    inside = [box for box in pins.get(layer, [])
+                              if all(box[0] - TOLERANCE <= px <= box[2] + TOLERANCE and box[1] - TOLERANCE <= py <= box[3] + TOLERANCE
+                                     for px, py in (start, end))]
+                    kind = "cell"
+                    if inside:
+                        width = max(width_across(box, start, end) for box in inside)
+                        note = f"pin of {master}"
+                    else:
+                        width = layers[layer]["width"]
+                        note = f"{master}, at minimum width"
+                        bounded[(layer, kind)] += 1
+                size = f"{width:.3f} um"
+                use = 100 * milliamps / width / limits[layer]
+            counts[(layer, kind)] += 1
+            key = (layer, kind)
+            if key not in worst or use > worst[key][0]:
+                worst[key] = (use, net, milliamps, size, start, note)
+
+    if unmatched:
+        print(f"{len(unmatched)} segments of the current files lie on no supply shape of the layout, for example:")
+        for line in unmatched[:10]:
+            print(f"  {line}")
+        fail("width or cut count cannot be found for every segment; the current files do not match the layout")
+
+    # Report
+    print(f"{'layer':<10} {'kind':<5} {'count':>7} {'net':<5} {'mA x1.25':>9} {'size':>12} {'limit':>9} {'use %':>7}  where")
+    failed = False
+    for layer in order:
+        for kind in ("wire", "cell", "via"):
+            if (layer, kind) not in worst:
+                continue
+            use, net, milliamps, size, start, note = worst[(layer, kind)]
+            unit = "mA/cut" if kind == "via" else "mA/um"
+            failed |= use > 100
+            where = f"({start[0]:.2f}, {start[1]:.2f})" + (f" {note}" if note else "")
+            print(f"{layer:<10} {kind:<5} {counts[(layer, kind)]:>7} {net:<5} {milliamps:>9.4f} {size:>12} "
+                  f"{limits[layer]:>5.2f} {unit:<6} {use:>6.1f}  {where}")
+    for (layer, kind), number in sorted(bounded.items()):
+        what = "vias" if kind == "via" else "segments"
+        print(f"note: {number} {what} on {layer} join cell pins off any pin rectangle and are held at the layer's minimum width or one cut")
+
+    print()
+    if failed:
+        fail("a supply segment or via is over its derated limit")
+    print("EM CHECK PASS")
+
+
+if __name__ == "__main__":
+    main()
