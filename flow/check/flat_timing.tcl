@@ -1,0 +1,16 @@
+# =============================================================================
+# flat_timing.tcl : setup and hold across both levels
+# =============================================================================
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set results [open $env(FLAT_RESULTS) w]
+
+foreach side {max min} check {setup hold} {
+    set slack [sta::worst_slack_cmd $side]
+    puts $results "$check\t[format %.4f [expr {$slack * 1e9}]]"
+}
+close $results
+
+report_checks -path_delay max -group_path_count 3 -digits 4 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -digits 4 -format full_clock_expanded
