@@ -94,9 +94,11 @@ RTL_TOP     := $(sort $(wildcard rtl/rxfe/*.sv))
 # $(1) log file, $(2) the pass line of its bench
 check_verdict = tail -n 4 $(1); grep -q '^$(2)' $(1)
 
-.PHONY: checks check-reset check-scan check-scan-top check-mbist check-clock-width
+.PHONY: checks check-reset check-scan check-scan-top check-mbist check-clock-width \
+        check-em check-ir check-flat-timing check-skew
 
-checks: check-reset check-scan check-scan-top check-mbist check-clock-width
+checks: check-reset check-scan check-scan-top check-mbist check-clock-width \
+        check-em check-ir check-flat-timing check-skew
 
 # -----------------------------------------------------------------------------
 # Control outputs known after reset
@@ -155,6 +157,51 @@ CLOCK_PORTS ?= clk
 check-clock-width: $(CLOCK_DEF)
 	@test -n "$(CLOCK_DEF)" || { echo "no routed DEF of rxchan under $(BUILD)"; exit 1; }
 	python3 flow/check/clock_width.py --def $(CLOCK_DEF) --tech-lef $(TECH_LEF) --clocks $(CLOCK_PORTS)
+
+# -----------------------------------------------------------------------------
+# Supply current and static drop of both levels
+# -----------------------------------------------------------------------------
+
+# Sign-off output folders and layouts of each level. The top is not routed yet,
+# so its run is missing and every check below fails until it exists.
+TOP_RUN   ?= $(BUILD)/signoff/rxfe
+BLOCK_RUN ?= $(BUILD)/signoff/rxchan
+TOP_DEF   ?= $(TOP_RUN)/layout/final.def
+BLOCK_DEF ?= $(BLOCK_RUN)/layout/final.def
+BLOCK_LEF ?= $(BUILD)/rxchan/abstract/rxchan.lef
+CELL_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF  := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+SUPPLY_V  := 1.2
+
+# Both levels are reported before the verdict.
+check-em:
+	@status=0; \
+	python3 flow/check/supply_em.py --run $(BLOCK_RUN) --def $(BLOCK_DEF) --tech-lef $(TECH_LEF) \
+		--lef $(CELL_LEF) || status=1; \
+	python3 flow/check/supply_em.py --run $(TOP_RUN) --def $(TOP_DEF) --tech-lef $(TECH_LEF) \
+		--lef $(CELL_LEF) $(SRAM_LEF) $(BLOCK_LEF) || status=1; \
+	exit $$status
+
+check-ir:
+	python3 flow/check/ir_levels.py --level rxfe=$(TOP_RUN) --level rxchan=$(BLOCK_RUN) --supply $(SUPPLY_V)
+
+# -----------------------------------------------------------------------------
+# Flat timing and clock latency across both levels
+# -----------------------------------------------------------------------------
+
+# FLAT_LEVEL=rxchan times the partition alone from its own run.
+FLAT_LEVEL ?= rxfe
+FLAT_INPUTS = $(if $(filter rxchan,$(FLAT_LEVEL)), \
+                --config signoff/rxchan.toml --top-run $(BLOCK_RUN), \
+                --config signoff/rxfe.toml --top-run $(TOP_RUN) --block rxchan=$(BLOCK_RUN))
+
+check-flat-timing:
+	python3 flow/check/flat_levels.py --check timing $(FLAT_INPUTS) --script flow/check/flat_timing.tcl \
+		--timer "$(TIMER)" --out $(CHECK_DIR)/flat_timing_$(FLAT_LEVEL)
+
+check-skew:
+	python3 flow/check/flat_levels.py --check skew $(FLAT_INPUTS) --script flow/check/clock_skew.tcl \
+		--timer "$(TIMER)" --out $(CHECK_DIR)/skew_$(FLAT_LEVEL)
 
 else
 

@@ -69,6 +69,10 @@ layout under the build folder, or the file named in its variable.
 | `check-scan-top` | the same through every chain of the placed top, with the partition's netlist | `SCAN_TOP_NETLIST` |
 | `check-mbist` | March C- through JTAG on the top's netlist: no bank fails, then every bank fails with INVERT | `MBIST_NETLIST` |
 | `check-clock-width` | every clock net above the leaf buffers of the routed partition on the double-width rule | `CLOCK_DEF` |
+| `check-em` | every supply segment and via of each level at 1.25 times its sign-off current, against 80% of half the technology LEF's DC limit | `BLOCK_RUN`, `TOP_RUN`, `BLOCK_DEF`, `TOP_DEF` |
+| `check-ir` | static drop of the partition and the top added per rail at 1.25 times peak power, against 2% of the supply | `BLOCK_RUN`, `TOP_RUN` |
+| `check-flat-timing` | setup and hold of the top read with each partition copy's netlist and parasitics, in every mode and corner (`FLAT_LEVEL=rxchan` times the partition alone) | `TOP_RUN`, `BLOCK_RUN` |
+| `check-skew` | clock latency of every register per level and combined, with the port registers within 2% of the period or 300 ps of the mean | `TOP_RUN`, `BLOCK_RUN` |
 
 `make all` builds every level as far as the flow goes; `make fresh` rebuilds
 from the committed files alone. Documents are in [doc/](doc/).
