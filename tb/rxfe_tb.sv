@@ -105,6 +105,7 @@ module rxfe_tb;
   longint          first_take     = 0;
   longint          stall_cycles   = 0;
   longint          last_byte_cycle = 0;
+  real             last_packet_ns  = 0.0;
   event            frame_started;
   event            frame_done;
 
@@ -120,6 +121,10 @@ module rxfe_tb;
   int         sync_offset [PARTITIONS] = '{default: 0};
   bit         equal_pair      = 1'b0;
   int         misplace_target = -1;
+  int         shift_all       = 0;
+  bit         held_channels   = 1'b0;
+
+  localparam int HELD_SLOT = 5;
 
   // stimulus on the falling edge
   always @(negedge clk) begin
@@ -128,10 +133,19 @@ module rxfe_tb;
       sync_offset[misplace_target] = sync_offset[misplace_target] + 3;
       misplace_target              = -1;
     end
+    if (shift_all != 0) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        sync_offset[p] = sync_offset[p] + shift_all;
+      shift_all = 0;
+    end
     for (int p = 0; p < PARTITIONS; p++) begin
       drive_slot[p] = 3'((cycle + 1 - sync_offset[p]) & 7);
       adc_data[p]   = 12'($urandom);
       adc_sync[p]   = (drive_slot[p] == 3'd0);
+
+      // full scale, sign changing every 1,024 cycles
+      if (held_channels && drive_slot[p] == 3'(HELD_SLOT))
+        adc_data[p] = (((cycle >> 10) + p) % 2 == 0) ? 12'h800 : 12'h7ff;
     end
     if (equal_pair && drive_slot[0] == 3'd3 && drive_slot[1] == 3'd3)
       adc_data[1] = adc_data[0];
@@ -266,6 +280,8 @@ module rxfe_tb;
         dl_data  = bytes[i];
         dl_valid = 1'b1;
       end
+      if (i == 0)
+        last_packet_ns = $realtime;
       do
         @(posedge dl_clk);
       while (dl_ready !== 1'b1);
@@ -526,6 +542,70 @@ module rxfe_tb;
     rst_n = 1'b1;
   endtask
 
+  // The monitors sample rst_n on clock edges and miss a pulse between two of
+  // them, so their reset state is set here.
+  task automatic pulse_core_reset();
+    @(negedge clk);
+    #1ns;
+    rst_n = 1'b0;
+    board.reset_design();
+    #1ns;
+    rst_n        = 1'b1;
+    reset_age    = 0;
+    pending_word = 1'b0;
+    word_index   = 0;
+    word_seen    = 1'b0;
+  endtask
+
+  task automatic shift_syncs(input int amount);
+    shift_all = amount;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // clk and dl_clk return to the same phase every 400 clk cycles (2,940 ns)
+  localparam int  PHASE_CYCLES = 400;
+  localparam real PHASE_NS     = 2940.0;
+
+  // A packet that starts a whole number of phase periods after the reference
+  // packet, on an idle downlink, reaches the clk domain the same number of
+  // periods later. turns returns that number.
+  task automatic write_in_phase(input real reference, input logic [7:0] address, input logic [31:0] data,
+                                output longint turns);
+    real target;
+
+    if (2.0 * clk_half_ns * PHASE_CYCLES < PHASE_NS - 0.001 || 2.0 * clk_half_ns * PHASE_CYCLES > PHASE_NS + 0.001)
+      $display("NOTE clk does not return to the phase of dl_clk after %0d cycles", PHASE_CYCLES);
+    turns  = longint'($ceil(($realtime + 40.0 - reference) / PHASE_NS));
+    target = reference + real'(turns) * PHASE_NS;
+    while ($realtime < target - 20.5)
+      @(negedge dl_clk);
+    dl_write(address, data);
+    if (last_packet_ns < target - 0.01 || last_packet_ns > target + 0.01)
+      $display("NOTE a packet meant for %0.3f ns started at %0.3f ns", target, last_packet_ns);
+  endtask
+
+  // One channel of every partition turns a quarter turn per sample, and the
+  // coefficient signs follow that turn on both rails, so its I and Q saturate.
+  task automatic configure_saturation();
+    logic [7:0]  addresses [$];
+    logic [31:0] values [$];
+    logic [15:0] coefficients [MAX_COEFS];
+
+    coefficients = '{16'd30000, 16'd29000, -16'sd12000, -16'sd11000, 16'd31000, 16'd28000, -16'sd13000,
+                     -16'sd10000, 16'd32000, 16'd27000, -16'sd9000, -16'sd14000, 16'd26000, 16'd32767,
+                     -16'sd8000, -16'sd15000};
+    for (int k = 0; k < MAX_COEFS; k++) begin
+      addresses.push_back(REG_COEF + 8'(k));
+      values.push_back({16'($urandom), coefficients[k]});
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      addresses.push_back(REG_NCO_FREQ + 8'(SLOTS * p + HELD_SLOT));
+      values.push_back(32'h00400000);
+    end
+    dl_write_burst(addresses, values);
+    wait_landed();
+  endtask
+
   task automatic expect_status(input string label, input status_t status, input int output_lag_low,
                                input int output_lag_high, input int overruns, input bit acq_en,
                                input bit check_sync);
@@ -558,22 +638,52 @@ module rxfe_tb;
 
   task automatic run_workload();
     status_t status;
+    real     reference;
+    longint  turns;
+    longint  first_restart;
+    longint  second_restart;
+    longint  low;
+    longint  high;
+    longint  chosen;
+    longint  slot0;
+    longint  candidates [$];
+    int      shift;
 
+    held_channels = 1'b1;
     start_bench();
     configure_channels(1'b0);
+    configure_saturation();
     enable(1'b0);
-    wait_frames(1);
-    board.max_latency = board.last_latency;
-    board.max_drain   = board.last_drain;
-    for (int f = 1; f < 4; f++) begin
+    reference = last_packet_ns;
+
+    // sustained acquisition
+    @(frame_started);
+    $display("FIGURE steady_start_ns %0d", longint'($realtime));
+    for (int f = 0; f < 3; f++) begin
       wait_frames(1);
-      if (board.last_latency > board.max_latency)
+      if (f == 0 || board.last_latency > board.max_latency)
         board.max_latency = board.last_latency;
-      if (board.last_drain > board.max_drain)
+      if (f == 0 || board.last_drain > board.max_drain)
         board.max_drain = board.last_drain;
     end
+
+    // a CLEAR with no sync error pending
+    dl_write(REG_CLEAR, 32'h0);
+    wait_landed();
     read_status(status);
     expect_status("workload", status, board.last_latency - 3, board.last_latency, 0, 1'b1, 1'b1);
+
+    // Every sync moves while frame 4 fills. The partitions stop producing
+    // results, so frame 3 is the last one sent.
+    shift_syncs(3);
+    board.stop_epoch(cycle);
+    wait_frames(1);
+    expect_quiet = 1'b1;
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    if (board.last_latency > board.max_latency)
+      board.max_latency = board.last_latency;
+    if (board.last_drain > board.max_drain)
+      board.max_drain = board.last_drain;
 
     if (board.max_latency > 9)
       fail($sformatf("frame latency %0d exceeds 9 cycles", board.max_latency));
@@ -584,6 +694,86 @@ module rxfe_tb;
     $display("FIGURE drain_cycles %0d", board.max_drain);
     $display("FIGURE frame_latency_cycles %0d", board.max_latency);
     $display("FIGURE frames %0d", board.frames_checked);
+
+    read_status(status);
+    if (status.sync_err !== 4'b1111 || status.sync_skew !== 1'b0)
+      fail($sformatf("moved syncs: SYNC_ERR %04b SYNC_SKEW %0b", status.sync_err, status.sync_skew));
+    dl_write(REG_CLEAR, 32'h0);
+    wait_landed();
+    read_status(status);
+    expect_status("after CLEAR", status, 0, -1, 0, 1'b1, 1'b1);
+
+    // Restart on the new alignment. The settings and the START are partition
+    // commands too, and must leave SYNC_ERR low.
+    disable_acquisition();
+    dl_write(REG_NCO_FREQ + 8'd2, 32'h00345679);
+    dl_write(REG_COEF + 8'd1, 32'd24000);
+    wait_landed();
+    expect_quiet = 1'b0;
+    write_in_phase(reference, REG_CTRL, 32'h1, turns);
+    repeat (1000) @(posedge clk);
+    read_status(status);
+    expect_status("restart", status, 0, -1, 0, 1'b1, 1'b1);
+    wait_frames(1);
+    if (board.last_epoch != 1 || board.last_frame != 0)
+      fail($sformatf("after the restart frame %0d of epoch %0d was sent, expected frame 0 of epoch 1",
+                     board.last_frame, board.last_epoch));
+
+    // The two restarts, three slots apart in alignment, bound the first
+    // sample that a START sent in phase can restart on.
+    first_restart  = board.epoch_restart[0][0];
+    second_restart = board.epoch_restart[1][0] - turns * PHASE_CYCLES;
+    low  = (first_restart > second_restart ? first_restart : second_restart) - 7;
+    high = (first_restart < second_restart ? first_restart : second_restart);
+
+    // The START must wait at least two cycles for the chosen slot 0, so that
+    // the reset below falls while it is pending and the counter then restarts
+    // in step with adc_sync.
+    slot0 = longint'(sync_offset[0]);
+    for (longint x = high + 2; x <= low + 7; x++)
+      if ((x - slot0) % 8 != 0)
+        candidates.push_back(x);
+    if (candidates.size() == 0) begin
+      $display("NOTE no slot 0 is known to keep a START pending (first sample %0d to %0d)", low, high);
+      chosen = slot0 + 4;
+    end else begin
+      chosen = candidates[candidates.size() / 2];
+    end
+    shift = int'(((chosen - slot0) % 8 + 8) % 8);
+    $display("NOTE a START in phase restarts between cycles %0d and %0d, slot 0 moves to %0d", low, high, chosen);
+
+    // Test mode: rst_n acts straight from the port, and the partitions run
+    // while it is high.
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_reset(4);
+    repeat (32) @(posedge clk);
+    shift_syncs(shift);
+    repeat (16) @(posedge clk);
+    read_status(status);
+    expect_status("test mode", status, 0, -1, 0, 1'b0, 1'b0);
+    if (status.sync_err !== 4'b1111 || status.sync_skew !== 1'b0)
+      fail($sformatf("test mode: SYNC_ERR %04b SYNC_SKEW %0b", status.sync_err, status.sync_skew));
+    dl_write(REG_CLEAR, 32'h0);
+    wait_landed();
+
+    // A START still pending when rst_n pulses is lost, so nothing may reach
+    // out_ afterwards. In test mode the pulse can fall between clock edges.
+    write_in_phase(reference, REG_CTRL, 32'h1, turns);
+    chosen += turns * PHASE_CYCLES;
+    if (cycle >= chosen - 1)
+      $display("NOTE the START landed after its reset slot");
+    while (cycle < chosen - 1)
+      @(posedge clk);
+    pulse_core_reset();
+    expect_quiet = 1'b1;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (FRAME_CYCLES + 200) @(posedge clk);
+    read_status(status);
+    expect_status("after a pending START", status, 0, -1, 0, 1'b0, 1'b1);
+    expect_quiet = 1'b0;
   endtask
 
   localparam int LAST_ON_PARTITION0 [CHANNELS] = '{1, 2, 3, 4, 5, 0, 7, 14, 9, 10, 11, 12, 13, 15, 8, 20,
