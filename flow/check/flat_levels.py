@@ -90,13 +90,14 @@ def sessions(config, block, check):
 # -----------------------------------------------------------------------------
 
 def report_timing(results):
-    print(f"{'mode':<8} {'corner':<18} {'setup ns':>9} {'hold ns':>9}")
+    print(f"{'mode':<8} {'corner':<18} {'setup ns':>9} {'hold ns':>9} {'no RC':>7} {'partial RC':>11}")
     failed = False
     for (mode, corner), rows in results.items():
-        slack = dict(row.split("\t") for row in rows)
-        setup, hold = float(slack["setup"]), float(slack["hold"])
-        failed |= setup < 0 or hold < 0
-        print(f"{mode:<8} {corner:<18} {setup:>9.4f} {hold:>9.4f}")
+        value = dict(row.split("\t") for row in rows)
+        setup, hold = float(value["setup"]), float(value["hold"])
+        bare, partial = int(value["unannotated"]), int(value["partially_unannotated"])
+        failed |= setup < 0 or hold < 0 or bare > 0
+        print(f"{mode:<8} {corner:<18} {setup:>9.4f} {hold:>9.4f} {bare:>7} {partial:>11}")
     return failed
 
 

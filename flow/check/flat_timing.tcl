@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] flat_load.tcl]
 
 set results [open $env(FLAT_RESULTS) w]
 
+# Nets that the parasitics leave out
+with_output_to_variable annotation { report_parasitic_annotation }
+foreach kind {unannotated "partially unannotated"} {
+    if {![regexp "Found (\\d+) $kind drivers" $annotation -> count]} {
+        error "the parasitic annotation report has no count of $kind drivers"
+    }
+    puts $results "[string map {{ } _} $kind]\t$count"
+}
+
 foreach side {max min} check {setup hold} {
     set slack [sta::worst_slack_cmd $side]
     puts $results "$check\t[format %.4f [expr {$slack * 1e9}]]"
