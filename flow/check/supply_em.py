@@ -5,7 +5,6 @@
 
 import argparse
 import csv
-import math
 import re
 import sys
 from collections import defaultdict
@@ -19,8 +18,11 @@ CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
 TOLERANCE = 0.005
-PIN_REACH = 0.25
 BIN = 20.0
+
+# Cell supply pins overhang the cell outline by half a rail (0.22 um), and the
+# solver puts nodes on that overhang.
+PIN_REACH = 0.25
 
 
 def fail(message):
@@ -416,7 +418,8 @@ def main():
             key = tuple(sorted(routing, key=order.index))
             placed[key].add((x + box[0], y + box[1], x + box[2], y + box[3]), (index, definition["cuts"]))
 
-        # Vias first, so that a via split into several resistors shares its cuts
+        # Every via is matched before any is judged, so that a via split into
+        # several resistors shares its cuts among them.
         matched = []
         sharing = defaultdict(int)
         for layer_a, start, layer_b, end, amperes in rows:
@@ -458,9 +461,10 @@ def main():
                     bounded[(layer, kind)] += 1
                 use = 100 * per_cut / limits[layer]
             else:
-                hit = next(wires[layer].holding([start, end]), None)
-                if hit:
-                    width = width_across(hit[0], start, end)
+                # Where shapes overlap, the narrowest cross-section counts
+                held = [box for box, _ in wires[layer].holding([start, end])]
+                if held:
+                    width = min(width_across(box, start, end) for box in held)
                 else:
                     found = next(instances.holding([start, end], PIN_REACH), None)
                     if not found:
@@ -476,7 +480,7 @@ def main():
                                      for px, py in (start, end))]
                     kind = "cell"
                     if inside:
-                        width = max(width_across(box, start, end) for box in inside)
+                        width = min(width_across(box, start, end) for box in inside)
                         note = f"pin of {master}"
                     else:
                         width = layers[layer]["width"]
@@ -508,6 +512,9 @@ def main():
             where = f"({start[0]:.2f}, {start[1]:.2f})" + (f" {note}" if note else "")
             print(f"{layer:<10} {kind:<5} {counts[(layer, kind)]:>7} {net:<5} {milliamps:>9.4f} {size:>12} "
                   f"{limits[layer]:>5.2f} {unit:<6} {use:>6.1f}  {where}")
+    for (layer, kind), (use, net, milliamps, *_) in worst.items():
+        if milliamps < 1e-6:
+            print(f"note: no {kind} on {layer} carries current in this run, so its limit is not exercised")
     for (layer, kind), number in sorted(bounded.items()):
         what = "vias" if kind == "via" else "segments"
         print(f"note: {number} {what} on {layer} join cell pins off any pin rectangle and are held at the layer's minimum width or one cut")
