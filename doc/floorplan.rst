@@ -247,7 +247,7 @@ because each street then loses 4 um and the streets are shorter of tracks
 than the channels. The channels therefore stay at 26 um.
 
 In the placements of ``runs/rxfe_place_5.rst`` the route guides cross the
-streets between y = 550 um and y = 1,000 um with 401 to 496 nets, against
+streets between y = 550 um and y = 1,000 um with 397 to 526 nets, against
 the 362 usable tracks of both streets and the 290 signals of the budget.
 The lanes take up to 221 of them, because buffer trees split a lane bit over
 both streets, and the read return hop takes 64 to 73.
@@ -445,6 +445,6 @@ shares, and by 27,270 at the partition's shares for one of them. The
 overflow is spread over the streets, the centre band, bands A and C, the
 lower centre bands and the channels, none with more than a quarter of it,
 as recorded in ``runs/rxfe_place_5.rst``. The sides of the centre band carry
-494 and 641 nets against about 476 usable tracks each, mostly lanes and
+495 to 650 nets against about 476 usable tracks each, mostly lanes and
 read returns, which the arrangements tried inside the outline did not
 shorten.

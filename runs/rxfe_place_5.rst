@@ -92,6 +92,7 @@ Bus output stage fenced into the whole channel                  52,915          
 Bus output stage fenced into the foot of the channel (359 um)   67,236                  -
 Collars 6 and 7 fenced along their banks in the centre band     68,396 74,170           71,283
 Placement driven by routes, with the layer shares               54,835 67,223           61,029
+Placement density 0.58 instead of 0.64                          65,346 62,008 53,256    60,203
 ==============================================================  ======================  ==========
 
 The channel fence took its queue cells out, and the channel's overflow fell
@@ -103,27 +104,28 @@ placement, but in the others it had used them for fewer than ten bits.
 =======================
 
 The route guides of the committed scripts were cut across the crowded
-places. The following table gives the nets that cross each cut and the
-tracks that the trial allows there.
+places. The following table gives the nets that cross each cut over the
+three seeds and the tracks that the trial allows there.
 
 ===================================================  ==========  ==============
 Cut                                                  Nets        Usable tracks
 ===================================================  ==========  ==============
-Both streets, y = 550 to 1,000 um                    401 to 496  362
-West side of the centre band, x = 1,165 um           494         about 476
-East side of the centre band, x = 1,940 um           641         about 476
+Both streets, y = 550 to 1,000 um                    397 to 526  362
+West side of the centre band, x = 1,165 um           495 to 595  about 476
+East side of the centre band, x = 1,940 um           523 to 650  about 476
 Middle of a lower centre band, x = 1,552 um          181 to 218  about 190
 ===================================================  ==========  ==============
 
-In the streets at y = 800 um, 221 of the nets belong to the lanes and the
-write grants (164 lane bits and 18 grants, split by buffer trees over both
-streets), 71 to the read return hop and fail flags, 19 to the BIST controls
-and 12 to the read request. At the east side of the centre band the lanes
-take 281 nets and the collar chains and collar cells 216. In a lower band,
-each collar's write register drives ``A_DIN[i]`` and ``A_DIN[i+32]``, about
-390 um apart, so 64 write data nets run half the band's length.
+In one placement of the first form of the fix, 221 of the nets in the
+streets at y = 800 um belong to the lanes and the write grants (164 lane
+bits and 18 grants, split by buffer trees over both streets), 71 to the read
+return hop and fail flags, 19 to the BIST controls and 12 to the read
+request. At the east side of the centre band the lanes take 281 nets and the
+collar chains and collar cells 216. In a lower band, each collar's write
+register drives ``A_DIN[i]`` and ``A_DIN[i+32]``, about 390 um apart, so 64
+write data nets run half the band's length.
 
-The same placement (seed 1) was routed with other shares held back:
+Placement seed 1 was also routed with other shares held back:
 
 ================================================  ==========
 Shares held back (Metal2, Metal3, Metal4-5)       Overflow
@@ -133,8 +135,9 @@ Shares held back (Metal2, Metal3, Metal4-5)       Overflow
 none                                              2,175
 ================================================  ==========
 
-The wires fit the tracks that the die has, but not the shares with which
-detailed routing was planned.
+At the partition's shares seeds 2 and 3 gave 44,232 and 31,933 (mean
+34,478 with seed 1). The wires fit the tracks that the die has, but not the
+shares with which detailed routing was planned.
 
 5 RTL change tried
 ==================
@@ -144,7 +147,8 @@ sample to ``A_DIN[2i]`` and ``A_DIN[2i+1]``, with ``A_BM[2i+h]`` set for half
 h, and the drain took the even bits for half 0 and the odd bits for half 1.
 The BIST data is the same on every bit and is not affected. The nets at the
 middle of the lower bands fell from 181 to 218 to 133 to 170, and the total
-overflow was 63,018, 50,421 and 58,179 (mean 57,206), which is not better
+overflow was 63,018, 50,421 and 58,179 (mean 57,206), and 41,612, 32,403
+and 29,587 (mean 34,534) at the partition's shares, which is not better
 than the committed RTL. The copy was not simulated, and nothing of it is
 committed.
 
