@@ -90,14 +90,16 @@ def sessions(config, block, check):
 # -----------------------------------------------------------------------------
 
 def report_timing(results):
-    print(f"{'mode':<8} {'corner':<18} {'setup ns':>9} {'hold ns':>9} {'no RC':>7} {'partial RC':>11}")
+    print(f"{'mode':<8} {'corner':<18} {'setup ns':>9} {'hold ns':>9} {'crossing setup':>15} {'crossing hold':>14}"
+          f" {'no RC':>7} {'partial RC':>11}")
     failed = False
     for (mode, corner), rows in results.items():
         value = dict(row.split("\t") for row in rows)
         setup, hold = float(value["setup"]), float(value["hold"])
         bare, partial = int(value["unannotated"]), int(value["partially_unannotated"])
         failed |= setup < 0 or hold < 0 or bare > 0
-        print(f"{mode:<8} {corner:<18} {setup:>9.4f} {hold:>9.4f} {bare:>7} {partial:>11}")
+        crossing = [f"{float(value[key]):.4f}" if value.get(key) else "-" for key in ("boundary_setup", "boundary_hold")]
+        print(f"{mode:<8} {corner:<18} {setup:>9.4f} {hold:>9.4f} {crossing[0]:>15} {crossing[1]:>14} {bare:>7} {partial:>11}")
     return failed
 
 

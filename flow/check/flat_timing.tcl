@@ -19,6 +19,21 @@ foreach side {max min} check {setup hold} {
     set slack [sta::worst_slack_cmd $side]
     puts $results "$check\t[format %.4f [expr {$slack * 1e9}]]"
 }
+
+# Paths that cross between the levels
+if {[llength $copies]} {
+    set boundary [get_pins [lmap copy $copies { string cat $copy /* }]]
+    foreach side {max min} check {setup hold} {
+        set worst ""
+        foreach end [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        puts $results "boundary_$check\t$worst"
+    }
+}
 close $results
 
 report_checks -path_delay max -group_path_count 3 -digits 4 -format full_clock_expanded
