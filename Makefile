@@ -237,7 +237,8 @@ LOGS      := $(BUILD_DIR)/logs
 
 SDC_FILES := $(sort $(wildcard constraints/$(LEVEL)/*.sdc) $(FLOW_SDC))
 LOAD      := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl \
-             $(wildcard flow/$(LEVEL)/settings.mk) $(SDC_FILES)
+             $(wildcard flow/$(LEVEL)/settings.mk) $(SDC_FILES) \
+             $(wildcard tools/pnr_settings.tcl $(BLOCK_LEFS) $(BLOCK_LIBS))
 
 SYNTH_INPUTS     := $(RTL_FILES) designs/$(LEVEL).json tools/synth.tcl $(SDC_FILES)
 FLOORPLAN_INPUTS := $(NETLIST) $(LOAD) flow/common/floorplan.tcl flow/common/tracks.tcl \
