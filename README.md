@@ -18,33 +18,45 @@ TAP and the MBIST controller.
 
 ## Status
 
-This is the trial netlist. The RTL of both levels, the testbench, the
-reference model, the constraints of every mode and the flow through placement
-exist, and both levels are placed at 7.35 ns. Nothing is routed and nothing is
-signed off. The figures below come from the runs named in
+The channel partition `rxchan` is signed off: its whole sign-off run gives
+SIGNOFF PASS (run rxchan_signoff_3, commit 8ccb941) in the modes func and
+shift at the slow, typical and fast corners. The top `rxfe` is placed at
+7.35 ns but its global routing still overflows, so it has no clock tree, no
+routing and no sign-off run, and the design as a whole is not signed off.
+The figures below come from the runs named in
 [runs/README.rst](runs/README.rst), each with its commit, and from the
-testbench at commit 3d54002 and later.
+testbench at commit 44f5fbc.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 7.35 ns, WNS at least -0.37 ns at placement | rxchan +0.869 ns, rxfe +0.521 ns | rxchan_place_4, rxfe_place_3 (51af1dc) |
-| Core clock at sign-off | WNS >= 0, setup and hold, every mode, slow and fast | not run | - |
-| Global routing of the top | no overflow | 63,918 tracks over (open) | rxfe_place_3 (51af1dc) |
-| Frame latency | at most 9 cycles | 8 cycles | testbench workload |
+| Core clock, slow corner, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.881 ns, hold +0.050 ns (fast) | rxchan_signoff_3 |
+| Core clock, slow corner, rxfe | 7.35 ns; WNS at least -0.37 ns at placement | +1.035 ns placed, not yet routed | rxfe_place_5 (01aca72) |
+| Global routing of the top | no overflow | 54,441 tracks over (open) | rxfe_place_5 (01aca72) |
+| Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | testbench workload, maps |
 | Drain of a frame | at most 4,096 cycles | 4,096 cycles | testbench workload |
 | Frames checked | at least 3 | 4 | testbench workload |
 | Partition cells | about 16,000 (filter of 12 taps) | 16,204 | rxchan_synth_1 |
-| Top cells | about 13,000 | 18,013 | synthesis at ab3f3e6 |
-| Partition utilization | 58% | 58.0% at floorplan, 60.6% placed | rxchan_place_4 |
-| Top utilization | 53% | 53.0% at floorplan, 60.3% placed | rxfe_place_3 |
-| Outline | 2:1 | 3,084.96 x 1,543.50 um die | rxfe_place_3 |
-| Channels between partitions | at most 30 um | 26 um | rxfe_floorplan_1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | rxfe 24 of 30 (open), 17 of 20; rxchan passes | landing check |
-| Static IR drop, EM, clock width | 2% at 1.25 x peak, 80% of derated EM, 2 x width | not run | - |
+| Top cells | about 13,000 | 18,927 | synthesis at 28d58de |
+| Partition utilization | 58% | 58.0% at floorplan, 62.9% routed | rxchan_signoff_3 |
+| Top utilization | 53% | 53.0% at floorplan, 57.6% placed | rxfe_place_5 |
+| Outline | 2:1 die, channels at most 30 um | 2:1 within 0.2%, channels 26 um | rxfe_place_5 |
+| Static IR drop at peak, per level | 0.8% | rxchan 0.052% (VDD), 0.037% (VSS); top not run | rxchan_signoff_3 |
+| IR at 1.25 x peak, both levels | 2% | top not run (open) | `make check-ir` |
+| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan worst 68.2% of that (Metal1 in cells); top not run | `make check-em` |
+| Clock nets above the leaves | twice minimum width | rxchan: all 179 on the double rule; top not routed | `make check-clock-width` |
+| Mutants caught | 26 of 30, 14 of 20 in control | rxfe 29 of 30, 19 of 20; rxchan passes | landing check |
+| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches | landing check |
 
-Open items are listed in [signoff/pending](signoff/pending). The filter
-length is 12 taps, the value within 8 to 16 that brings the partition nearest
-its planned size (12,136 cells at 8 taps, 19,337 at 16).
+The filter length is 12 taps, the value within 8 to 16 that brings the
+partition nearest its planned size (12,136 cells at 8 taps, 19,337 at 16).
+The top is 46% over its planned size because of the registered write lanes,
+the collar write registers and the column read chains that timing and
+routing called for (rxfe Design Review, rows P1 and G1).
+
+Open: global routing of the top, then its clock tree, routing, GDS and whole
+sign-off in every mode, flat timing across the levels, the combined IR drop
+and the memory BIST simulation on the final netlist. Nothing is listed in
+signoff/pending because no whole run of the top exists yet.
 
 ## Building
 
