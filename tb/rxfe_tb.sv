@@ -667,11 +667,14 @@ module rxfe_tb;
         board.max_drain = board.last_drain;
     end
 
+    read_status(status);
+    expect_status("workload", status, board.last_latency - 3, board.last_latency, 0, 1'b1, 1'b1);
+
     // a CLEAR with no sync error pending
     dl_write(REG_CLEAR, 32'h0);
     wait_landed();
     read_status(status);
-    expect_status("workload", status, board.last_latency - 3, board.last_latency, 0, 1'b1, 1'b1);
+    expect_status("CLEAR", status, board.last_latency - 3, board.last_latency, 0, 1'b1, 1'b1);
 
     // Every sync moves while frame 4 fills. The partitions stop producing
     // results, so frame 3 is the last one sent.
