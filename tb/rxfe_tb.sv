@@ -667,6 +667,7 @@ module rxfe_tb;
         board.max_drain = board.last_drain;
     end
 
+    check_saturation();
     read_status(status);
     expect_status("workload", status, board.last_latency - 3, board.last_latency, 0, 1'b1, 1'b1);
 
@@ -1395,6 +1396,26 @@ module rxfe_tb;
     check_equal_pair();
     wait_frames(1);
     check_equal_pair();
+  endtask
+
+  // The held channels reach both limits on both rails in every frame.
+  task automatic check_saturation();
+    int          map [CHANNELS];
+    logic [31:0] word;
+    logic [3:0]  seen;
+    int          channel;
+
+    map_copy(map);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      channel = SLOTS * p + HELD_SLOT;
+      seen    = 4'b0000;
+      for (int t = 0; t < STEPS; t++) begin
+        word = board.last_received[STEPS * map[channel] + t];
+        seen |= {word[31:16] == 16'h8000, word[31:16] == 16'h7fff, word[15:0] == 16'h8000, word[15:0] == 16'h7fff};
+      end
+      if (seen !== 4'b1111)
+        fail($sformatf("channel %0d reached limits %04b (I low, I high, Q low, Q high)", channel, seen));
+    end
   endtask
 
   // Channels 3 and 11 see equal samples and settings.
