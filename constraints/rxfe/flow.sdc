@@ -27,3 +27,8 @@ set_input_delay {*}$core -min 0.0          [get_ports scan_en]
 # one core cycle, its tree across the die was the worst path of the layout.
 set_multicycle_path -setup 5 -from [get_ports scan_en]
 set_multicycle_path -hold  4 -from [get_ports scan_en]
+
+# scan_en into the downlink and JTAG registers is also a crossing from clk,
+# whose bound of one core period would override the multicycle above. It gets
+# the same five core cycles, for the same reason.
+set_max_delay [expr {5 * $clk_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {dl_clk tck}]

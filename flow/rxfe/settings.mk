@@ -6,8 +6,11 @@
 # Partition views
 # -----------------------------------------------------------------------------
 
-BLOCK_LEFS ?= $(BUILD)/rxchan/abstract/rxchan.lef
-BLOCK_LIBS ?= $(BUILD)/rxchan/abstract/rxchan_slow.lib
+# The routed views carry the partition's own clock latency, which the top's
+# tree balances against. The placed views saw the whole unbuilt clock net as
+# the clk pin's load (8.7 pF) and gave no latency.
+BLOCK_LEFS ?= $(BUILD)/rxchan/views/rxchan.lef
+BLOCK_LIBS ?= $(BUILD)/rxchan/views/rxchan_slow.lib
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -40,6 +43,18 @@ PLACE_DENSITY ?= 0.64
 
 # Pins that one tie cell may hold, the Liberty fanout limit
 TIE_FANOUT    ?= 8
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Cluster size and diameter in sinks and um, skew and hold margin in ns. The
+# hold margin is the one that the banks' input hold times need at the fast
+# corner.
+CTS_CLUSTER_SIZE     ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_MAX_SKEW         ?= 0.10
+HOLD_MARGIN          ?= 0.10
 
 # -----------------------------------------------------------------------------
 # Routing
