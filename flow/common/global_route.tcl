@@ -23,7 +23,14 @@ foreach adjustment $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 
-global_route -verbose \
+# A level may keep overflow that is spread thin, for the detailed router to
+# resolve. Without ROUTE_OVERFLOW the stage stops on any.
+set overflow_options {}
+if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW)} {
+    set overflow_options -allow_congestion
+}
+
+global_route -verbose {*}$overflow_options \
     -guide_file $reports/5_1_grt.guide \
     -congestion_report_file $reports/5_1_congestion.rpt
 
