@@ -163,3 +163,10 @@ lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p2
 name = "fast_1p32V_m40C"
 role = "fast"
 lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+# ---------------------------------------------------------------- power
+
+# The workload's steady frames, without the checks that follow them.
+[power]
+from_ns = "steady_start_ns"
+to_ns   = "steady_end_ns"
