@@ -70,6 +70,16 @@ rxchan_route_1       4df14a9  detailed route    +0.876     0.000       +0.061   
 rxchan_signoff_1     635e78d  sign-off          +0.881     0.000       +0.050     -         0      360,846
 rxchan_signoff_2     5caf6db  sign-off          +0.881     0.000       +0.050     -         0      360,846
 rxchan_signoff_3     8ccb941  sign-off          +0.881     0.000       +0.050     -         0      360,846
+rxchan_signoff_4     043216f  sign-off          +0.919     0.000       +0.051     -         0      361,684
+rxfe_route_1         0ec2ae5  global route,     +0.116     0.000       -          5,637     -      563,518
+                              shares 0.05
+rxfe_route_1         0ec2ae5  global route,     +0.330     0.000       -          16,300    -      563,518
+                              shares 0.15
+rxfe_route_1         ae9f3fe  placement         +1.048     0.000       -          -         -      563,518
+rxfe_route_1         ae9f3fe  clock tree        +0.383     0.000       +0.008     -         -      633,995
+rxfe_route_1         11545e2  global route      +0.009     0.000       -0.073     17,299    -      650,925
+rxfe_route_1         11545e2  detailed route,   -          -           -          -         -      650,925
+                              stopped
 ===================  =======  ================  =========  ==========  =========  ========  =====  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -89,6 +99,11 @@ next by up to a quarter. From the partition's clock tree on, hold is taken
 at the fast
 corner with the built tree. The DRC count of a routing run is the router's own
 check, and that of a sign-off run is the kit's rule deck.
+
+The top's routing run 1 reads the partition's routed views from ae9f3fe
+on. Its rows at 0ec2ae5 are global routes of the placement with the named
+share held back on every layer. Its detailed route was stopped after the
+first iteration with 834,423 violations, so it has no DRC count.
 
 2 Records
 =========
@@ -113,6 +128,8 @@ Record                     Decision
 ``rxfe_place_5.rst``       repair buffers in the fences, exact Metal5, channels
 ``rxchan_route_1.rst``     clock tree rules, layer adjustments, routing to GDS
 ``rxchan_signoff_1.rst``   first whole sign-off of the partition
+``rxchan_signoff_4.rst``   sign-off after the bench and power window
+``rxfe_route_1.rst``       top layer shares, clock tree, detailed route
 =========================  ==================================================
 
 3 Stage run times
