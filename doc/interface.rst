@@ -131,8 +131,8 @@ tdi             in    1      tck       E     JTAG data in
 tdo             out   1      tck fall  E     JTAG data out
 test_mode       in    1      -         W     test mode
 scan_en         in    1      -         W     scan enable
-scan_in         in    24     per chain W     scan chain inputs
-scan_out        out   24     per chain W     scan chain outputs
+scan_in         in    24     chain     W     scan chain inputs
+scan_out        out   24     chain     W     scan chain outputs
 ==============  ====  =====  ========  ====  ================================
 
 The input and output delays are 2.6 ns on the ADC ports, 3.3 ns on the
