@@ -19,7 +19,7 @@ TAP and the MBIST controller.
 ## Status
 
 The channel partition `rxchan` is signed off: its whole sign-off run gives
-SIGNOFF PASS (run rxchan_signoff_3, commit 8ccb941) in the modes func and
+SIGNOFF PASS (run rxchan_signoff_4, on a clean export of commit 043216f) in the modes func and
 shift at the slow, typical and fast corners. The top `rxfe` is placed at
 7.35 ns but its global routing still overflows, so it has no clock tree, no
 routing and no sign-off run, and the design as a whole is not signed off.
@@ -29,7 +29,7 @@ testbench at commit 44f5fbc.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.881 ns, hold +0.050 ns (fast) | rxchan_signoff_3 |
+| Core clock, slow corner, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.919 ns, hold +0.051 ns (fast) | rxchan_signoff_4 |
 | Core clock, slow corner, rxfe | 7.35 ns; WNS at least -0.37 ns at placement | +1.035 ns placed, not yet routed | rxfe_place_5 (01aca72) |
 | Global routing of the top | no overflow | 54,441 tracks over (open) | rxfe_place_5 (01aca72) |
 | Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | testbench workload, maps |
@@ -37,10 +37,10 @@ testbench at commit 44f5fbc.
 | Frames checked | at least 3 | 4 | testbench workload |
 | Partition cells | about 16,000 (filter of 12 taps) | 16,204 | rxchan_synth_1 |
 | Top cells | about 13,000 | 18,927 | synthesis at 28d58de |
-| Partition utilization | 58% | 58.0% at floorplan, 62.9% routed | rxchan_signoff_3 |
+| Partition utilization | 58% | 58.0% at floorplan, 63.1% routed | rxchan_signoff_4 |
 | Top utilization | 53% | 53.0% at floorplan, 57.6% placed | rxfe_place_5 |
 | Outline | 2:1 die, channels at most 30 um | 2:1 within 0.2%, channels 26 um | rxfe_place_5 |
-| Static IR drop at peak, per level | 0.8% | rxchan 0.052% (VDD), 0.037% (VSS); top not run | rxchan_signoff_3 |
+| Static IR drop at peak, per level | 0.8% | rxchan 0.065% (worst rail, 39.6 mW); top not run | rxchan_signoff_4 |
 | IR at 1.25 x peak, both levels | 2% | top not run (open) | `make check-ir` |
 | Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan worst 68.2% of that (Metal1 in cells); top not run | `make check-em` |
 | Clock nets above the leaves | twice minimum width | rxchan: all 179 on the double rule; top not routed | `make check-clock-width` |
