@@ -209,9 +209,10 @@ stops with an error.
 ==============
 
 Vertical wires use Metal2 and Metal4 at 0.48 um pitch, 2.08 tracks per um
-on each layer. Global routing holds back 65% of Metal2, which carries the
-pin access of every cell, and 15% of Metal4, so a gap between macros gives
-2.5 usable vertical tracks per um. The lower seven banks of the centre
+on each layer. The budget counts 35% of Metal2, which carries the pin
+access of every cell, and 85% of Metal4, so a gap between macros gives 2.5
+usable vertical tracks per um. Global routing itself holds back only 5% of
+every layer (section 8). The lower seven banks of the centre
 column (0 to 6) stand beside the partitions and are reached only through
 the streets, since Metal5 runs east-west over the banks. The north banks
 are reached through bands A and C and the corridors, and the bus through
@@ -264,8 +265,8 @@ um on each layer. The partition's abstract blocks Metal1 to Metal4 over the
 whole partition and gives its Metal5 grid straps (2 um at 37.8 um) exactly,
 so the top may route east-west between them. These tracks are reached only
 from a channel or street at the same height, since no vertical layer is
-open over a partition, and they relieve band A little. With 50% of Metal3
-and 15% of Metal5 held back, band A gives 182 usable tracks at its 56.70
+open over a partition, and they relieve band A little. Counting 50% of Metal3
+and 85% of Metal5, band A gives 182 usable tracks at its 56.70
 um, and Metal5 over the row 1 banks adds about 200 more once the bank
 straps are taken off.
 
@@ -439,12 +440,15 @@ with an error when band A or a street falls under its minimum. The
 partition aspect is then chosen again so that both margins are positive,
 and where no aspect gives that, the arrangement must change.
 
-Global routing of the placed top does not close yet. Over three seeds of
-the placer it overflows by 50,237 to 63,263 tracks at the routing stage's
-shares, and by 27,270 at the partition's shares for one of them. The
-overflow is spread over the streets, the centre band, bands A and C, the
-lower centre bands and the channels, none with more than a quarter of it,
-as recorded in ``runs/rxfe_place_5.rst``. The sides of the centre band carry
-495 to 650 nets against about 476 usable tracks each, mostly lanes and
-read returns, which the arrangements tried inside the outline did not
-shorten.
+Routing of the top does not close. With 5% of every layer held back, the
+placed top overflows by 6,406 tracks and the top after its clock tree by
+17,299, most of it vertical in the centre column and its streets. Even
+with no track held back the top after its clock tree overflows by 14,611.
+The detailed router does not converge on it. Its count of violations rose
+from 165,422 to 834,423 in the first iteration, mostly shorts on Metal5
+over the centre column's banks near their pin edges and in the north rows
+and bands A and C, as recorded in ``runs/rxfe_route_1.rst``. The bank
+columns therefore need more room for their wires than this arrangement
+gives. The sides of the centre band carry 495 to 650 nets against about
+476 usable tracks each, mostly lanes and read returns, which the
+arrangements tried inside the outline did not shorten.
