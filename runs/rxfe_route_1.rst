@@ -142,17 +142,21 @@ the clock nets is not the cause.
 ================
 
 The detailed router did not converge. The following table gives its count
-of violations after each iteration.
+of violations after each iteration. The third run used 8 threads.
 
-=================================  ===========  ===========  ===========
-Run                                Iteration 0  Iteration 1  Wall time
-=================================  ===========  ===========  ===========
-``make rxfe.route``, 8 threads     165,422      834,423      11 min
-Without timing, 4 threads          163,924      914,953      12 min
-=================================  ===========  ===========  ===========
+=================================  ===========  ===========  ===========  =========
+Run                                Iteration 0  Iteration 1  Iteration 2  Wall time
+=================================  ===========  ===========  ===========  =========
+``make rxfe.route``, 8 threads     165,422      834,423      -            11 min
+Without timing, 4 threads          163,924      914,953      -            12 min
+Without timing, off the tracks     164,432      911,212      504,040      19 min
+=================================  ===========  ===========  ===========  =========
 
 The count rose fivefold in the first iteration, so the stage was stopped
-there. Fill, final timing and GDS were not run, and there is no DRC
+there. The third run was allowed three iterations to see whether the count
+falls back. It ended with 513,147 violations, and the router judged that
+the count falls too slowly to reach zero, mostly because of wires over the
+blocks. Fill, final timing and GDS were not run, and there is no DRC
 count. After iteration 0 the violations were mostly shorts:
 
 .. code-block:: text
@@ -186,8 +190,15 @@ not found. Once the tracks overflow, the global router routes the upper
 layers off them at the least pitch that their rules allow. Kept to the
 tracks, it gave Metal4 244,903 tracks instead of 286,326, Metal5 the same
 1,253,783, and 18,999 tracks of overflow instead of 17,299. A detailed
-route that may also leave the tracks did no better (164,432 violations
-after iteration 0 and 911,212 after iteration 1).
+route that may also leave the tracks did no better (third row above).
+
+At the end of the third run the violations had moved onto the blocks. Of
+its 513,037 listed violations, 230,789 lie over the partitions, channels
+and streets (most over ``u_chan2`` and ``u_chan1``, beside the centre
+column), 145,989 over the north bank rows and 117,476 over the centre
+column's banks. Of these, 136,995, 111,895 and 117,345 are on Metal5. The nets over the partitions are
+mostly repair buffer nets and collar, configuration (``cfg_data``) and
+lane wires that run east and west from the centre column.
 
 Without leave to keep overflow, the global router stops and names the
 tightest cut. The band between banks 4 and 5 (x = 1,166 to 1,937 um,
