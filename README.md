@@ -21,8 +21,10 @@ TAP and the MBIST controller.
 The channel partition `rxchan` is signed off: its whole sign-off run gives
 SIGNOFF PASS (run rxchan_signoff_4, on a clean export of commit 043216f) in the modes func and
 shift at the slow, typical and fast corners. The top `rxfe` is placed at
-7.35 ns but its global routing still overflows, so it has no clock tree, no
-routing and no sign-off run, and the design as a whole is not signed off.
+7.35 ns and has a clock tree (setup +0.383 ns, hold +0.008 ns), but its
+routing does not close: global routing overflows and the detailed router
+did not converge, so the top has no GDS and no sign-off run, and the design
+as a whole is not signed off.
 The figures below come from the runs named in
 [runs/README.rst](runs/README.rst), each with its commit, and from the
 testbench at commit 44f5fbc.
@@ -31,7 +33,7 @@ testbench at commit 44f5fbc.
 |---|---|---|---|
 | Core clock, slow corner, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.919 ns, hold +0.051 ns (fast) | rxchan_signoff_4 |
 | Core clock, slow corner, rxfe | 7.35 ns; WNS at least -0.37 ns at placement | +1.035 ns placed, not yet routed | rxfe_place_5 (01aca72) |
-| Global routing of the top | no overflow | 54,441 tracks over (open) | rxfe_place_5 (01aca72) |
+| Global routing of the top | no overflow | 17,299 tracks over after the clock tree; detailed route stopped at 513,147 violations (open) | rxfe_route_1 |
 | Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | testbench workload, maps |
 | Drain of a frame | at most 4,096 cycles | 4,096 cycles | testbench workload |
 | Frames checked | at least 3 | 4 | testbench workload |
@@ -53,9 +55,11 @@ The top is 46% over its planned size because of the registered write lanes,
 the collar write registers and the column read chains that timing and
 routing called for (rxfe Design Review, rows P1 and G1).
 
-Open: global routing of the top, then its clock tree, routing, GDS and whole
-sign-off in every mode, flat timing across the levels, the combined IR drop
-and the memory BIST simulation on the final netlist. Nothing is listed in
+Open: routing of the top, whose tightest cut (855 nets across the band
+between banks 4 and 5, against 576 tracks) calls for more room around the
+bank columns; then its GDS and whole sign-off in every mode, flat timing
+across the levels, the combined IR drop and the memory BIST simulation on
+the final netlist. Nothing is listed in
 signoff/pending because no whole run of the top exists yet.
 
 ## Building
