@@ -24,6 +24,10 @@ config.lef_files = [
 config.read_lef_with_def = False
 config.macro_layout_files = [os.path.join(kit, "gds", "sg13g2_stdcell.gds")]
 
+# Memories and hardened partitions, by their LEF and GDS
+config.lef_files += os.environ.get("MACRO_LEFS", "").split()
+config.macro_layout_files += os.environ.get("MACRO_GDS", "").split()
+
 # Every placed cell takes its drawn layout, never its LEF abstract.
 config.macro_resolution_mode = 2
 
@@ -56,5 +60,9 @@ for index in top.each_child_cell():
 if empty:
     sys.exit(f"cells without a drawn layout: {' '.join(sorted(empty))}")
 
-layout.write(gds_path)
+# No dates in the library and structure headers, so that the same layout
+# gives the same file
+save_options = kdb.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_path, save_options)
 print(f"gds: {top.name}, {sum(1 for _ in top.each_child_cell())} cells used, written to {gds_path}")
