@@ -76,6 +76,20 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Fences place a level's own cells. Clock tree and hold buffers that were
+# kept out of a fenced band stood in the streets beside it, and a top with
+# its fences kept overflowed 13,394 tracks after the tree against 5,233
+# with them released here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 check_timing_setup
 check_supplies
 

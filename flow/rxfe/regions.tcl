@@ -1,12 +1,28 @@
 # =============================================================================
-# regions.tcl : lower centre bands fenced for their own collars
+# regions.tcl : synthesis buffers removed, lower bands fenced for collars
 # =============================================================================
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Synthesis buffers
+# -----------------------------------------------------------------------------
+
+# Synthesis splits every broadcast lane and control net into buffer trees
+# without knowing where the collars stand, so one buffer drove a lower
+# centre collar and three collars of the west column at once. Placement
+# repair builds the trees again from the placed loads. The band sizes of
+# macros.tcl count the collars with their synthesis buffers.
+remove_buffers
+
+# -----------------------------------------------------------------------------
+# Lower centre bands
+# -----------------------------------------------------------------------------
 
 # The lower centre bands are reached only through the streets. Result queue,
 # bus and crossbar cells that the placer put there sent their wires up the
-# streets, so each band takes only the collars of its two banks. Buffers that
-# repair adds later join no group and stand outside the bands.
-set block [ord::get_db_block]
+# streets, so each band takes only the collars of its two banks. The fences
+# hold during placement only (flow/common/place.tcl).
 
 set banks {}
 foreach inst [$block getInsts] {
