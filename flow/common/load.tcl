@@ -70,3 +70,11 @@ if {[info exists stage_input]} {
 if {[info exists ::env(PNR_SETTINGS)]} {
     source $::env(PNR_SETTINGS)
 }
+
+# A level whose detailed route stops early keeps its shorts and opens. Its
+# parasitics are then extracted despite them, and timing on them is an
+# estimate.
+set extraction_options {}
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set extraction_options -allow_connection_faults
+}

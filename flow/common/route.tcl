@@ -16,12 +16,20 @@ set_propagated_clock [all_clocks]
 # Detailed route
 # -----------------------------------------------------------------------------
 
+# A level whose router does not converge stops after ROUTE_ITERATIONS
+# passes and keeps the violations that are left, for sign-off to report.
+set iteration_options {}
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set iteration_options [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
+
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
     -output_drc $reports/5_2_route_drc.rpt \
-    -verbose 1
+    -verbose 1 \
+    {*}$iteration_options
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -41,7 +49,7 @@ source flow/common/save.tcl
 # Routed timing
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules {*}$extraction_options
 write_spef $reports/$stage_name.spef
 foreach corner $corners {
     read_spef -corner $corner $reports/$stage_name.spef
