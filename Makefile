@@ -24,12 +24,27 @@ $(1).$(2):
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
 
-.PHONY: all synth ci fresh versions test model-test function signoff
+.PHONY: all synth ci fresh versions test model-test function signoff handoff
 
-# The partition to GDS with its routed views, the top as far as its flow goes.
-all: rxchan.gds rxchan.views rxchan.abstract rxfe.place
+# Both levels to GDS with their routed views, and the hand-off set.
+all: handoff
 
 synth: $(addsuffix .synth,$(LEVELS))
+
+# Hand-off of each level: GDS, LEF abstract, Liberty at each corner, the
+# scan-inserted netlist with its parasitics, and the constraints by mode.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(addsuffix .gds,$(LEVELS)) $(addsuffix .views,$(LEVELS))
+	for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
+		cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+		cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+
 
 # The partition's netlist after global placement is proved equal to its RTL,
 # and its placed layout is held to the floorplan. Each level's constraints are
@@ -252,7 +267,9 @@ GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(LOAD) flow/common/global_route.tcl
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(LOAD) flow/common/route.tcl
 FILL_INPUTS      := $(BUILD_DIR)/5_2_route.odb $(LOAD) flow/common/fill.tcl
 FINAL_INPUTS     := $(BUILD_DIR)/5_3_fill.odb $(LOAD) flow/common/final.tcl
-GDS_INPUTS       := $(BUILD_DIR)/6_final.def flow/common/gds.py
+MACRO_LEFS       := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) $(BLOCK_LEFS)
+MACRO_GDS        := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) $(BLOCK_GDS)
+GDS_INPUTS       := $(BUILD_DIR)/6_final.def flow/common/gds.py $(wildcard $(BLOCK_GDS))
 
 .PHONY: FORCE synth floorplan place_gp place route_trial cts global_route route fill final gds views abstract equiv check early clean
 

@@ -6,16 +6,19 @@ build = "build"
 
 [files]
 synth = "$build/rxfe/synth/synth.v"
+def   = "$build/rxfe/6_final.def"
+gds   = "$build/rxfe/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # The channel partition is hardened on its own. Its views come from its
-# latest layout (make rxchan.abstract), and its GDS joins once it is routed.
+# routed layout, one corner to a session (make rxchan.views).
 [[macro]]
 name = "rxchan"
-lef  = "$build/rxchan/abstract/rxchan.lef"
-lib  = { slow = "$build/rxchan/abstract/rxchan_slow.lib", typical = "$build/rxchan/abstract/rxchan_typ.lib", fast = "$build/rxchan/abstract/rxchan_fast.lib" }
+lef  = "$build/rxchan/views/rxchan.lef"
+lib  = { slow = "$build/rxchan/views/rxchan_slow.lib", typical = "$build/rxchan/views/rxchan_typ.lib", fast = "$build/rxchan/views/rxchan_fast.lib" }
+gds  = "$build/rxchan/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
@@ -170,3 +173,12 @@ lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p
 [power]
 from_ns = "steady_start_ns"
 to_ns   = "steady_end_ns"
+
+# Six taps a rail on TopMetal2, at a sixth, a half and five sixths of the
+# die's width on the southmost and northmost strap of each supply
+# (flow/rxfe/pdn.tcl). The die is 3,105.60 um wide.
+[power.sources]
+VDD = [["TopMetal2", 517.704, 41.78], ["TopMetal2", 1552.8, 41.78], ["TopMetal2", 2587.896, 41.78],
+       ["TopMetal2", 517.704, 1541.78], ["TopMetal2", 1552.8, 1541.78], ["TopMetal2", 2587.896, 1541.78]]
+VSS = [["TopMetal2", 517.704, 11.78], ["TopMetal2", 1552.8, 11.78], ["TopMetal2", 2587.896, 11.78],
+       ["TopMetal2", 517.704, 1511.78], ["TopMetal2", 1552.8, 1511.78], ["TopMetal2", 2587.896, 1511.78]]

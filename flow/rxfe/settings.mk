@@ -11,6 +11,7 @@
 # the clk pin's load (8.7 pF) and gave no latency.
 BLOCK_LEFS ?= $(BUILD)/rxchan/views/rxchan.lef
 BLOCK_LIBS ?= $(BUILD)/rxchan/views/rxchan_slow.lib
+BLOCK_GDS  ?= $(BUILD)/rxchan/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -23,8 +24,8 @@ SIGNAL_LAYERS     ?= Metal2-Metal5
 SOUTH_BAND        ?= 0
 PARTITION_CHANNEL ?= 26
 STREET_MIN        ?= 58
-BAND_C            ?= 30
-BAND_A_MIN        ?= 36
+BAND_C            ?= 45
+BAND_A_MIN        ?= 30
 CENTER_BAND_MIN   ?= 68
 MACRO_HALO        ?= 1
 
@@ -66,8 +67,11 @@ HOLD_MARGIN          ?= 0.10
 LAYER_ADJUSTMENTS ?= Metal2:0.05 Metal3:0.05 Metal4:0.05 Metal5:0.05
 ANTENNA_MARGIN    ?= 30
 
-# The global route keeps its overflow and leaves it to the detailed router.
+# The global route keeps its overflow and leaves it to the detailed router,
+# which stops after its first pass. Later passes raised the violations
+# fourfold.
 ROUTE_OVERFLOW    ?= 1
+ROUTE_ITERATIONS  ?= 0
 
 # -----------------------------------------------------------------------------
 # Floorplan check
