@@ -12,8 +12,28 @@ set block [ord::get_db_block]
 # without knowing where the collars stand, so one buffer drove a lower
 # centre collar and three collars of the west column at once. Placement
 # repair builds the trees again from the placed loads. The band sizes of
-# macros.tcl count the collars with their synthesis buffers.
-remove_buffers
+# macros.tcl count the collars with their synthesis buffers. A buffer at a
+# port stays, because removing the one between a tie cell and a scan output
+# joined that output to the constant net of many flops, which the chain
+# stitched later would then have driven.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+            set at_port 1
+        }
+    }
+    if {!$at_port} {
+        lappend synthesis_buffers [$inst getName]
+    }
+}
+if {[llength $synthesis_buffers] == 0} {
+    error "no synthesis buffer to remove"
+}
+remove_buffers {*}$synthesis_buffers
 
 # -----------------------------------------------------------------------------
 # Lower centre bands
