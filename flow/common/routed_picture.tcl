@@ -10,10 +10,14 @@ set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+if {$level eq "rxfe"} {
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+    read_lef $build/rxchan/views/rxchan.lef
+}
 read_def $build/$level/6_final.def
 
 # Signal wires and the grid, without fillers, so that the routing shows.
-save_image -width 420 \
+save_image -width [dict get {rxfe 900 rxchan 420} $level] \
     -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {{Misc/Instances/Names} false} \
     -display_option {{Layers/Metal1} false} \

@@ -12,7 +12,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 if {$level eq "rxfe"} {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-    read_lef $build/rxchan/abstract/rxchan.lef
+    read_lef $build/rxchan/views/rxchan.lef
 }
 read_def $build/$level/3_2_place.def
 
