@@ -252,7 +252,7 @@ LOGS      := $(BUILD_DIR)/logs
 
 SDC_FILES := $(sort $(wildcard constraints/$(LEVEL)/*.sdc) $(FLOW_SDC))
 LOAD      := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl \
-             $(wildcard flow/$(LEVEL)/settings.mk) $(SDC_FILES) \
+             $(wildcard flow/$(LEVEL)/settings.mk flow/$(LEVEL)/*.tcl) $(SDC_FILES) \
              $(wildcard tools/pnr_settings.tcl $(BLOCK_LEFS) $(BLOCK_LIBS))
 
 SYNTH_INPUTS     := $(RTL_FILES) designs/$(LEVEL).json tools/synth.tcl $(SDC_FILES)
@@ -261,7 +261,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(LOAD) flow/common/floorplan.tcl flow/common/tra
                     $(wildcard flow/$(LEVEL)/*.tcl)
 PLACE_GP_INPUTS  := $(BUILD_DIR)/2_floorplan.odb $(LOAD) flow/common/place_gp.tcl \
                     flow/common/scan_stitch.tcl
-PLACE_INPUTS     := $(BUILD_DIR)/3_1_place_gp.odb $(LOAD) flow/common/place.tcl
+PLACE_INPUTS     := $(BUILD_DIR)/3_1_place_gp.odb $(LOAD) flow/common/place.tcl flow/common/ties.tcl
 CTS_INPUTS       := $(BUILD_DIR)/3_2_place.odb $(LOAD) flow/common/cts.tcl
 GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(LOAD) flow/common/global_route.tcl
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(LOAD) flow/common/route.tcl

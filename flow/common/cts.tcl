@@ -27,6 +27,11 @@ clock_tree_synthesis \
     -apply_ndr none \
     {*}$tree_options
 
+# A level may hang macro clock pins higher in the tree for their hold.
+if {[file exists flow/$level/macro_clocks.tcl]} {
+    source flow/$level/macro_clocks.tcl
+}
+
 # -----------------------------------------------------------------------------
 # Clock net widths
 # -----------------------------------------------------------------------------

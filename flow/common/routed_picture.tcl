@@ -17,7 +17,14 @@ if {$level eq "rxfe"} {
 read_def $build/$level/6_final.def
 
 # Signal wires and the grid, without fillers, so that the routing shows.
-save_image -width [dict get {rxfe 900 rxchan 420} $level] \
+# The top's grid straps would cover its signal wires.
+set grid_options {}
+if {$level eq "rxfe"} {
+    foreach layer {TopMetal1 TopVia2 TopMetal2} {
+        lappend grid_options -display_option [list Layers/$layer false]
+    }
+}
+save_image -width [dict get {rxfe 900 rxchan 420} $level] {*}$grid_options \
     -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {{Misc/Instances/Names} false} \
     -display_option {{Layers/Metal1} false} \

@@ -39,7 +39,7 @@ foreach entry $overloaded {
     for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
         set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
         set name  "[$tie getName]_share$run"
-        set net   [odb::dbNet_create $block $name]
+        set net   [odb::dbNet_create $block ${name}_net]
         set copy  [odb::dbInst_create $block $master $name]
         [$copy findITerm [[$output getMTerm] getName]] connect $net
         [$copy findITerm VDD] connect [$block findNet VDD]
