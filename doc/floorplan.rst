@@ -149,12 +149,12 @@ Streets                  72.40 (west),          crossing wires of the centre
                          73.20 (east)           column, repair buffers
 Centre column, lower     3 facing pairs,        banks 0 to 5 with their collars
                          bands of 60.48
-Centre band              147.56                 bank 6 and 7 collars, queue
+Centre band              132.44                 bank 6 and 7 collars, queue
                                                 heads, arbiters, crossbar, drain
-Band A                   56.70                  queues, row 1 collars, bus jog
+Band A                   41.58                  queues, row 1 collars, bus jog
 North rows 1 and 2       237.56                 banks 12, 7, 13 (row 1) and
                                                 10, 8, 14 (row 2), back to back
-Band C                   30.24                  collars of rows 2 and 3
+Band C                   45.36                  collars of rows 2 and 3
 North row 3              118.78                 banks 11, 9, 15 at the north
                                                 edge of the core
 Corridors                375.68 (west),         txp_in, first bus stage, frame
@@ -186,7 +186,12 @@ up the streets. A repair buffer whose loads all lie in one band joins the
 band's region before legalization (``flow/common/place.tcl``), so the reset
 and scan enable trees reach the collars from inside the band. Left outside,
 their last buffers drove the band's whole width, and the reset recovery into
-the collars missed by up to 2.28 ns. The partition channels stay open. With
+the collars missed by up to 2.28 ns. The fences are released at the end of
+placement. Kept, they put the clock tree and hold buffers of a band's
+collars into the streets beside it, and the top overflowed 13,394 tracks
+after the tree against 5,233 with them released. Synthesis buffers are
+removed before placement, except those at ports, because their trees
+joined lane loads of collars in different bands (``runs/rxfe_route_2.rst``). The partition channels stay open. With
 hard blockages over them the second bus stage settled in the lower centre
 bands and its wires crossed the partitions. With soft ones, or with the
 channel fenced for the bus output stage, the queues left the channels for
@@ -265,10 +270,14 @@ um on each layer. The partition's abstract blocks Metal1 to Metal4 over the
 whole partition and gives its Metal5 grid straps (2 um at 37.8 um) exactly,
 so the top may route east-west between them. These tracks are reached only
 from a channel or street at the same height, since no vertical layer is
-open over a partition, and they relieve band A little. Counting 50% of Metal3
-and 85% of Metal5, band A gives 182 usable tracks at its 56.70
-um, and Metal5 over the row 1 banks adds about 200 more once the bank
-straps are taken off.
+open over a partition. The same holds over the banks, whose Metal4
+supply pins fill the gaps in their Metal4 obstructions. Band A gives 198
+tracks at its 41.58 um and band C 216 at 45.36 um. The global route of
+``runs/rxfe_route_2.rst`` takes 740 nets east-west over the west column,
+and the 338 that find no room in the bands ride Metal5 over the
+partitions and banks, which they can reach only by vertical legs over the
+blocks. The north columns need about twice the east-west tracks that their
+bands give, and this is the open fault of this floorplan.
 
 5 Bands and Channels
 ====================
@@ -284,19 +293,20 @@ Band                   Height    Collars  Collars at 53%     Rest of the band
                        (um)               (um)
 =====================  ========  =======  =================  ===========================
 Lower centre bands     60.48     2        55.7               none (fenced)
-Centre band            147.56    2        55.7               queue heads, arbiters,
+Centre band            132.44    2        55.7               queue heads, arbiters,
                                                              crossbar, drain
-Band A                 56.70     1        27.9               queues, partition pins,
+Band A                 41.58     1        27.9               queues, partition pins,
                                                              bus jog
-Band C                 30.24     2        55.7               none
+Band C                 45.36     2        55.7               none
 =====================  ========  =======  =================  ===========================
 
-Band C holds only 54% of what its two collars need, and bands A and C
-share the 87 um that the partitions and the three north bank rows leave of
-the core height. The band C collars therefore spill sideways into the
-corridors, which lie beside the band for 376 um on each side of the centre
-column. The lower centre bands take their height from the centre band,
-which keeps 147.56 um.
+Bands A and C share the 87 um that the partitions and the three north bank
+rows leave of the core height. At 30.24 um band C held its two collars at
+104% of its rows, and its collars spilled into band A and the corridors.
+It now takes 45.36 um (``BAND_C``), which holds them at 68%, and band A
+keeps 41.58 um. Of the heights tried, this one overflowed least
+(``runs/rxfe_route_2.rst``). The lower centre bands take their height
+from the centre band, which keeps 132.44 um.
 
 The partition channels are 26 um wide, under the limit of 30 um, and carry
 the bus and the TopMetal1 straps that feed the rows in them. The placer
@@ -422,13 +432,13 @@ one channel, under 1 mA.
 8 Margins
 =========
 
-The following table gives the margins of the arrangement at commit 2327bb7.
+The following table gives the margins of the arrangement at commit 0047699.
 
 =====================  ==========  ==========  ==========
 Figure                 Size (um)   Minimum     Margin
                                    (um)        (um)
 =====================  ==========  ==========  ==========
-Band A                 56.70       36          20.70
+Band A                 41.58       30          11.58
 Streets (narrower)     72.40       58          14.40
 Partition channels     26.00       -           4.00 under
                                                the limit
@@ -440,15 +450,15 @@ with an error when band A or a street falls under its minimum. The
 partition aspect is then chosen again so that both margins are positive,
 and where no aspect gives that, the arrangement must change.
 
-Routing of the top does not close. With 5% of every layer held back, the
-placed top overflows by 6,406 tracks and the top after its clock tree by
-17,299, most of it vertical in the centre column and its streets. Even
-with no track held back the top after its clock tree overflows by 14,611.
-The detailed router does not converge on it. Its count of violations rose
-from 165,422 to 834,423 in the first iteration, mostly shorts on Metal5
-over the centre column's banks near their pin edges and in the north rows
-and bands A and C, as recorded in ``runs/rxfe_route_1.rst``. The bank
-columns therefore need more room for their wires than this arrangement
-gives. The sides of the centre band carry 495 to 650 nets against about
-476 usable tracks each, mostly lanes and read returns, which the
-arrangements tried inside the outline did not shorten.
+Routing of the top does not close. With synthesis buffers removed, the
+fences released after placement, band C at 45.36 um and the banks clocked
+ahead of their collars, the top overflows by 4,847 tracks after its clock
+tree, against 17,299 at commit 9646ae5. The lower centre column and its
+streets are then nearly clear, and the overflow lies over the north banks,
+the partitions' upper parts and bands A and C, where the east-west wires
+of the north columns need about twice the tracks of their bands (section
+4). The detailed router still diverges after its first pass, which leaves
+56,644 violations, mostly Metal5 shorts of vertical legs over the north
+banks and partitions (``runs/rxfe_route_2.rst``). The north columns
+therefore need more band height, fewer wires to their collars, or banks
+nearer the drain.

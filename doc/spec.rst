@@ -735,15 +735,16 @@ Blocked layers                  Metal1 to Metal4
 The read time and the 64 fF limit leave no room for logic or wire
 before the capture register, so each collar's capture register is placed
 at its bank's A_DOUT pins. ``A_BIST_CLK`` is tied to the bank's clock,
-``A_DLY`` is tied high, and the bank clocks are never gated, so the
-clock tree sees the macros as ordinary leaf pins.
+``A_DLY`` is tied high, and the bank clocks are never gated.
 
 The collar paths into A_DIN, A_BM and A_ADDR are short and meet setup
-easily, but they miss the macro's hold time. Delay is added where nets
-fan out (the write register's half select, which drives 64 mask pins,
-and the BIST pattern bits) and otherwise at the write register's
-outputs, about 50 cells per collar or 800 in all, and is counted in the
-top's cell budget. Figures that rest on the macro's
+easily, but they miss the macro's hold time. Each bank's clock pin
+therefore hangs two buffers above the clock net of its collar's write
+clock gate, so that the bank is clocked ahead of the collar registers
+that drive it, and the read path from A_DOUT gains the same time. The
+rest of the hold is met with delay cells. With the banks clocked ahead
+the top took 2,192 hold cells in all, against 3,519 with the banks on the
+registers' level (runs/rxfe_route_2.rst). Figures that rest on the macro's
 Liberty, which has no extracted layout behind it, are estimates.
 
 7 Test

@@ -17,70 +17,77 @@ something have a record of their own.
 
 The following table lists the runs.
 
-===================  =======  ================  =========  ==========  =========  ========  =====  ============
-Run                  Commit   Stage             WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)
-===================  =======  ================  =========  ==========  =========  ========  =====  ============
-rxchan_synth_1       a74f747  synthesis         -0.886     -66.33      -          -         -      284,473
-rxchan_place_1       a74f747  floorplan         -          -           -          -         -      331,874
-rxchan_place_1       a74f747  repair, before    -1.057     -71.8       -          -         -      -
-rxchan_place_1       a74f747  placement         +0.561     0.000       +0.282     -         -      346,075
-rxchan_place_2       cc47831  synthesis         -1.181     -100.20     -          -         -      284,266
-rxchan_place_2       cc47831  floorplan         -          -           -          -         -      331,669
-rxchan_place_2       cc47831  repair, before    -1.794     -127.5      -          -         -      -
-rxchan_place_2       cc47831  placement         +0.514     0.000       +0.284     -         -      347,184
-rxchan_place_3       6fdde1f  synthesis         -0.988     -75.40      -          -         -      284,242
-rxchan_place_3       6fdde1f  floorplan         -          -           -          -         -      331,643
-rxchan_place_3       6fdde1f  repair, before    -1.206     -109.0      -          -         -      -
-rxchan_place_3       6fdde1f  placement         +0.802     0.000       +0.281     -         -      350,306
-rxchan_place_3       6fdde1f  global route      +0.822     0.000       -          0         -      350,306
-rxchan_early_1       9cdd133  early sign-off    -          -           -          -         -      -
-rxchan_early_2       beb58f5  early sign-off    -          -           -          -         -      -
-rxchan_check_1       bf3e459  floorplan check   -          -           -          -         -      -
-rxfe_crossings_1     63c8de4  crossings         -          -           -          -         -      -
-rxfe_floorplan_1     7a93d34  floorplan         -          -           -          -         -      457,183
-rxfe_place_1         7a93d34  global route,     -          -           -          100,184   -      457,183
+===================  =======  ================  =========  ==========  =========  ========  =======  ============
+Run                  Commit   Stage             WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC      Area (um2)
+===================  =======  ================  =========  ==========  =========  ========  =======  ============
+rxchan_synth_1       a74f747  synthesis         -0.886     -66.33      -          -         -        284,473
+rxchan_place_1       a74f747  floorplan         -          -           -          -         -        331,874
+rxchan_place_1       a74f747  repair, before    -1.057     -71.8       -          -         -        -
+rxchan_place_1       a74f747  placement         +0.561     0.000       +0.282     -         -        346,075
+rxchan_place_2       cc47831  synthesis         -1.181     -100.20     -          -         -        284,266
+rxchan_place_2       cc47831  floorplan         -          -           -          -         -        331,669
+rxchan_place_2       cc47831  repair, before    -1.794     -127.5      -          -         -        -
+rxchan_place_2       cc47831  placement         +0.514     0.000       +0.284     -         -        347,184
+rxchan_place_3       6fdde1f  synthesis         -0.988     -75.40      -          -         -        284,242
+rxchan_place_3       6fdde1f  floorplan         -          -           -          -         -        331,643
+rxchan_place_3       6fdde1f  repair, before    -1.206     -109.0      -          -         -        -
+rxchan_place_3       6fdde1f  placement         +0.802     0.000       +0.281     -         -        350,306
+rxchan_place_3       6fdde1f  global route      +0.822     0.000       -          0         -        350,306
+rxchan_early_1       9cdd133  early sign-off    -          -           -          -         -        -
+rxchan_early_2       beb58f5  early sign-off    -          -           -          -         -        -
+rxchan_check_1       bf3e459  floorplan check   -          -           -          -         -        -
+rxfe_crossings_1     63c8de4  crossings         -          -           -          -         -        -
+rxfe_floorplan_1     7a93d34  floorplan         -          -           -          -         -        457,183
+rxfe_place_1         7a93d34  global route,     -          -           -          100,184   -        457,183
                               global placement
-rxfe_place_1         7a93d34  global route,     -9.27      -           -          249,180   -      683,827
+rxfe_place_1         7a93d34  global route,     -9.27      -           -          249,180   -        683,827
                               placement
-rxchan_place_4       8a9d0c0  floorplan         -          -           -          -         -      332,440
-rxchan_place_4       8a9d0c0  placement         +0.869     0.000       +0.281     -         -      348,539
-rxfe_place_2         0a97f67  placement         -2.642     -507.0      -          -         -      700,785
-rxfe_place_2         0a97f67  global route      -1.923     -262.1      -          132,582   -      700,785
-rxfe_place_2         f2a9f89  placement         -2.189     -8.8        -          -         -      533,091
-rxfe_place_2         da4e84f  placement         +0.146     0.000       -          -         -      527,878
-rxfe_place_2         da4e84f  global route      -1.364     -23.8       -          105,547   -      527,878
-rxfe_place_3         77bf1e9  placement         -0.365     -2.4        -          -         -      531,739
-rxfe_place_3         77bf1e9  global route      -0.987     -29.1       -          104,169   -      531,739
-rxfe_place_3         0edc170  placement         -0.052     -0.1        -          -         -      542,132
-rxfe_place_3         0edc170  global route      -0.458     -3.3        -          81,439    -      542,132
-rxfe_place_3         51af1dc  floorplan         -          -           -          -         -      483,095
-rxfe_place_3         51af1dc  placement         +0.521     0.000       -          -         -      549,531
-rxfe_place_3         51af1dc  global route      -0.447     -2.3        -          63,918    -      549,531
-rxfe_place_4         9e1cbbf  placement         +0.442     0.000       -          -         -      573,156
-rxfe_place_4         9e1cbbf  global route      +0.389     0.000       -          57,214    -      573,156
-rxfe_place_4         44206fd  placement         -0.158     -1.8        -          -         -      559,850
-rxfe_place_4         44206fd  global route      -0.359     -1.6        -          53,398    -      559,850
-rxfe_place_5         01aca72  placement         +1.035     0.000       -          -         -      563,860
-rxfe_place_5         01aca72  global route      +0.660     0.000       -          54,441    -      563,860
-rxchan_route_1       4df14a9  clock tree        +0.768     0.000       +0.050     -         -      358,899
-rxchan_route_1       4df14a9  global route,     +0.511     0.000       +0.056     2         -      360,004
+rxchan_place_4       8a9d0c0  floorplan         -          -           -          -         -        332,440
+rxchan_place_4       8a9d0c0  placement         +0.869     0.000       +0.281     -         -        348,539
+rxfe_place_2         0a97f67  placement         -2.642     -507.0      -          -         -        700,785
+rxfe_place_2         0a97f67  global route      -1.923     -262.1      -          132,582   -        700,785
+rxfe_place_2         f2a9f89  placement         -2.189     -8.8        -          -         -        533,091
+rxfe_place_2         da4e84f  placement         +0.146     0.000       -          -         -        527,878
+rxfe_place_2         da4e84f  global route      -1.364     -23.8       -          105,547   -        527,878
+rxfe_place_3         77bf1e9  placement         -0.365     -2.4        -          -         -        531,739
+rxfe_place_3         77bf1e9  global route      -0.987     -29.1       -          104,169   -        531,739
+rxfe_place_3         0edc170  placement         -0.052     -0.1        -          -         -        542,132
+rxfe_place_3         0edc170  global route      -0.458     -3.3        -          81,439    -        542,132
+rxfe_place_3         51af1dc  floorplan         -          -           -          -         -        483,095
+rxfe_place_3         51af1dc  placement         +0.521     0.000       -          -         -        549,531
+rxfe_place_3         51af1dc  global route      -0.447     -2.3        -          63,918    -        549,531
+rxfe_place_4         9e1cbbf  placement         +0.442     0.000       -          -         -        573,156
+rxfe_place_4         9e1cbbf  global route      +0.389     0.000       -          57,214    -        573,156
+rxfe_place_4         44206fd  placement         -0.158     -1.8        -          -         -        559,850
+rxfe_place_4         44206fd  global route      -0.359     -1.6        -          53,398    -        559,850
+rxfe_place_5         01aca72  placement         +1.035     0.000       -          -         -        563,860
+rxfe_place_5         01aca72  global route      +0.660     0.000       -          54,441    -        563,860
+rxchan_route_1       4df14a9  clock tree        +0.768     0.000       +0.050     -         -        358,899
+rxchan_route_1       4df14a9  global route,     +0.511     0.000       +0.056     2         -        360,004
                               Metal2 at 0.65
-rxchan_route_1       4df14a9  global route      +0.776     0.000       +0.056     0         -      360,846
-rxchan_route_1       4df14a9  detailed route    +0.876     0.000       +0.061     -         0      360,846
-rxchan_signoff_1     635e78d  sign-off          +0.881     0.000       +0.050     -         0      360,846
-rxchan_signoff_2     5caf6db  sign-off          +0.881     0.000       +0.050     -         0      360,846
-rxchan_signoff_3     8ccb941  sign-off          +0.881     0.000       +0.050     -         0      360,846
-rxchan_signoff_4     043216f  sign-off          +0.919     0.000       +0.051     -         0      361,684
-rxfe_route_1         0ec2ae5  global route,     +0.116     0.000       -          5,637     -      563,518
+rxchan_route_1       4df14a9  global route      +0.776     0.000       +0.056     0         -        360,846
+rxchan_route_1       4df14a9  detailed route    +0.876     0.000       +0.061     -         0        360,846
+rxchan_signoff_1     635e78d  sign-off          +0.881     0.000       +0.050     -         0        360,846
+rxchan_signoff_2     5caf6db  sign-off          +0.881     0.000       +0.050     -         0        360,846
+rxchan_signoff_3     8ccb941  sign-off          +0.881     0.000       +0.050     -         0        360,846
+rxchan_signoff_4     043216f  sign-off          +0.919     0.000       +0.051     -         0        361,684
+rxchan_signoff_5     b8eb499  sign-off          +0.919     0.000       +0.051     -         0        361,684
+rxfe_route_1         0ec2ae5  global route,     +0.116     0.000       -          5,637     -        563,518
                               shares 0.05
-rxfe_route_1         0ec2ae5  global route,     +0.330     0.000       -          16,300    -      563,518
+rxfe_route_1         0ec2ae5  global route,     +0.330     0.000       -          16,300    -        563,518
                               shares 0.15
-rxfe_route_1         ae9f3fe  placement         +1.048     0.000       -          -         -      563,518
-rxfe_route_1         ae9f3fe  clock tree        +0.383     0.000       +0.008     -         -      633,995
-rxfe_route_1         11545e2  global route      +0.009     0.000       -0.073     17,299    -      650,925
-rxfe_route_1         11545e2  detailed route,   -          -           -          -         -      650,925
+rxfe_route_1         ae9f3fe  placement         +1.048     0.000       -          -         -        563,518
+rxfe_route_1         ae9f3fe  clock tree        +0.383     0.000       +0.008     -         -        633,995
+rxfe_route_1         11545e2  global route      +0.009     0.000       -0.073     17,299    -        650,925
+rxfe_route_1         11545e2  detailed route,   -          -           -          -         -        650,925
                               stopped
-===================  =======  ================  =========  ==========  =========  ========  =====  ============
+rxfe_route_2         f94adbf  global route      -0.095     -0.188      -0.060     5,455     -        -
+rxfe_route_2         0047699  placement         +0.478     0.000       -          -         -        561,611
+rxfe_route_2         0047699  clock tree        +0.792     0.000       +0.100     -         -        606,753
+rxfe_route_2         0047699  global route      +0.442     0.000       +0.079     4,847     -        625,491
+rxfe_route_2         0047699  detailed route,   -0.185     -0.185      +0.083     -         56,644   625,491
+                              first pass
+===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
 buffers. The top's areas are its own cells, without partitions and banks.
@@ -92,6 +99,10 @@ da4e84f, since the registered lanes landed after it was synthesized, and
 the runs from 0edc170 on have the registered lanes. The top's runs from
 9e1cbbf on have the collar write registers and column read chains, and
 their global routes hold back 65% of Metal2, 50% of Metal3 and 15% above.
+The top's runs from rxfe_route_2 on have their synthesis buffers removed,
+band C at 45.36 um and, from 0047699 on, the banks clocked ahead of their
+collars. Its detailed route stops after the first pass, and the slack of
+that row comes from an extraction with shorts and is an estimate.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the
