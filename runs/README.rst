@@ -141,6 +141,7 @@ Record                     Decision
 ``rxchan_signoff_1.rst``   first whole sign-off of the partition
 ``rxchan_signoff_4.rst``   sign-off after the bench and power window
 ``rxfe_route_1.rst``       top layer shares, clock tree, detailed route
+``rxfe_route_2.rst``       synthesis buffers, fences, north bands, bank clocks
 =========================  ==================================================
 
 3 Stage run times
