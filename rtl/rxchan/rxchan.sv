@@ -221,11 +221,21 @@ module rxchan #(
 
   // The deframer raises flush one cycle after the restart sample is at the
   // port, and that sample closes window 0 of every slot. The check passes an
-  // unknown res_first and waits for reset, so runs from a random start state
-  // are judged only once reset has acted.
+  // unknown res_first. It starts at the first clock edge that sees reset
+  // asserted, because a run from a random start state may hold reset_n high
+  // and res_first set before the first edge clears them.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   latency_check : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
     (res_first !== 1'b1) || $past(flush, rxfe_pkg::RESULT_LATENCY - 1)
   );
+`endif
 
 endmodule
