@@ -61,11 +61,19 @@ modes     = ["shift"]
 input_ns  = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# In shift mode tck runs at the scan period of 40 ns, and the TAP's ports
+# take the scan ports' share of it. The functional 20 ns belong to the 50 ns
+# TAP clock, and tdo, launched on the falling edge, leaves 20 ns of a 40 ns
+# period less its clock-to-output.
 [[timing.port]]
-name      = ["tms", "tdi", "tdo"]
-modes     = ["shift"]
-input_ns  = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+name       = ["tms", "tdi"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["tdo"]
+modes      = ["shift"]
+output_pct = [0.0, 40.0]
 
 # The tester's side of each chain gets 40% of its clock's period each way.
 [[timing.port]]
