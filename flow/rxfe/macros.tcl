@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
     set collar_area [expr {$collar_area + [ord::dbu_to_microns [$master getWidth]] *
                                           [ord::dbu_to_microns [$master getHeight]] / 16.0}]
 }
-set lower_band [snap_up [expr {2.0 * $collar_area / $::env(TOP_UTILIZATION) / $bank_width + 2 * $::env(MACRO_HALO)}] \
+set lower_band [snap_up [expr {2.0 * $collar_area / $::env(TOP_UTILIZATION) / $bank_width + 2 * $::env(BANK_HALO)}] \
     $row_height 0.0]
 puts [format "macros: a collar holds %.0f um2 of cells, so a lower band of two collars is %.2f um" \
     $collar_area $lower_band]
@@ -203,6 +203,16 @@ puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band 
 # -----------------------------------------------------------------------------
 
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# A bank's wells and buried n-layer reach its outline, and the kit wants up
+# to 3.2 um of p-well between them and another net's (NBL.c, NBL.d, NW.b1).
+# Cells keep BANK_HALO away from every bank.
+dict for {index bank} $banks {
+    set box [$bank getBBox]
+    set halo [ord::microns_to_dbu $::env(BANK_HALO)]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
 
 # -----------------------------------------------------------------------------
 # Street and channel blockages
