@@ -148,8 +148,8 @@ Partitions               530.88 x 1,103.76      ``u_chan0`` to ``u_chan3`` on th
 Streets                  72.40 (west),          crossing wires of the centre
                          73.20 (east)           column, repair buffers
 Centre column, lower     3 facing pairs,        banks 0 to 5 with their collars
-                         bands of 60.48
-Centre band              132.44                 bank 6 and 7 collars, queue
+                         bands of 64.26
+Centre band              121.10                 bank 6 and 7 collars, queue
                                                 heads, arbiters, crossbar, drain
 Band A                   41.58                  queues, row 1 collars, bus jog
 North rows 1 and 2       237.56                 banks 12, 7, 13 (row 1) and
@@ -173,7 +173,11 @@ A bank in R0 has its pins on its south edge, and in MX on its north edge.
 Every bank is turned so that its pin edge faces its band, and banks stand
 back to back elsewhere. Partitions stand in R0, ADC pins south. Rows are
 cut 1 um around every macro, which is the halo that the floorplan check
-holds.
+holds. A bank's wells and buried n-layer reach its outline, and the kit
+asks up to 3.2 um of p-well between them and the wells of another net
+(NBL.c), so placement blockages keep cells 3.5 um from every bank
+(``BANK_HALO``). With 1 um the top's first sign-off run found 4,585 NW.b1,
+261 NBL.d and 64 NBL.c faults along the banks (``runs/rxfe_signoff_1.rst``).
 
 The streets beside the lower centre column (banks 0 to 6) carry soft
 placement blockages up to the top of bank 6, so that global placement puts
@@ -284,16 +288,16 @@ bands give, and this is the open fault of this floorplan.
 
 A collar holds about 475 cells, 11,583 um2 with scan flops, which takes
 27.9 um of a 784.48 um bank edge at 53%. The lower centre bands are derived
-from this area by ``macros.tcl``: two collars at 53% and the two halos of
-1 um come to 57.7 um, rounded up to 16 rows (60.48 um). The following
+from this area by ``macros.tcl``: two collars at 53% and the two bank halos
+of 3.5 um come to 62.7 um, rounded up to 17 rows (64.26 um). The following
 table gives the band heights against the collars they hold.
 
 =====================  ========  =======  =================  ===========================
 Band                   Height    Collars  Collars at 53%     Rest of the band
                        (um)               (um)
 =====================  ========  =======  =================  ===========================
-Lower centre bands     60.48     2        55.7               none (fenced)
-Centre band            132.44    2        55.7               queue heads, arbiters,
+Lower centre bands     64.26     2        55.7               none (fenced)
+Centre band            121.10    2        55.7               queue heads, arbiters,
                                                              crossbar, drain
 Band A                 41.58     1        27.9               queues, partition pins,
                                                              bus jog
@@ -306,7 +310,7 @@ rows leave of the core height. At 30.24 um band C held its two collars at
 It now takes 45.36 um (``BAND_C``), which holds them at 68%, and band A
 keeps 41.58 um. Of the heights tried, this one overflowed least
 (``runs/rxfe_route_2.rst``). The lower centre bands take their height
-from the centre band, which keeps 132.44 um.
+from the centre band, which keeps 121.10 um.
 
 The partition channels are 26 um wide, under the limit of 30 um, and carry
 the bus and the TopMetal1 straps that feed the rows in them. The placer
