@@ -87,6 +87,12 @@ rxfe_route_2         0047699  clock tree        +0.792     0.000       +0.100   
 rxfe_route_2         0047699  global route      +0.442     0.000       +0.079     4,847     -        625,491
 rxfe_route_2         0047699  detailed route,   -0.185     -0.185      +0.083     -         56,644   625,491
                               first pass
+rxfe_signoff_1       0047699  sign-off          -1.030     -           +0.035     -         15,940   625,491
+rxfe_route_2         7422e3f  placement         +0.670     0.000       -          -         -        558,222
+rxfe_route_2         7422e3f  clock tree        +0.854     0.000       +0.100     -         -        615,343
+rxfe_route_2         7422e3f  global route      +0.675     0.000       -0.045     5,449     -        630,128
+rxfe_route_2         7422e3f  detailed route,   +0.258     0.000       +0.027     -         96,885   630,128
+                              first pass
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -142,6 +148,7 @@ Record                     Decision
 ``rxchan_signoff_4.rst``   sign-off after the bench and power window
 ``rxfe_route_1.rst``       top layer shares, clock tree, detailed route
 ``rxfe_route_2.rst``       synthesis buffers, fences, north bands, bank clocks
+``rxfe_signoff_1.rst``     first whole sign-off of the top, well spacing at banks
 =========================  ==================================================
 
 3 Stage run times

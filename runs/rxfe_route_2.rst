@@ -184,11 +184,17 @@ with the banks clocked ahead, 56,644 and 138 antenna violations. Timing on
 the faulty extraction of 0047699 is an estimate: setup -0.185 ns at the
 slow corner and hold +0.083 ns at the fast corner.
 
+The bank halo of 3.5 um that the well rules ask (commit 7422e3f, see
+``runs/rxfe_signoff_1.rst``) takes 2.5 um more of every band edge beside a
+bank. The top then overflowed 5,449 tracks after the tree, and the first
+pass left 96,885 violations, with setup +0.258 ns and hold +0.027 ns on the
+faulty extraction.
+
 .. image:: ../doc/images/rxfe_routed.png
    :width: 600
 
-The picture (grid straps hidden) shows the Metal5 wires over the north
-banks and the partitions' upper halves.
+The picture of commit 7422e3f (grid straps hidden) shows the Metal5 wires
+over the north banks and the partitions' upper halves.
 
 6 Not checked
 =============
