@@ -78,13 +78,17 @@ foreach inst [$block getInsts] {
 set north_columns [lsort -real [dict keys $columns]]
 
 # Bus inputs come down the corridors between the north columns and the
-# centre column.
+# centre column, in the middle 200 um of each. Their input buffers toggle
+# every cycle at peak load, and packed at a corridor's end beside a bank
+# they drew from a rail fed 43 um away and dropped VDD by 0.94%.
 set txp_in_west [lmap bit $txp_low {format "txp_in\[%d\]" $bit}]
 set txp_in_east [lmap bit $txp_low {format "txp_in\[%d\]" [expr {$bit + 64}]}]
 lassign $north_columns west_column center_column east_column
-set_io_pin_constraint -region top:[edge_span [expr {$west_column + $bank_width + 10}] [expr {$center_column - 10}]] \
+set west_middle [expr {($west_column + $bank_width + $center_column) / 2.0}]
+set east_middle [expr {($center_column + $bank_width + $east_column) / 2.0}]
+set_io_pin_constraint -region top:[edge_span [expr {$west_middle - 100}] [expr {$west_middle + 100}]] \
     -group -order -pin_names $txp_in_west
-set_io_pin_constraint -region top:[edge_span [expr {$center_column + $bank_width + 10}] [expr {$east_column - 10}]] \
+set_io_pin_constraint -region top:[edge_span [expr {$east_middle - 100}] [expr {$east_middle + 100}]] \
     -group -order -pin_names $txp_in_east
 
 # -----------------------------------------------------------------------------
