@@ -309,6 +309,60 @@ followed is given in the following table.
      - global routing of the top (nets across the line beside bank 5),
        maps (latency of each map)
 
+1.5 Changes after the first routing pass
+----------------------------------------
+
+The first pass of the top through clock tree, routing and sign-off called
+for the clocking and floorplan changes in the following table. They were
+checked against the cases given there and change no function or latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A bank asks 0.364 ns of hold at the fast corner, and the tree
+       reached its clock pin 0.12 ns after the collar register that
+       drives it (``gen_bank[8]``, ``A_DIN[61]``, -0.345 ns). The tree
+       and global route repair added 3,519 hold cells, 1,780 of the 2,214
+       misses being bank inputs.
+     - minor
+     - Each bank's clock pin hangs two buffers above the net of its
+       collar's write clock gate, so the bank is clocked ahead of the
+       collar registers. The bank's input setup has about 5 ns to give,
+       and its read path to the capture register gains the same time.
+       Hold cells fall to 2,192.
+     - clock tree and global route of the top (rxfe_route_2), sign-off
+       slack and hold
+   * - K2
+     - Band C holds the collars of banks 10 and 11, 8 and 9, 14 and 15,
+       at 104% of its rows at 30.24 um, and the collars spilled into band
+       A and the corridors, whose wires then crossed the bank rows.
+     - minor
+     - Band C is 45.36 um and band A 41.58 um, which overflowed least
+       of the heights tried.
+     - global route of the top (rxfe_route_2)
+   * - K3
+     - Cells 1 um from a bank break the well rules NW.b1 (1.8 um),
+       NBL.d (2.2 um) and NBL.c (3.2 um), 4,910 faults in the first
+       sign-off DRC.
+     - serious
+     - Cells keep 3.5 um from every bank, and the lower bands grow from
+       60.48 to 64.26 um.
+     - sign-off DRC (rxfe_signoff_1 and later)
+   * - K4
+     - The 64 bus input buffers of a corridor, packed at its end beside
+       bank 11, drew from a rail fed 43 um away, and sign-off read a VDD
+       drop of 0.94% against 0.8%.
+     - minor
+     - Each corridor's bus inputs take its middle 200 um.
+     - sign-off IR drop
+
 2 Checked without fault
 =======================
 

@@ -331,8 +331,8 @@ South  adc0 to adc3 (data and sync)                   under the adc\_ pins of ea
 South  txp_out[63:0], txp_out[127:64]                 under the west and east
                                                       partition channels
 South  clk, rst_n                                     foot of the west street
-North  txp_in[63:0], txp_in[127:64]                   over the west and east
-                                                      corridors
+North  txp_in[63:0], txp_in[127:64]                   middle 200 um of the west
+                                                      and east corridors
 East   out_*                                          band A
 East   dl_*, tck, trst_n, tms, tdi, tdo               band C
 West   test_mode, scan_en, scan_in                    band A
