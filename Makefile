@@ -72,8 +72,7 @@ function:
 	signoff run signoff/rxchan.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_rxchan
 
 # Every level rebuilt, then judged whole by sign-off, partition first, and
-# held to the project's own checks. The top is not routed yet, so its run
-# fails until it is.
+# held to the project's own checks.
 signoff: all
 	signoff run signoff/rxchan.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rxchan
 	signoff run signoff/rxfe.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rxfe
@@ -155,7 +154,7 @@ check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_NETLIST)
 # Memory BIST on a netlist of the top
 # -----------------------------------------------------------------------------
 
-MBIST_NETLIST ?= $(BUILD)/rxfe/synth/synth.v
+MBIST_NETLIST ?= $(BUILD)/rxfe/6_final.v
 
 check-mbist: $(MBIST_NETLIST)
 	@mkdir -p $(CHECK_DIR)/mbist
@@ -166,24 +165,27 @@ check-mbist: $(MBIST_NETLIST)
 # Clock net width
 # -----------------------------------------------------------------------------
 
-CLOCK_DEF   ?= $(lastword $(wildcard $(BUILD)/rxchan/5_2_route.def $(BUILD)/rxchan/6_final.def))
-CLOCK_PORTS ?= clk
+CLOCK_DEF     ?= $(BUILD)/rxchan/6_final.def
+TOP_CLOCK_DEF ?= $(BUILD)/rxfe/6_final.def
+CLOCK_PORTS   ?= clk
 
-check-clock-width: $(CLOCK_DEF)
-	@test -n "$(CLOCK_DEF)" || { echo "no routed DEF of rxchan under $(BUILD)"; exit 1; }
-	python3 flow/check/clock_width.py --def $(CLOCK_DEF) --tech-lef $(TECH_LEF) --clocks $(CLOCK_PORTS)
+# Both levels are reported before the verdict.
+check-clock-width: $(CLOCK_DEF) $(TOP_CLOCK_DEF)
+	@status=0; \
+	python3 flow/check/clock_width.py --def $(CLOCK_DEF) --tech-lef $(TECH_LEF) --clocks $(CLOCK_PORTS) || status=1; \
+	python3 flow/check/clock_width.py --def $(TOP_CLOCK_DEF) --tech-lef $(TECH_LEF) --clocks $(CLOCK_PORTS) || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Supply current and static drop of both levels
 # -----------------------------------------------------------------------------
 
-# Sign-off output folders and layouts of each level. The top is not routed yet,
-# so its run is missing and every check below fails until it exists.
+# Sign-off output folders and layouts of each level
 TOP_RUN   ?= $(BUILD)/signoff/rxfe
 BLOCK_RUN ?= $(BUILD)/signoff/rxchan
 TOP_DEF   ?= $(TOP_RUN)/layout/final.def
 BLOCK_DEF ?= $(BLOCK_RUN)/layout/final.def
-BLOCK_LEF ?= $(BUILD)/rxchan/abstract/rxchan.lef
+BLOCK_LEF ?= $(BUILD)/rxchan/views/rxchan.lef
 CELL_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEF  := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 SUPPLY_V  := 1.2
