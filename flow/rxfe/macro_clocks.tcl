@@ -4,10 +4,13 @@
 
 # A bank needs 0.36 ns of hold on its inputs at the fast corner, and the
 # tree reached its clock pin after the collar registers that drive those
-# inputs. Each bank's clock pin therefore hangs HOLD_ADVANCE_LEVELS buffers
-# above the net that feeds its collar's write clock gate, which reaches the
-# bank well before the collar's gated registers. The buffers that clocked
-# only the bank are removed.
+# inputs. Each bank's clock pin therefore gets a buffer of its own at the
+# pin, fed from the tree HOLD_ADVANCE_LEVELS buffers above the net that
+# feeds its collar's write clock gate, or higher where that net already
+# drives the Liberty fanout limit. The bank is then clocked well before the
+# collar's gated registers. Without the buffer the bank's clock pin hung on
+# a tree net across the band, with a slew of 0.57 ns. The buffers that
+# clocked only the bank are removed.
 set block [ord::get_db_block]
 
 proc tree_driver {net} {
@@ -26,6 +29,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set halo [ord::microns_to_dbu $::env(BANK_HALO)]
 set moved 0
 set removed 0
 foreach inst $banks {
@@ -35,15 +40,37 @@ foreach inst $banks {
         error "no write clock gate in $collar"
     }
     set net [[$gate findITerm CLK] getNet]
-    for {set level 0} {$level < $::env(HOLD_ADVANCE_LEVELS)} {incr level} {
+    set level 0
+    while {$level < $::env(HOLD_ADVANCE_LEVELS) || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
         set driver [tree_driver $net]
         if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
+        incr level
     }
+
+    # buffer at the pin, in the band that the pin faces
     set clock_pin [$inst findITerm A_CLK]
     set old_net [$clock_pin getNet]
+    set index [regsub {.*\[([0-9]+)\].*} $collar {\1}]
+    set buffer [odb::dbInst_create $block $buffer_master bank_clock_buffer_$index]
+    set bank_net [odb::dbNet_create $block bank_clock_$index]
+    $bank_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $bank_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     $clock_pin disconnect
-    $clock_pin connect $net
+    $clock_pin connect $bank_net
+    set pin_box  [$clock_pin getBBox]
+    set bank_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$bank_box yMin] < [$bank_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$bank_box yMin] - $halo - [$buffer_master getHeight]}]
+    } else {
+        set y [expr {[$bank_box yMax] + $halo}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     incr moved
 
     # buffers left without a load
@@ -57,4 +84,4 @@ foreach inst $banks {
         set old_net $upper
     }
 }
-puts "macro clocks: $moved bank clock pins moved up, $removed tree buffers removed"
+puts "macro clocks: $moved bank clock pins with a buffer of their own, $removed tree buffers removed"
