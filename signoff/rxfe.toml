@@ -186,7 +186,7 @@ to_ns   = "steady_end_ns"
 # die's width on the southmost and northmost strap of each supply
 # (flow/rxfe/pdn.tcl). The die is 3,105.60 um wide.
 [power.sources]
-VDD = [["TopMetal2", 517.704, 41.78], ["TopMetal2", 1552.8, 41.78], ["TopMetal2", 2587.896, 41.78],
-       ["TopMetal2", 517.704, 1541.78], ["TopMetal2", 1552.8, 1541.78], ["TopMetal2", 2587.896, 1541.78]]
-VSS = [["TopMetal2", 517.704, 11.78], ["TopMetal2", 1552.8, 11.78], ["TopMetal2", 2587.896, 11.78],
-       ["TopMetal2", 517.704, 1511.78], ["TopMetal2", 1552.8, 1511.78], ["TopMetal2", 2587.896, 1511.78]]
+VDD = [["TopMetal2", 517.6, 41.78], ["TopMetal2", 1552.8, 41.78], ["TopMetal2", 2588.0, 41.78],
+       ["TopMetal2", 517.6, 1541.78], ["TopMetal2", 1552.8, 1541.78], ["TopMetal2", 2588.0, 1541.78]]
+VSS = [["TopMetal2", 517.6, 11.78], ["TopMetal2", 1552.8, 11.78], ["TopMetal2", 2588.0, 11.78],
+       ["TopMetal2", 517.6, 1511.78], ["TopMetal2", 1552.8, 1511.78], ["TopMetal2", 2588.0, 1511.78]]

@@ -108,7 +108,7 @@ set bank_slots {
 set row3_y [snap_down [expr {$core_north - $bank_height}] $row_height $core_south]
 set band_c_bottom [snap_down [expr {$row3_y - $::env(BAND_C)}] $row_height $core_south]
 set row2_y [expr {$band_c_bottom - $bank_height}]
-set row1_y [snap_down [expr {$row2_y - $bank_height}] $row_height $core_south]
+set row1_y [snap_down [expr {$row2_y - $bank_height - $::env(BANK_GAP)}] $row_height $core_south]
 set north_levels [list [list $row1_y R0] [list $row2_y MX] [list $row3_y R0]]
 
 # Centre column: its top three banks stand as in the north columns, so
@@ -143,6 +143,7 @@ for {set pair 0} {$pair < 3} {incr pair} {
     lappend center_levels [list $y MX]
     set y [expr {$y + 2 * $bank_height + $lower_band}]
     lappend center_levels [list [expr {$y - $bank_height}] R0]
+    set y [expr {$y + $::env(BANK_GAP)}]
 }
 lappend center_levels [list $y MX] {*}$north_levels
 set center_band_bottom [expr {$y + $bank_height}]

@@ -220,8 +220,8 @@ foreach net_name {VDD VSS} {
     $bterm setIoType INOUT
     foreach strap [list $south $north] {
         lassign $strap y_low y_high
-        foreach fraction {0.1667 0.5 0.8333} {
-            set middle [expr {$fraction * $die_width}]
+        foreach sixths {1 3 5} {
+            set middle [expr {$sixths * $die_width / 6.0}]
             set pin [odb::dbBPin_create $bterm]
             odb::dbBox_create $pin $top_metal2 \
                 [ord::microns_to_dbu [expr {$middle - $tap_length / 2.0}]] $y_low \

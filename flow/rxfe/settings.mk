@@ -30,6 +30,10 @@ CENTER_BAND_MIN   ?= 68
 MACRO_HALO        ?= 1
 BANK_HALO         ?= 3.5
 
+# Space between banks that stand back to back, for the 1.8 um of p-well
+# between their wells (NW.b1); one row keeps the banks on the row grid
+BANK_GAP          ?= 3.78
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
