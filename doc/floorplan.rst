@@ -149,11 +149,11 @@ Streets                  72.40 (west),          crossing wires of the centre
                          73.20 (east)           column, repair buffers
 Centre column, lower     3 facing pairs,        banks 0 to 5 with their collars
                          bands of 64.26
-Centre band              121.10                 bank 6 and 7 collars, queue
+Centre band              105.98                 bank 6 and 7 collars, queue
                                                 heads, arbiters, crossbar, drain
-Band A                   41.58                  queues, row 1 collars, bus jog
-North rows 1 and 2       237.56                 banks 12, 7, 13 (row 1) and
-                                                10, 8, 14 (row 2), back to back
+Band A                   37.80                  queues, row 1 collars, bus jog
+North rows 1 and 2       241.34                 banks 12, 7, 13 (row 1) and
+                                                10, 8, 14 (row 2), one row apart
 Band C                   45.36                  collars of rows 2 and 3
 North row 3              118.78                 banks 11, 9, 15 at the north
                                                 edge of the core
@@ -171,7 +171,9 @@ pair has its collars side by side. The bank slots are a table in
 
 A bank in R0 has its pins on its south edge, and in MX on its north edge.
 Every bank is turned so that its pin edge faces its band, and banks stand
-back to back elsewhere. Partitions stand in R0, ADC pins south. Rows are
+back to back elsewhere, one row (3.78 um, ``BANK_GAP``) apart, since
+their wells reach their outlines and need 1.8 um of p-well between them
+(NW.b1). Partitions stand in R0, ADC pins south. Rows are
 cut 1 um around every macro, which is the halo that the floorplan check
 holds. A bank's wells and buried n-layer reach its outline, and the kit
 asks up to 3.2 um of p-well between them and the wells of another net
@@ -275,8 +277,9 @@ whole partition and gives its Metal5 grid straps (2 um at 37.8 um) exactly,
 so the top may route east-west between them. These tracks are reached only
 from a channel or street at the same height, since no vertical layer is
 open over a partition. The same holds over the banks, whose Metal4
-supply pins fill the gaps in their Metal4 obstructions. Band A gives 198
-tracks at its 41.58 um and band C 216 at 45.36 um. The global route of
+supply pins fill the gaps in their Metal4 obstructions. At commit b8eb499
+band A gave 198 tracks at 41.58 um and band C 216 at 45.36 um. The global
+route of
 ``runs/rxfe_route_2.rst`` takes 740 nets east-west over the west column,
 and the 338 that find no room in the bands ride Metal5 over the
 partitions and banks, which they can reach only by vertical legs over the
@@ -297,9 +300,9 @@ Band                   Height    Collars  Collars at 53%     Rest of the band
                        (um)               (um)
 =====================  ========  =======  =================  ===========================
 Lower centre bands     64.26     2        55.7               none (fenced)
-Centre band            121.10    2        55.7               queue heads, arbiters,
+Centre band            105.98    2        55.7               queue heads, arbiters,
                                                              crossbar, drain
-Band A                 41.58     1        27.9               queues, partition pins,
+Band A                 37.80     1        27.9               queues, partition pins,
                                                              bus jog
 Band C                 45.36     2        55.7               none
 =====================  ========  =======  =================  ===========================
@@ -308,9 +311,9 @@ Bands A and C share the 87 um that the partitions and the three north bank
 rows leave of the core height. At 30.24 um band C held its two collars at
 104% of its rows, and its collars spilled into band A and the corridors.
 It now takes 45.36 um (``BAND_C``), which holds them at 68%, and band A
-keeps 41.58 um. Of the heights tried, this one overflowed least
-(``runs/rxfe_route_2.rst``). The lower centre bands take their height
-from the centre band, which keeps 121.10 um.
+keeps 37.80 um once bank rows 1 and 2 stand one row apart. Of the band C
+heights tried, 45.36 um overflowed least (``runs/rxfe_route_2.rst``). The lower centre bands take their height
+from the centre band, which keeps 105.98 um.
 
 The partition channels are 26 um wide, under the limit of 30 um, and carry
 the bus and the TopMetal1 straps that feed the rows in them. The placer
@@ -436,13 +439,13 @@ one channel, under 1 mA.
 8 Margins
 =========
 
-The following table gives the margins of the arrangement at commit 0047699.
+The following table gives the margins of the arrangement at commit 58840f6.
 
 =====================  ==========  ==========  ==========
 Figure                 Size (um)   Minimum     Margin
                                    (um)        (um)
 =====================  ==========  ==========  ==========
-Band A                 41.58       30          11.58
+Band A                 37.80       30          7.80
 Streets (narrower)     72.40       58          14.40
 Partition channels     26.00       -           4.00 under
                                                the limit
