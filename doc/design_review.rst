@@ -353,7 +353,9 @@ checked against the cases given there and change no function or latency.
        sign-off DRC.
      - serious
      - Cells keep 3.5 um from every bank, and the lower bands grow from
-       60.48 to 64.26 um.
+       60.48 to 64.26 um. Banks that stood back to back broke NW.b1
+       between their own wells (4,202 faults at commit 20620e0) and now
+       stand one row apart.
      - sign-off DRC (rxfe_signoff_1 and later)
    * - K4
      - The 64 bus input buffers of a corridor, packed at its end beside
