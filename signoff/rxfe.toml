@@ -63,8 +63,8 @@ output_ns = [0.0, 8.0]
 
 # In shift mode tck runs at the scan period of 40 ns, and the TAP's ports
 # take the scan ports' share of it. The functional 20 ns belong to the 50 ns
-# TAP clock, and tdo, launched on the falling edge, leaves 20 ns of a 40 ns
-# period less its clock-to-output.
+# TAP clock. tdo changes on the falling edge, half a period before the
+# tester samples it, so its budget is 40% of that half period.
 [[timing.port]]
 name       = ["tms", "tdi"]
 modes      = ["shift"]
@@ -73,7 +73,7 @@ input_pct  = [0.0, 40.0]
 [[timing.port]]
 name       = ["tdo"]
 modes      = ["shift"]
-output_pct = [0.0, 40.0]
+output_pct = [0.0, 20.0]
 
 # The tester's side of each chain gets 40% of its clock's period each way.
 [[timing.port]]

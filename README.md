@@ -19,48 +19,54 @@ TAP and the MBIST controller.
 ## Status
 
 The channel partition `rxchan` is signed off: its whole sign-off run gives
-SIGNOFF PASS (run rxchan_signoff_4, on a clean export of commit 043216f) in the modes func and
-shift at the slow, typical and fast corners. The top `rxfe` is placed at
-7.35 ns and has a clock tree (setup +0.383 ns, hold +0.008 ns), but its
-routing does not close: global routing overflows and the detailed router
-did not converge, so the top has no GDS and no sign-off run, and the design
-as a whole is not signed off.
+SIGNOFF PASS (run rxchan_signoff_6, commit 7422e3f) in the modes func and
+shift at the slow, typical and fast corners. The top `rxfe` now goes through
+the whole flow to GDS and hand-off views, but its routing does not close:
+the global route overflows and the detailed router diverges after its first
+pass, which the flow keeps. Its whole sign-off run (rxfe_signoff_2, commit
+58840f6) gives SIGNOFF FAIL on the checks that follow from the unfinished
+routing, each listed with its figure in [signoff/pending](signoff/pending).
+The design as a whole is not signed off, and RTL freeze is not declared.
 The figures below come from the runs named in
-[runs/README.rst](runs/README.rst), each with its commit, and from the
-testbench at commit 44f5fbc.
+[runs/README.rst](runs/README.rst), each with its commit. Timing of the top
+is read on a layout with shorts and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.919 ns, hold +0.051 ns (fast) | rxchan_signoff_4 |
-| Core clock, slow corner, rxfe | 7.35 ns; WNS at least -0.37 ns at placement | +1.035 ns placed, not yet routed | rxfe_place_5 (01aca72) |
-| Global routing of the top | no overflow | 17,299 tracks over after the clock tree; detailed route stopped at 513,147 violations (open) | rxfe_route_1 |
-| Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | testbench workload, maps |
-| Drain of a frame | at most 4,096 cycles | 4,096 cycles | testbench workload |
-| Frames checked | at least 3 | 4 | testbench workload |
-| Partition cells | about 16,000 (filter of 12 taps) | 16,204 | rxchan_synth_1 |
-| Top cells | about 13,000 | 18,927 | synthesis at 28d58de |
-| Partition utilization | 58% | 58.0% at floorplan, 63.1% routed | rxchan_signoff_4 |
-| Top utilization | 53% | 53.0% at floorplan, 57.6% placed | rxfe_place_5 |
-| Outline | 2:1 die, channels at most 30 um | 2:1 within 0.2%, channels 26 um | rxfe_place_5 |
-| Static IR drop at peak, per level | 0.8% | rxchan 0.065% (worst rail, 39.6 mW); top not run | rxchan_signoff_4 |
-| IR at 1.25 x peak, both levels | 2% | top not run (open) | `make check-ir` |
-| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan worst 68.2% of that (Metal1 in cells); top not run | `make check-em` |
-| Clock nets above the leaves | twice minimum width | rxchan: all 179 on the double rule; top not routed | `make check-clock-width` |
-| Mutants caught | 26 of 30, 14 of 20 in control | rxfe 29 of 30, 19 of 20; rxchan passes | landing check |
-| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches | landing check |
+| Core clock, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.919 ns, hold +0.051 ns (fast) | rxchan_signoff_6 |
+| Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | SETUP_RXFE | rxfe_signoff_2 |
+| Routing of the top | no overflow, no violation | 6,033 tracks over after the clock tree; 103,848 violations after the first detailed pass (open) | rxfe_route_2 |
+| Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | rxfe_signoff_2 (bench) |
+| Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_signoff_2 (bench) |
+| Frames checked | at least 3 | 4 | rxfe_signoff_2 (bench) |
+| Partition cells | about 16,000 (filter of 12 taps) | 16,227 | rxchan_signoff_6 |
+| Top cells | about 13,000 | 18,907 | rxfe_signoff_2 |
+| Partition utilization | 58% | 58.0% at floorplan, 63.1% routed | rxchan_signoff_6 |
+| Top utilization | 53% | 53.0% at floorplan | rxfe_route_2 |
+| Outline | 2:1 die, channels at most 30 um | 3,105.60 x 1,554.84 um, 2:1 within 0.2%, channels 26 um | rxfe_signoff_2 |
+| Static IR drop at peak, per level | 0.8% | rxchan 0.065%, rxfe IR_RXFE | rxchan_signoff_6, rxfe_signoff_2 |
+| IR at 1.25 x peak, both levels | 2% | IR_BOTH | `make check-ir` |
+| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | EM_BOTH | `make check-em` |
+| Clock nets above the leaves | twice minimum width | every such net on the double rule: rxchan 147, rxfe 989 (on the unfinished route) | `make check-clock-width` |
+| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | passes (commit 976772c) | `make check-mbist` |
+| Power at the workload | - | POWER_RXFE (the four partitions 158.2 mW of it) | rxfe_signoff_2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | rxfe 29 of 30, 19 of 20; rxchan passes | rxfe_signoff_2 |
+| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches | rxfe_signoff_2 |
 
 The filter length is 12 taps, the value within 8 to 16 that brings the
 partition nearest its planned size (12,136 cells at 8 taps, 19,337 at 16).
-The top is 46% over its planned size because of the registered write lanes,
+The top is 45% over its planned size because of the registered write lanes,
 the collar write registers and the column read chains that timing and
 routing called for (rxfe Design Review, rows P1 and G1).
 
-Open: routing of the top, whose tightest cut (855 nets across the band
-between banks 4 and 5, against 576 tracks) calls for more room around the
-bank columns; then its GDS and whole sign-off in every mode, flat timing
-across the levels, the combined IR drop and the memory BIST simulation on
-the final netlist. Nothing is listed in
-signoff/pending because no whole run of the top exists yet.
+Open: routing of the top. The north columns reach their collars through
+bands A and C, whose east-west tracks (about 200 each) carry about 740 nets
+over the west column, and Metal5 over the partitions and banks cannot be
+reached from the bands because no vertical layer crosses a block
+(runs/rxfe_route_2.rst). The next floorplan needs more band height over the
+north columns, fewer wires to their collars or banks nearer the drain. The
+top's DRC, LVS, antenna, timing and electrical items follow from that, and
+the flat timing and combined checks below run on its unfinished layout.
 
 ## Building
 
@@ -82,13 +88,17 @@ layout under the build folder, or the file named in its variable.
 |---|---|---|
 | `check-reset` | four-state run of the RTL of rxfe and the synthesized partition: every control output known from two cycles after reset is asserted | `RESET_NETLIST` |
 | `check-scan` | a pattern shifted through every chain of the partition's placed or routed netlist | `SCAN_NETLIST` |
-| `check-scan-top` | the same through every chain of the placed top, with the partition's netlist | `SCAN_TOP_NETLIST` |
+| `check-scan-top` | the same through every chain of the routed top, with the partition's netlist | `SCAN_TOP_NETLIST` |
 | `check-mbist` | March C- through JTAG on the top's netlist: no bank fails, then every bank fails with INVERT | `MBIST_NETLIST` |
-| `check-clock-width` | every clock net above the leaf buffers of the routed partition on the double-width rule | `CLOCK_DEF` |
+| `check-clock-width` | every clock net above the leaf buffers of each routed level on the double-width rule | `CLOCK_DEF`, `TOP_CLOCK_DEF` |
 | `check-em` | every supply segment and via of each level at 1.25 times its sign-off current, against 80% of half the technology LEF's DC limit | `BLOCK_RUN`, `TOP_RUN`, `BLOCK_DEF`, `TOP_DEF` |
 | `check-ir` | static drop of the partition and the top added per rail at 1.25 times peak power, against 2% of the supply | `BLOCK_RUN`, `TOP_RUN` |
 | `check-flat-timing` | setup and hold of the top read with each partition copy's netlist and parasitics, in every mode and corner (`FLAT_LEVEL=rxchan` times the partition alone) | `TOP_RUN`, `BLOCK_RUN` |
 | `check-skew` | clock latency of every register per level and combined, with the port registers within 2% of the period or 300 ps of the mean | `TOP_RUN`, `BLOCK_RUN` |
 
-`make all` builds every level as far as the flow goes; `make fresh` rebuilds
-from the committed files alone. Documents are in [doc/](doc/).
+`make all` builds both levels to GDS and collects the hand-off set under
+the build folder's `handoff/`: for each level its GDS, LEF abstract, Liberty
+at the slow, typical and fast corners, the scan-inserted netlist, its SPEF
+and the constraints of every mode. `make signoff` runs both levels' whole
+sign-off and the checks above; `make fresh` rebuilds from the committed
+files alone. Documents are in [doc/](doc/).
