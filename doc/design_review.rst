@@ -332,11 +332,11 @@ checked against the cases given there and change no function or latency.
        and global route repair added 3,519 hold cells, 1,780 of the 2,214
        misses being bank inputs.
      - minor
-     - Each bank's clock pin hangs two buffers above the net of its
-       collar's write clock gate, so the bank is clocked ahead of the
-       collar registers. The bank's input setup has about 5 ns to give,
-       and its read path to the capture register gains the same time.
-       Hold cells fall to 2,192.
+     - Each bank's clock pin gets a buffer at the pin, fed from the tree
+       two buffers above the net of its collar's write clock gate, so the
+       bank is clocked ahead of the collar registers. The bank's input
+       setup has about 5 ns to give, and its read path to the capture
+       register gains the same time. Hold cells fall to 1,835.
      - clock tree and global route of the top (rxfe_route_2), sign-off
        slack and hold
    * - K2

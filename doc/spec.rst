@@ -739,12 +739,13 @@ at its bank's A_DOUT pins. ``A_BIST_CLK`` is tied to the bank's clock,
 
 The collar paths into A_DIN, A_BM and A_ADDR are short and meet setup
 easily, but they miss the macro's hold time. Each bank's clock pin
-therefore hangs two buffers above the clock net of its collar's write
-clock gate, so that the bank is clocked ahead of the collar registers
-that drive it, and the read path from A_DOUT gains the same time. The
-rest of the hold is met with delay cells. With the banks clocked ahead
-the top took 2,192 hold cells in all, against 3,519 with the banks on the
-registers' level (runs/rxfe_route_2.rst). Figures that rest on the macro's
+therefore has a buffer of its own at the pin, fed from the tree two
+buffers above the clock net of its collar's write clock gate, so that the
+bank is clocked ahead of the collar registers that drive it, and the read
+path from A_DOUT gains the same time. The rest of the hold is met with
+delay cells. With the banks clocked ahead the top took 1,835 hold cells in
+all, against 3,519 with the banks on the registers' level
+(runs/rxfe_route_2.rst). Figures that rest on the macro's
 Liberty, which has no extracted layout behind it, are estimates.
 
 7 Test

@@ -72,6 +72,7 @@ rxchan_signoff_2     5caf6db  sign-off          +0.881     0.000       +0.050   
 rxchan_signoff_3     8ccb941  sign-off          +0.881     0.000       +0.050     -         0        360,846
 rxchan_signoff_4     043216f  sign-off          +0.919     0.000       +0.051     -         0        361,684
 rxchan_signoff_5     b8eb499  sign-off          +0.919     0.000       +0.051     -         0        361,684
+rxchan_signoff_6     7422e3f  sign-off          +0.919     0.000       +0.051     -         0        361,684
 rxfe_route_1         0ec2ae5  global route,     +0.116     0.000       -          5,637     -        563,518
                               shares 0.05
 rxfe_route_1         0ec2ae5  global route,     +0.330     0.000       -          16,300    -        563,518
@@ -93,6 +94,11 @@ rxfe_route_2         7422e3f  clock tree        +0.854     0.000       +0.100   
 rxfe_route_2         7422e3f  global route      +0.675     0.000       -0.045     5,449     -        630,128
 rxfe_route_2         7422e3f  detailed route,   +0.258     0.000       +0.027     -         96,885   630,128
                               first pass
+rxfe_route_2         58840f6  global route      -1.617     -11.178     +0.050     6,033     -        628,483
+rxfe_route_2         58840f6  detailed route,   -1.654     -3.229      +0.018     -         103,848  628,483
+                              first pass
+rxfe_signoff_2       20620e0  sign-off          -0.922     -           -0.345     -         15,931   638,656
+rxfe_signoff_2       58840f6  sign-off          -3.385     -           -0.379     -         12,689   628,483
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -149,6 +155,7 @@ Record                     Decision
 ``rxfe_route_1.rst``       top layer shares, clock tree, detailed route
 ``rxfe_route_2.rst``       synthesis buffers, fences, north bands, bank clocks
 ``rxfe_signoff_1.rst``     first whole sign-off of the top, well spacing at banks
+``rxfe_signoff_2.rst``     bank gaps, tap grid, bus input drop, own checks
 =========================  ==================================================
 
 3 Stage run times

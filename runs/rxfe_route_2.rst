@@ -156,7 +156,14 @@ write clock gate (row T) cut the hold buffers from 3,519 to 2,192 and left
 setup at +0.442 ns on global routes. It is in the flow since commit 0047699
 (``flow/rxfe/macro_clocks.tcl``, ``HOLD_ADVANCE_LEVELS``). Four buffers
 (row U) clocked the banks so early that setup repair added 290 more
-buffers.
+buffers. Hung straight on a tree net, a bank clock pin saw a slew of
+0.57 ns against 0.476 ns at the typical corner in sign-off, and one tree
+buffer drove nine loads against the fanout limit of 8. Since commit
+976772c each bank clock pin has a buffer of its own at the pin, fed from
+the first net above the gate level with room under the limit. The tree
+and global route repair then added 1,835 hold cells, and three buffers
+up instead of two 1,086, with slew faults at bank 12's inputs, so two
+were kept.
 
 5 Detailed route
 ================

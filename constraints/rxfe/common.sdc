@@ -65,13 +65,22 @@ set_output_delay {*}$downlink -min 0.0 [get_ports dl_ready]
 
 set jtag [at_mean_arrival tck]
 
-set_input_delay  {*}$jtag -max 20.0 [get_ports {tms tdi}]
-set_input_delay  {*}$jtag -min 0.0  [get_ports {tms tdi}]
+# The 20 ns budgets belong to the 50 ns TAP clock. A mode that runs tck
+# faster sets its own.
+if {![info exists jtag_input_budget]} {
+    set jtag_input_budget 20.0
+}
+if {![info exists tdo_budget]} {
+    set tdo_budget 20.0
+}
+
+set_input_delay  {*}$jtag -max $jtag_input_budget [get_ports {tms tdi}]
+set_input_delay  {*}$jtag -min 0.0                [get_ports {tms tdi}]
 
 # tdo is launched on the falling edge of tck and taken by the tester on the
 # next rising edge, so the budget counts against the rising edge.
-set_output_delay {*}$jtag -max 20.0 [get_ports tdo]
-set_output_delay {*}$jtag -min 0.0  [get_ports tdo]
+set_output_delay {*}$jtag -max $tdo_budget [get_ports tdo]
+set_output_delay {*}$jtag -min 0.0         [get_ports tdo]
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -62,8 +62,8 @@ CTS_CLUSTER_DIAMETER ?= 60
 CTS_MAX_SKEW         ?= 0.10
 HOLD_MARGIN          ?= 0.10
 
-# Buffers between a bank's clock pin and the net of its collar's write clock
-# gate; two cut the hold buffers of the top from 3,519 to 2,192
+# Buffers between a bank's clock pin buffer and the net of its collar's
+# write clock gate; two cut the hold buffers of the top from 3,519 to 1,835
 HOLD_ADVANCE_LEVELS  ?= 2
 
 # -----------------------------------------------------------------------------
