@@ -122,9 +122,16 @@ finished, so the wires that they judge may change once it is.
 5 tdo budget
 ============
 
+``signoff run signoff/rxfe.toml --only slack,sdc`` on commit 1ded78f, with
+the layout of 58840f6 unchanged (equal DEF and GDS), gives:
+
 .. code-block:: text
 
-   SLACK_NOTE
+   OPEN  slack        58 of 69 items passed, 156 s
+   PASS  sdc          31 of 31 items passed, 379 s
+
+The three shift-mode tdo items pass, and the setup and hold misses of
+section 2 remain.
 
 6 Not checked
 =============
