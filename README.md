@@ -35,6 +35,7 @@ is read on a layout with shorts and is an estimate.
 |---|---|---|---|
 | Core clock, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.919 ns, hold +0.051 ns (fast) | rxchan_signoff_6 |
 | Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | setup -3.385 ns, hold -0.379 ns (estimates on the unfinished route; open) | rxfe_signoff_2 |
+| Paths across the partition boundary, flat | met | setup +0.038 ns, hold +0.054 ns (the top's own paths fail as above) | `make check-flat-timing` |
 | Routing of the top | no overflow, no violation | 6,033 tracks over after the clock tree; 103,848 violations after the first detailed pass (open) | rxfe_route_2 |
 | Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | rxfe_signoff_2 (bench) |
 | Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_signoff_2 (bench) |
@@ -47,7 +48,7 @@ is read on a layout with shorts and is an estimate.
 | Static IR drop at peak, per level | 0.8% | rxchan 0.065%, rxfe 0.775% | rxchan_signoff_6, rxfe_signoff_2 |
 | IR at 1.25 x peak, both levels | 2% | VDD 12.6 mV, 52.5% of the limit | `make check-ir` |
 | Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan worst 93.5% of that (Metal1 in cells); the top is not judged (open) | `make check-em` |
-| Clock nets above the leaves | twice minimum width | every such net on the double rule: rxchan 147, rxfe 989 (on the unfinished route) | `make check-clock-width` |
+| Clock nets above the leaves | twice minimum width | every such net on the double rule: rxchan 147, rxfe 989 (on the unfinished route of commit 976772c) | `make check-clock-width` |
 | Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | passes (commit 976772c) | `make check-mbist` |
 | Power at the workload | - | 191.5 mW (the four partitions 158.2 mW of it) | rxfe_signoff_2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | rxfe 29 of 30, 19 of 20; rxchan passes | rxfe_signoff_2 |
