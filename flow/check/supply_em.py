@@ -101,7 +101,8 @@ def read_macros(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "class": None, "pins": defaultdict(list)}
+                macros[name] = {"size": (0.0, 0.0), "class": None, "pins": defaultdict(list),
+                                "supplies": defaultdict(list)}
             elif not name:
                 continue
             elif words[0] == "SIZE" and pin is None:
@@ -117,11 +118,17 @@ def read_macros(paths):
             elif pin and supply and layer and words[0] == "RECT":
                 values = [float(value) for value in words[1:5] if value != "MASK"]
                 macros[name]["pins"][layer].append(tuple(values[:4]))
+                macros[name]["supplies"][layer].append((supply_net(pin), tuple(values[:4])))
             elif words[0] == "END" and words[1:2] == [pin]:
                 pin = None
             elif words[0] == "END" and words[1:2] == [name]:
                 name = None
     return macros
+
+
+def supply_net(pin):
+    """Top-level net of a supply pin: VDD!, VDDARRAY! and VDD join VDD."""
+    return re.sub(r"ARRAY|!", "", pin)
 
 
 def merge(box, other):
@@ -340,6 +347,35 @@ def width_across(box, start, end):
     return min(box[2] - box[0], box[3] - box[1])
 
 
+def covered_width(start, end, boxes):
+    """Narrowest cross-section of a segment that a set of rectangles covers
+    from end to end, each point taken at the widest rectangle holding it, or
+    None where a gap is left."""
+    spans = []
+    for box in boxes:
+        low, high = 0.0, 1.0
+        for axis in (0, 1):
+            origin, step = start[axis], end[axis] - start[axis]
+            first, last = box[axis] - TOLERANCE, box[axis + 2] + TOLERANCE
+            if abs(step) < 1e-9:
+                if not first <= origin <= last:
+                    low, high = 1.0, 0.0
+                continue
+            enter, leave = sorted(((first - origin) / step, (last - origin) / step))
+            low, high = max(low, enter), min(high, leave)
+        if high > low:
+            spans.append((low, high, width_across(box, start, end)))
+    marks = sorted({0.0, 1.0} | {value for low, high, _ in spans for value in (low, high) if 0.0 < value < 1.0})
+    narrowest = None
+    for low, high in zip(marks, marks[1:]):
+        middle = (low + high) / 2
+        widths = [width for first, last, width in spans if first <= middle <= last]
+        if not widths:
+            return None
+        narrowest = max(widths) if narrowest is None else min(narrowest, max(widths))
+    return narrowest
+
+
 # -----------------------------------------------------------------------------
 # Current files
 # -----------------------------------------------------------------------------
@@ -383,7 +419,9 @@ def analyse(run, def_path, tech_lef, lefs):
         outline = placed_box((0.0, 0.0, *macro["size"]), macro["size"], x, y, orient)
         pins = {layer: [placed_box(box, macro["size"], x, y, orient) for box in boxes]
                 for layer, boxes in macro["pins"].items()}
-        instances.add(outline, (name, master, pins))
+        supplies = {layer: [(pin_net, placed_box(box, macro["size"], x, y, orient)) for pin_net, box in boxes]
+                    for layer, boxes in macro["supplies"].items()}
+        instances.add(outline, (name, master, pins, supplies))
         if macro["class"] == "BLOCK":
             blocks.append((name, master, outline))
 
@@ -472,15 +510,28 @@ def analyse(run, def_path, tech_lef, lefs):
                         if not ends_held:
                             unmatched.append(f"{net} {layer} from ({start[0]:.3f}, {start[1]:.3f}) to ({end[0]:.3f}, {end[1]:.3f})")
                             continue
-                        found = (None, (None, "abutting cells", {}))
-                    name, master, pins = found[1]
+                        found = (None, (None, "abutting cells", {}, {}))
+                    name, master, pins, _ = found[1]
                     inside = [box for box in pins.get(layer, [])
                               if all(box[0] - TOLERANCE <= px <= box[2] + TOLERANCE and box[1] - TOLERANCE <= py <= box[3] + TOLERANCE
                                      for px, py in (start, end))]
                     kind = "cell"
+                    # A segment from one pin shape into another, of the same
+                    # cell or of an abutting one, is held by the shapes of its
+                    # net that cover it end to end.
+                    joined = None
+                    if not inside:
+                        shapes = [box for point in (start, end) for box, _ in wires[layer].holding([point])]
+                        for point in (start, end):
+                            for _, (_, _, _, supplies) in instances.holding([point], PIN_REACH):
+                                shapes += [box for pin_net, box in supplies.get(layer, []) if pin_net == net]
+                        joined = covered_width(start, end, shapes)
                     if inside:
                         width = min(width_across(box, start, end) for box in inside)
                         note = f"pin of {master}"
+                    elif joined is not None:
+                        width = joined
+                        note = f"pins of {master}" if name else "pins of abutting cells"
                     else:
                         width = layers[layer]["width"]
                         note = f"{master}, at minimum width"
