@@ -56,12 +56,12 @@ foreach inst $banks {
         error "no write clock gate in $collar"
     }
     set net [[$gate findITerm CLK] getNet]
-    set level 0
-    while {$level < $::env(HOLD_ADVANCE_LEVELS) || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+    set depth 0
+    while {$depth < $::env(HOLD_ADVANCE_LEVELS) || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
         set driver [tree_driver $net]
         if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
-        incr level
+        incr depth
     }
 
     # buffer at the pin, in the band that the pin faces
