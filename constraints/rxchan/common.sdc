@@ -47,6 +47,13 @@ set_input_delay  {*}$outside -min 0.0          $data_inputs
 set_output_delay {*}$outside -max $port_budget $data_outputs
 set_output_delay {*}$outside -min 0.0          $data_outputs
 
+# The ADC inputs come straight from the top's ports, where no row lies under
+# the partition for a hold buffer, and the top times them from its own port
+# registers with no clock path in common with this block. They keep 0.15 ns
+# of hold margin here, so that the top may clock the partition as late as
+# its own registers.
+set_input_delay {*}$outside -min -0.15 [get_ports adc_*]
+
 # -----------------------------------------------------------------------------
 # Pass-through bus
 # -----------------------------------------------------------------------------
