@@ -61,6 +61,11 @@ if {[file exists flow/$level/macro_clocks.tcl]} {
     source flow/$level/macro_clocks.tcl
 }
 
+# A level may delay the clock pins of its partitions to its own registers.
+if {[file exists flow/$level/partition_clocks.tcl]} {
+    source flow/$level/partition_clocks.tcl
+}
+
 # -----------------------------------------------------------------------------
 # Clock net widths
 # -----------------------------------------------------------------------------

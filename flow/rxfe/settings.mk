@@ -99,6 +99,9 @@ HOLD_MARGIN          ?= 0.10
 # write clock gate; two cut the hold buffers of the top from 3,519 to 1,835
 HOLD_ADVANCE_LEVELS  ?= 2
 
+# Latest that a partition's registers may run behind the top's, in ns
+PARTITION_CLOCK_LATE ?= 0.02
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
