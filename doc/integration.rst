@@ -311,7 +311,8 @@ the same way. The following table gives them.
 Ports                                     Max delay, func   Max delay, shift   Min delay
                                           (ns)              (ns)               (ns)
 ========================================  ================  =================  ==========
-``adc_``, ``cfg_``, txp_in, scan_in       2.94              16                 0
+``adc_``                                  2.94              16                 -0.15
+``cfg_``, txp_in, scan_in                 2.94              16                 0
 ``res_``, ``sts_``, scan_out              2.94              16                 0
 txp_out                                   3.7               3.7                -0.6
 ========================================  ================  =================  ==========
@@ -325,6 +326,12 @@ is a partition's insertion delay later than the partition's clock pin,
 and no cell stands between the two pins. The partition therefore holds
 each bus word until 0.6 ns after its own clock arrival. With a minimum
 of 0 ns the top's ports missed hold by up to 0.44 ns at the fast corner.
+
+The ADC inputs are wires from the top's ports with no cell between, and
+no row lies under the partitions for a hold buffer. The top clocks each
+partition's registers in balance with its own, so the partition keeps
+0.15 ns of hold margin on its ADC inputs. With a minimum of 0 ns the
+top's ADC ports missed hold by up to 0.02 ns at the fast corner.
 
 The following table gives the timing exceptions and their reasons.
 

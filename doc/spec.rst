@@ -83,6 +83,20 @@ dl_clk      downlink receiver, FIFO write side
 tck         JTAG TAP, MBIST request side, status snapshot read side
 ==========  ============================================================
 
+The top's clk tree reaches each partition's clk pin through two
+buffers of its own, placed over the pin. The tree builder reached the pins
+so early that the partitions' registers, behind their own trees, ran
+0.2 ns ahead of the top's registers after the tree and 0.4 ns after
+routing, and the top's port registers stood up to 0.39 ns from the mean
+of the combined design. The clock tree stage adds buffers in front of
+each pin until the partition's registers, taken at the middle of the
+clock tree paths of its slow view, meet the mean of the top's own
+registers at the slow corner, and never more than 20 ps behind it
+(``flow/rxfe/partition_clocks.tcl``). The ADC inputs reach the
+partitions straight from the ports, so rxchan keeps 0.15 ns of hold
+margin on them for the top's later clock (rxfe Integration Notes,
+section 4.3).
+
 Every signal that leaves its domain goes through one of the crossings
 in the following table. No other path crosses between clocks.
 
