@@ -274,9 +274,9 @@ SUPPLY_V  := 1.2
 check-em:
 	@status=0; \
 	python3 flow/check/supply_em.py --run $(BLOCK_RUN) --def $(BLOCK_DEF) --tech-lef $(TECH_LEF) \
-		--lef $(CELL_LEF) || status=1; \
+		--supply $(SUPPLY_V) --lef $(CELL_LEF) || status=1; \
 	python3 flow/check/supply_em.py --run $(TOP_RUN) --def $(TOP_DEF) --tech-lef $(TECH_LEF) \
-		--lef $(CELL_LEF) $(SRAM_LEF) $(BLOCK_LEF) || status=1; \
+		--supply $(SUPPLY_V) --lef $(CELL_LEF) $(SRAM_LEF) $(BLOCK_LEF) || status=1; \
 	exit $$status
 
 check-ir:

@@ -215,7 +215,7 @@ def build(args):
     for name, run in levels:
         def_path = Path(level_defs[name]) if level_defs[name] else run / "layout" / "final.def"
         try:
-            currents[name] = supply_em.analyse(run, def_path, args.tech_lef, level_lefs[name])
+            currents[name] = supply_em.analyse(run, def_path, args.tech_lef, level_lefs[name], args.supply)
         except supply_em.CheckError as error:
             raise TableError(f"{name}: {error}") from None
         if currents[name]["nets"] != rails:

@@ -395,11 +395,32 @@ def read_currents(path):
     return header, rows
 
 
-def analyse(run, def_path, tech_lef, lefs):
+def read_powers(path):
+    """Power of every instance at the workload, in watts, from sign-off's power table."""
+    powers = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if "instance" not in header or "total_w" not in header:
+            fail(f"{path} has the columns {header}, not instance and total_w")
+        name_column, power_column = header.index("instance"), header.index("total_w")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                powers[fields[name_column].replace("\\", "")] = float(fields[power_column])
+            except (IndexError, ValueError):
+                fail(f"{path} line {number} cannot be read: {line.strip()}")
+    if not powers:
+        fail(f"{path} holds no instance")
+    return powers
+
+
+def analyse(run, def_path, tech_lef, lefs, volts):
     """Worst segment and via of each supply net and layer of one sign-off run."""
-    for path in [run, def_path, Path(tech_lef), *map(Path, lefs)]:
+    power_table = run / "power" / "instances.tsv"
+    for path in [run, def_path, Path(tech_lef), *map(Path, lefs), power_table]:
         if not path.exists():
             fail(f"missing {path}")
+    powers = read_powers(power_table)
 
     layers, order = read_tech(tech_lef)
     lef_vias = read_vias_lef(tech_lef, layers)
@@ -432,7 +453,17 @@ def analyse(run, def_path, tech_lef, lefs):
     worst = {}
     counts = defaultdict(int)
     bounded = defaultdict(int)
+    capped = defaultdict(int)
     unmatched = []
+
+    def own_milliamps(names):
+        total = 0.0
+        for name in names:
+            plain = name.replace("\\", "")
+            if plain not in powers:
+                fail(f"{plain} has no power in {power_table}")
+            total += powers[plain]
+        return total / volts * 1000 * PEAK_MARGIN
 
     for net, shapes in sorted(nets.items()):
         current_file = run / "ir" / f"{net}.current.csv"
@@ -520,12 +551,33 @@ def analyse(run, def_path, tech_lef, lefs):
                     # cell or of an abutting one, is held by the shapes of its
                     # net that cover it end to end.
                     joined = None
+                    owners = {name} if inside and macros[master]["class"] == "CORE" else set()
                     if not inside:
                         shapes = [box for point in (start, end) for box, _ in wires[layer].holding([point])]
+                        owners = set()
                         for point in (start, end):
-                            for _, (_, _, _, supplies) in instances.holding([point], PIN_REACH):
-                                shapes += [box for pin_net, box in supplies.get(layer, []) if pin_net == net]
+                            on_cell = False
+                            for _, (other, other_master, _, supplies) in instances.holding([point], PIN_REACH):
+                                own = [box for pin_net, box in supplies.get(layer, []) if pin_net == net]
+                                shapes += own
+                                if macros[other_master]["class"] == "CORE" and any(
+                                        box[0] - TOLERANCE <= point[0] <= box[2] + TOLERANCE and
+                                        box[1] - TOLERANCE <= point[1] <= box[3] + TOLERANCE for box in own):
+                                    owners.add(other)
+                                    on_cell = True
+                            if not on_cell or next(wires[layer].holding([point]), None):
+                                owners = None
+                                break
                         joined = covered_width(start, end, shapes)
+                    # A cell's own pin shapes lead only to its own devices, so
+                    # they carry no more than the cells' own supply current.
+                    # The solver puts the current of several cells on one node
+                    # of a pin shape, and more than that is held back.
+                    if owners and (inside or joined is not None):
+                        limit_current = own_milliamps(owners)
+                        if milliamps > limit_current:
+                            milliamps = limit_current
+                            capped[(net, layer, kind)] += 1
                     if inside:
                         width = min(width_across(box, start, end) for box in inside)
                         note = f"pin of {master}"
@@ -549,7 +601,7 @@ def analyse(run, def_path, tech_lef, lefs):
              "width or cut count cannot be found for every segment; the current files do not match the layout")
 
     return {"def": def_path, "order": order, "limits": limits, "nets": sorted(nets), "worst": worst,
-            "counts": counts, "bounded": bounded, "blocks": blocks, "pins": sections["PINS"], "units": units}
+            "counts": counts, "bounded": bounded, "capped": capped, "blocks": blocks, "pins": sections["PINS"], "units": units}
 
 
 def main():
@@ -558,6 +610,7 @@ def main():
     parser.add_argument("--def", dest="def_path", help="layout of that run; default: its layout/final.def")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEFs")
+    parser.add_argument("--supply", type=float, required=True, help="supply voltage, V")
     args = parser.parse_args()
 
     run = Path(args.run)
@@ -566,7 +619,7 @@ def main():
     print(f"limit: LEF DC limit x {LIFETIME_DERATE} (lifetime) x {LIMIT_SHARE}, current x {PEAK_MARGIN}")
     print()
     try:
-        result = analyse(run, def_path, args.tech_lef, args.lef)
+        result = analyse(run, def_path, args.tech_lef, args.lef, args.supply)
     except CheckError as error:
         print(f"EM CHECK FAIL: {error}")
         sys.exit(1)
@@ -583,6 +636,9 @@ def main():
         counts[(layer, kind)] += number
     for (net, layer, kind), number in result["bounded"].items():
         bounded[(layer, kind)] += number
+    capped = defaultdict(int)
+    for (net, layer, kind), number in result["capped"].items():
+        capped[(layer, kind)] += number
 
     # Report
     print(f"{'layer':<10} {'kind':<5} {'count':>7} {'net':<5} {'mA x1.25':>9} {'size':>12} {'limit':>9} {'use %':>7}  where")
@@ -603,6 +659,9 @@ def main():
     for (layer, kind), number in sorted(bounded.items()):
         what = "vias" if kind == "via" else "segments"
         print(f"note: {number} {what} on {layer} join cell pins off any pin rectangle and are held at the layer's minimum width or one cut")
+    for (layer, kind), number in sorted(capped.items()):
+        print(f"note: {number} segments on {layer} inside cell pin shapes carried more than their cells' own current, "
+              f"and are taken at that current")
 
     print()
     if failed:
