@@ -555,6 +555,7 @@ def analyse(run, def_path, tech_lef, lefs, volts):
                     if not inside:
                         shapes = [box for point in (start, end) for box, _ in wires[layer].holding([point])]
                         owners = set()
+                        off_cells = False
                         for point in (start, end):
                             on_cell = False
                             for _, (other, other_master, _, supplies) in instances.holding([point], PIN_REACH):
@@ -565,9 +566,9 @@ def analyse(run, def_path, tech_lef, lefs, volts):
                                         box[1] - TOLERANCE <= point[1] <= box[3] + TOLERANCE for box in own):
                                     owners.add(other)
                                     on_cell = True
-                            if not on_cell or next(wires[layer].holding([point]), None):
-                                owners = None
-                                break
+                            off_cells |= not on_cell or next(wires[layer].holding([point]), None) is not None
+                        if off_cells:
+                            owners = set()
                         joined = covered_width(start, end, shapes)
                     # A cell's own pin shapes lead only to its own devices, so
                     # they carry no more than the cells' own supply current.
