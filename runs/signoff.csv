@@ -4,19 +4,19 @@ rxchan,bench_frame_latency_cycles,6
 rxchan,bench_frames,4
 rxchan,bench_steady_end_ns,167775
 rxchan,bench_steady_start_ns,47360
-rxchan,cell_area_um2,364747
+rxchan,cell_area_um2,364676
 rxchan,core_area_um2,575578
 rxchan,die_area_um2,587935
 rxchan,excepted_endpoints,6594
 rxchan,exceptions,6
-rxchan,hold_slack_ns,0.050004
+rxchan,hold_slack_ns,0.026609
 rxchan,max_delays_ns,47.35
 rxchan,period_ns,7.35
-rxchan,power_mw,40.3892
-rxchan,setup_slack_ns,0.437886
+rxchan,power_mw,40.3973
+rxchan,setup_slack_ns,0.350072
 rxchan,synth_cells,16214
 rxchan,timed_endpoints,19939
-rxchan,wire_length_um,675349
+rxchan,wire_length_um,674920
 rxfe,bench_column_map_latency_cycles,6
 rxfe,bench_contended_latency_cycles,9
 rxfe,bench_drain_cycles,4096
@@ -28,16 +28,16 @@ rxfe,bench_output_lag_first,3
 rxfe,bench_row_map_latency_cycles,6
 rxfe,bench_steady_end_ns,167775
 rxfe,bench_steady_start_ns,47360
-rxfe,cell_area_um2,608283
+rxfe,cell_area_um2,604776
 rxfe,core_area_um2,4.8028e+06
 rxfe,die_area_um2,4.81846e+06
 rxfe,excepted_endpoints,12852
 rxfe,exceptions,20
-rxfe,hold_slack_ns,-0.053427
+rxfe,hold_slack_ns,-0.189031
 rxfe,max_delays_ns,117.35
 rxfe,period_ns,7.35
-rxfe,power_mw,189.602
-rxfe,setup_slack_ns,-1.31137
+rxfe,power_mw,189.458
+rxfe,setup_slack_ns,-1.44843
 rxfe,synth_cells,18836
 rxfe,timed_endpoints,66728
-rxfe,wire_length_um,4.02519e+06
+rxfe,wire_length_um,3.9347e+06
