@@ -350,7 +350,17 @@ Bus in the streets, band A 41.58 um               2,615 (seed 1 only)
 Bus in the partitions, band A 41.58 um            3,599, 4,334, 3,152
 Bus in the partitions, band A 60.48 um, edge      1,231, 2,339, 1,136
 gaps 60 um
+Six banks turned in three facing pairs in the     1,000, 741, 1,135
+gap, one at its foot, the hub at its head
 ================================================  ==========================
+
+The turned banks were tried to global route only, on a branch with the
+cut budget off (``runs/rxfe_route_5.rst``). Their vertical channels route
+well and the corridors and band A lose most of their overflow, but the
+hub's cells spill into the corridors, whose wires reach it only beside
+bank 7, and band C over the centre column stays as full, so 7% of the die
+still asks more than detailed routing can fill. The arrangement is not
+taken; a next one would open the hub's north side and widen band C.
 
 5 Bands
 =======
