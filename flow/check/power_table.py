@@ -393,8 +393,10 @@ def build(args):
     text.append("")
     text.append(f"Every supply segment and via is held at {PEAK_MARGIN} times its peak current to 80% of half the "
                 f"technology LEF's DC current density. The tables give the worst wire, cell pin segment and via of each "
-                f"layer. A segment that joins cell pins off any pin rectangle is taken at the layer's minimum width and a "
-                f"via inside a cell at one cut.")
+                f"layer. A segment from one cell pin shape into another is taken at the narrowest cross-section that the "
+                f"net's shapes cover, and one that they do not cover at the layer's minimum width. A segment on cell pin "
+                f"shapes carries at most the cells' own current at {PEAK_MARGIN} times their power, and a via inside a "
+                f"cell is taken at one cut.")
     text.append("")
     section = 1
     for name, _ in levels:
