@@ -29,10 +29,10 @@ The changes since rxfe_release_1 (commit 0abe53d) are:
 - the EM check measures a segment between two pin shapes at the shapes
   that cover it (``runs/rxfe_em_1.rst``).
 
-The EM check and the power table were changed twice more after the run
-(commits 692c6f1 and 1cb41bc). Neither change touches a layout input, and
-both checks were run again with them on this run's sign-off folders
-(section 4).
+The EM check and the power table were changed after the run (commits
+692c6f1, 1cb41bc and d6a6514). No change touches a layout input, and both
+checks were run again with them on this run's sign-off folders
+(section 3).
 
 2 Results
 =========
@@ -156,7 +156,8 @@ power-table           FAIL,     at 5950be5: the Metal1 cell pin figure of
                                 its limit, taps within their rail's current
 ====================  ========  =============================================
 
-The generated power table of commit 1cb41bc is ``runs/rxfe_power_2.rst``.
+The power table generated with the script of commit d6a6514 is
+``runs/rxfe_power_2.rst``.
 The memory BIST with routed delays runs apart
 (``runs/rxfe_mbist_2.rst``).
 

@@ -145,3 +145,35 @@ What was not done: a balance on the routed layout, which would need an
 incremental route of the new clock buffers on a layout that keeps
 10,951 router violations, and a tree that brings the bus's first stage
 at the north edge and the core reset synchronizer nearer the mean.
+
+6 Balance at global route, not kept
+===================================
+
+A second balance was tried in the global route stage, inside its
+incremental window before repair, on the global router's estimate of the
+wires: the script could also take delay buffers out again. The estimate
+put the top's registers at 3.304 ns at the slow corner, against 2.762 ns
+after the tree and 2.702 ns on the routed layout, so nine more buffers
+went in and the partitions ended up late. The following table gives the
+figures with the flow's extraction of the routed layout.
+
+==========================================  ===============  ==============
+Figure                                      After the tree   Also at global
+                                            (5950be5)        route
+==========================================  ===============  ==============
+Top registers' mean, slow                   2.702 ns         2.693 ns
+Partitions' means, slow                     2.578 to         2.830 to
+                                            2.605 ns         2.954 ns
+Worst clk port register from the mean,      +0.275 ns        -0.293 ns
+slow
+Flat setup, slow (across the boundary)      -0.858 ns        -1.598 ns
+                                            (-0.479 ns)      (-1.127 ns)
+Flat hold, fast (across the boundary)       +0.053 ns        +0.020 ns
+                                            (+0.115 ns)      (+0.028 ns)
+Router violations after the last call       10,951           13,600
+==========================================  ===============  ==============
+
+The global router's estimate of the top's clock wires runs 0.6 ns later
+than their extraction, so a balance on it overshoots by about as much as
+the balance after the tree falls short. It was not kept; the flow
+balances after the tree only.
