@@ -363,7 +363,7 @@ the worst setup and hold slack. It does not read the GDS or the LEF
 abstract, and it does not compare the timing models with the netlist.
 
 The following table gives its result on the set that the release run
-collected from the layouts of commit 0abe53d (run rxfe_release_1). The
+collected from the layouts of commit 5950be5 (run rxfe_release_2). The
 router left no rule or antenna violation in the partition. The top's
 route is unfinished, so the rxfe figures, which time the partitions
 through their Liberty models on that route, are estimates.
@@ -371,16 +371,16 @@ through their Liberty models on that route, are estimates.
 =======  =======  ======  ===========  ==========
 Level    Mode     Corner  Setup (ns)   Hold (ns)
 =======  =======  ======  ===========  ==========
-rxchan   func     slow    +0.464       +0.234
-rxchan   func     fast    +2.197       +0.064
-rxchan   shift    slow    +22.466      +0.234
-rxchan   shift    fast    +23.254      +0.064
-rxfe     func     slow    -0.851       +0.209
-rxfe     func     fast    +2.326       +0.049
-rxfe     mbist    slow    -0.851       +0.209
-rxfe     mbist    fast    +2.326       +0.049
-rxfe     shift    slow    +10.907      +0.209
-rxfe     shift    fast    +11.387      +0.049
+rxchan   func     slow    +0.369       +0.234
+rxchan   func     fast    +2.159       +0.042
+rxchan   shift    slow    +22.400      +0.234
+rxchan   shift    fast    +23.219      +0.042
+rxfe     func     slow    -0.859       +0.208
+rxfe     func     fast    +2.180       +0.053
+rxfe     mbist    slow    -0.859       +0.208
+rxfe     mbist    fast    +2.180       +0.053
+rxfe     shift    slow    +10.989      +0.208
+rxfe     shift    fast    +11.435      +0.053
 =======  =======  ======  ===========  ==========
 
 The typical corner lies between the two in every row and also passed the
@@ -430,11 +430,11 @@ pins.
 
 The chip must feed all twelve taps from its grid outside the north and
 south edges. The block's static drop is counted from the taps, and
-the chip's drop up to them comes on top. At the workload's 189.6 mW
-(run rxfe_release_1, commit 0abe53d) the block draws 158.0 mA, which is
-197.5 mA at 1.25 times peak. The taps do not share it evenly: the south
-taps carry 21.7 to 39.9 mA each at peak and the north taps 15.4 to
-31.0 mA, the most at the middle taps. The following table gives each
+the chip's drop up to them comes on top. At the workload's 189.5 mW
+(run rxfe_release_2, commit 5950be5) the block draws 157.9 mA, which is
+197.4 mA at 1.25 times peak. The taps do not share it evenly: the south
+taps carry 21.7 to 39.9 mA each at peak and the north taps 15.3 to
+30.9 mA, the most at the middle taps. The following table gives each
 tap's current at peak, from west to east. These figures rest on the
 partition's abstract and the banks' typical view. The chip's wires to
 the taps must carry them, times 1.25, within their EM limits.
@@ -442,14 +442,14 @@ the taps must carry them, times 1.25, within their EM limits.
 =====  ======  ==========================  ==========================
 Rail   Edge    Taps at x (um)              Current at peak (mA)
 =====  ======  ==========================  ==========================
-VDD    south   542.76, 1,578.28, 2,613.80  33.4, 39.6, 34.8
-VDD    north   542.76, 1,578.28, 2,613.80  17.2, 17.6, 15.4
+VDD    south   542.76, 1,578.28, 2,613.80  33.4, 39.7, 34.8
+VDD    north   542.76, 1,578.28, 2,613.80  17.1, 17.6, 15.3
 VSS    south   492.76, 1,528.28, 2,563.80  21.7, 39.9, 27.0
-VSS    north   492.76, 1,528.28, 2,563.80  17.9, 31.0, 20.5
+VSS    north   492.76, 1,528.28, 2,563.80  17.9, 30.9, 20.4
 =====  ======  ==========================  ==========================
 
 The block's own static drop from its taps is 6.37 mV on VDD and 8.07 mV
-on VSS at peak, and the partitions add 0.71 and 0.82 mV inside them.
+on VSS at peak, and the partitions add 0.70 and 0.83 mV inside them.
 
 6 Scan
 ======
@@ -460,7 +460,7 @@ chains enter on ``scan_in`` and leave on ``scan_out``, both on the west
 edge.
 
 The following table gives the chains and their lengths in the routed
-netlists of commit 0abe53d (run rxfe_release_1, ``make check-scan-top``).
+netlists of commit 5950be5 (run rxfe_release_2, ``make check-scan-top``).
 
 ============  ========  ============================  ===================================
 Bits          Clock     Flops                         Content
@@ -547,19 +547,19 @@ not affected by ``dl_rst_n``, ``trst_n`` or acquisition.
 The design is not signed off. The Status section of the project README
 gives its state and the implementation runs behind each figure.
 
-In the release run rxfe_release_1 (commit 0abe53d) the partition gives
+In the release run rxfe_release_2 (commit 5950be5) the partition gives
 SIGNOFF PASS and the block SIGNOFF OPEN. The block's routing does not
 close: its global route overflows after the clock tree, its detailed
-router leaves 15,101 violations, and sign-off finds 3,811 DRC faults,
-247 LVS shorts and 79 antenna nets. Its timing, setup -1.311 ns, hold
--0.053 ns and recovery -1.001 ns, is read on that unfinished route and
+router leaves 10,951 violations, and sign-off finds 2,688 DRC faults,
+222 LVS shorts and 83 antenna nets. Its timing, setup -1.448 ns, hold
+-0.189 ns and recovery -0.652 ns, is read on that unfinished route and
 is an estimate, as are the rxfe figures of section 4.4. Its static drop,
-0.67% of the supply at peak, passes.
+0.67% of the supply at peak, and its supply EM pass.
 
-The block's Metal1 cell pin segments exceed the derated EM limit where
-the project's check takes them at minimum width, and 57 of its clk port
-registers lie more than 300 ps from the mean clock arrival at the slow
-corner.
+34 of the block's clk port registers lie more than 300 ps from the mean
+clock arrival of the combined design at the slow corner, the core reset
+synchronizer and part of the bus's first stage, late within the block's
+own tree.
 
 The hand-off set does not carry the sign-off extraction at maximum and
 minimum RC, and its timing models cover the functional clocks only.
