@@ -228,6 +228,7 @@ Record                     Decision
 ``rxfe_route_5.rst``       global route of six banks turned in the gap
 ``rxfe_release_2.rst``     release run with the partition clock buffers
 ``rxfe_power_2.rst``       power integrity table of the second release run
+``rxfe_mbist_2.rst``       memory BIST with the routed delays of release 2
 =========================  ==================================================
 
 3 Stage run times

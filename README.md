@@ -29,7 +29,7 @@ It gives:
 - `rxchan`: **SIGNOFF PASS** (27 checks, and the lock in a run of its
   own) in the modes func and shift at the slow, typical and fast corners.
 - `rxfe`: **SIGNOFF OPEN**. 23 checks pass, and the lock in a run of its own, among them bench, equivalence, crossings, macros, power and static IR; routing, antenna, drc, lvs, slack and electrical fail and stand open in signoff/pending.
-- the project's own checks: check-reset, check-scan, check-scan-top, check-mbist, check-clock-width, check-em, check-ir, check-handoff and power-table pass; check-flat-timing and check-skew fail and stand in signoff/pending. check-mbist-corners runs apart on the release layouts ([runs/rxfe_mbist_2.rst](runs/rxfe_mbist_2.rst)).
+- the project's own checks: check-reset, check-scan, check-scan-top, check-mbist, check-clock-width, check-em, check-ir, check-handoff and power-table pass; check-flat-timing and check-skew fail and stand in signoff/pending. check-mbist-corners, run apart on the release layouts, passes at the fast corner and fails at the slow one ([runs/rxfe_mbist_2.rst](runs/rxfe_mbist_2.rst)).
 
 **The design as a whole is not signed off.** The top's routing does not
 close, and the classes that follow from it stay open in
@@ -63,7 +63,7 @@ an estimate.
 | Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.7% (Metal1 rails); rxfe Metal1 rails 62.8%, cell pin segments 52.5% (each held to its cells' own current), Metal5 83.3%, TopVia1 97.1% | rxfe_release_2, `make check-em` at d6a6514 |
 | Clock nets above the leaves | twice minimum width | every such net on the double rule: rxchan 134, rxfe 887 | rxfe_release_2, `make check-clock-width` |
 | Port register skew | within 2% of the period or 300 ps of the mean | dl_clk and tck within; the partitions within -0.12 to +0.01 ns; 34 clk port registers of the top over at the slow corner and 22 at the typical one, worst 0.341 ns (open) | rxfe_release_2, `make check-skew` |
-| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays from SDF: the fast corner passes with no timing check violation; at the slow corner every bank passes and fails as it should, but the bench counts two core clock edges of bank 8 in the cycle where BIST releases it (open) | rxfe_release_1, rxfe_mbist_1 |
+| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays from SDF: the fast corner passes with no timing check violation; at the slow corner every bank passes and fails as it should, but the bench counts two core clock edges of bank 8 in the cycle where BIST releases it (open) | rxfe_release_2, rxfe_mbist_2 |
 | Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (956 or 957), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_2, `make check-scan-top` |
 | Power at the workload | - | 189.5 mW (the four partitions 161.6 mW, the banks 1.9 mW) | rxfe_release_2 |
 | Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_2 |
@@ -127,8 +127,8 @@ Closed:
   (SIGNOFF PASS in the release run), with its EM and its share of IR.
 - Function: the bench of both levels with its figures, coverage, mutants,
   the reset and scan shift checks on the final netlists, the memory BIST
-  on the final netlists at zero delay, and the equivalence of each level's
-  netlists to its RTL.
+  on the final netlists at zero delay and with the fast corner's routed
+  delays, and the equivalence of each level's netlists to its RTL.
 - Hand-off: `make all` collects each level's GDS, LEF abstract, Liberty at
   three corners, scan-inserted netlist, SPEF at three corners and a
   stand-alone SDC for every mode under `build/handoff/`, and `make
@@ -223,8 +223,9 @@ and `rxchan` was signed off again on the new RTL.
   delayed copies, selected by `A_BIST_EN`, which neither the model nor the
   Liberty checks against the clocks; the negative timing checks shift the
   two copies apart, though both pins hang on one buffer. No memory enable
-  is active then and every result is right (runs/rxfe_mbist_1.rst). The
-  fix would be an RTL change after freeze and was not made.
+  is active then and every result is right (runs/rxfe_mbist_1.rst,
+  runs/rxfe_mbist_2.rst). The fix would be an RTL change after freeze and
+  was not made.
 - The EM check holds a segment on cell pin shapes to the cells' own
   power in sign-off's power table, so a fault in that table would hide
   there. It does not model where the drop solver puts each cell's current.
