@@ -212,7 +212,7 @@ and `rxchan` was signed off again on the new RTL.
   the same word: the downlink FIFO loads its output three cycles before
   it offers it, and accepted writes are at least four cycles apart. Both
   stay listed as weaknesses of the bench.
-- `rxchan` holds +0.027 ns of hold at the fast corner in shift mode, from its `adc_sync` input against the 0.15 ns margin it keeps there, and +0.050 ns at its `cfg_data[14]` input.
+- `rxchan` holds +0.027 ns of hold at the fast corner in shift mode, from its `adc_sync` input against the 0.15 ns margin it keeps there, and +0.053 ns at its `cfg_data[14]` input.
 - The partition's sign-off equivalence rests for 312 of its 9,954 compare
   points on 20,000 random cycles, not on a proof.
 - The `tdo` register is a falling-edge flop and stays off the scan chains,
