@@ -266,7 +266,7 @@ layout under the build folder, or the file named in its variable.
 | `check-mbist` | March C- through JTAG on the top's netlist at zero delay: the BIST waits for the frame in progress, no bank fails, then every bank fails with INVERT | `MBIST_NETLIST` |
 | `check-mbist-corners` | the same with the routed delays of both levels from SDF, at the slow and the fast corner, with every timing check on | `MBIST_NETLIST`, `MBIST_SPEF` |
 | `check-clock-width` | every clock net above the leaf buffers of each routed level on the double-width rule | `CLOCK_DEF`, `TOP_CLOCK_DEF` |
-| `check-em` | every supply segment and via of each level at 1.25 times its sign-off current, against 80% of half the technology LEF's DC limit | `BLOCK_RUN`, `TOP_RUN`, `BLOCK_DEF`, `TOP_DEF` |
+| `check-em` | every supply segment and via of each level at 1.25 times its sign-off current, against 80% of half the technology LEF's DC limit; a segment on cell pin shapes carries at most its cells' own current from sign-off's power table | `BLOCK_RUN`, `TOP_RUN`, `BLOCK_DEF`, `TOP_DEF` |
 | `check-ir` | static drop of the partition and the top added per rail at 1.25 times peak power, against 2% of the supply | `BLOCK_RUN`, `TOP_RUN` |
 | `check-flat-timing` | setup and hold of the top read with each partition copy's netlist and parasitics, in every mode and corner (`FLAT_LEVEL=rxchan` times the partition alone) | `TOP_RUN`, `BLOCK_RUN` |
 | `check-skew` | clock latency of every register per level and combined, with the port registers within 2% of the period or 300 ps of the mean | `TOP_RUN`, `BLOCK_RUN` |
