@@ -933,7 +933,9 @@ that activity.
 Electromigration is checked for every supply segment and via at 1.25
 times the peak current. The limit is 80% of the technology LEF's DC
 limit derated to half for the ten-year rating, that is 40% of the LEF
-limit.
+limit. A segment on a cell's own pin shapes is taken at the cross-section
+that the net's shapes cover and carries at most the current of the cells
+whose shapes hold it, since those shapes lead only to their own devices.
 
 8.5 Clock nets
 --------------
