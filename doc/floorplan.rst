@@ -352,6 +352,8 @@ Bus in the partitions, band A 60.48 um, edge      1,231, 2,339, 1,136
 gaps 60 um
 Six banks turned in three facing pairs in the     1,000, 741, 1,135
 gap, one at its foot, the hub at its head
+The same with two banks at the foot and the       1,059, 988, 596
+centre slot of row 1 left to the hub
 ================================================  ==========================
 
 The turned banks were tried to global route only, on a branch with the
@@ -359,8 +361,11 @@ cut budget off (``runs/rxfe_route_5.rst``). Their vertical channels route
 well and the corridors and band A lose most of their overflow, but the
 hub's cells spill into the corridors, whose wires reach it only beside
 bank 7, and band C over the centre column stays as full, so 7% of the die
-still asks more than detailed routing can fill. The arrangement is not
-taken; a next one would open the hub's north side and widen band C.
+still asks more than detailed routing can fill. With the hub opened to
+band C the hub clears, but its overflow moves into the channels, which
+then carry the lanes of bank 7 and of the two foot banks, and band C at
+the east end of the centre column stays the fullest place. Neither
+arrangement is taken; a next one would relieve band C first.
 
 5 Bands
 =======

@@ -143,6 +143,12 @@ rxfe_route_5         49fb73e  global route,     -1.095     -11.158     +0.100   
                               seed 2
 rxfe_route_5         49fb73e  global route,     -0.657     -10.239     -0.097     1,135     -        612,414
                               seed 3
+rxfe_route_5         a2b6c5a  global route,     -0.272     -0.272      +0.093     1,059     -        612,815
+                              seed 1
+rxfe_route_5         a2b6c5a  global route,     +0.295     0.000       +0.093     988       -        600,330
+                              seed 2
+rxfe_route_5         a2b6c5a  global route,     +0.329     0.000       +0.100     596       -        606,291
+                              seed 3
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -175,7 +181,9 @@ hold figure is that of its ``adc_sync`` input against the margin. Run
 rxfe_release_2 is the whole ``make signoff`` run on a clean clone of
 5950be5, whose layout stages are those of rxfe_skew_1. The top's routing
 run 5 tries six banks turned in the gap between the pairs, on the branch
-``turned-banks`` with the cut budget off, and stops at global route.
+``turned-banks`` with the cut budget off, and stops at global route; its
+rows at a2b6c5a, on the branch ``turned-open-hub``, open the hub to
+band C with two banks at the foot of the gap.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the

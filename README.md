@@ -159,12 +159,15 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
   pairs in the gap between the pairs, tried to global route on the branch
   `turned-banks`, gave 741 to 1,135 but still leave 7% of the die asking
   more than detailed routing can fill, at the hub's openings beside
-  bank 7 and in band C ([runs/rxfe_route_5.rst](runs/rxfe_route_5.rst)).
+  bank 7 and in band C; with the hub opened to band C (branch
+  `turned-open-hub`) it gave 596 to 1,059, the overflow moving into the
+  collar channels ([runs/rxfe_route_5.rst](runs/rxfe_route_5.rst)).
   A 32-bit read return was reviewed and not made (rxfe Design Review,
   rows C1 to C3). The floorplan's cut budget finds 22 of 28 cuts over
   70% of their tracks, the centre band's mouths at 179% and 188%
-  (runs/rxfe_route_4.rst). The next arrangement to try opens the hub's
-  north side and widens band C.
+  (runs/rxfe_route_4.rst). Band C at the east end of the centre column is
+  the fullest place in every arrangement tried, so the next one would
+  relieve it first.
 - Following from the unfinished route: DRC (2,688 faults, spacing and width faults on Metal2 to Metal5 and one Via2 fault), LVS (222 shorts),
   antenna (83 nets), slack (setup -1.448 ns, hold -0.189 ns, recovery -0.652 ns), electrical (14 slew and 22 load faults at the slow corner) and flat timing (setup -1.451 ns, hold -0.189 ns).
   The worst hold path's capture clock runs 0.43 ns late through two
