@@ -354,6 +354,8 @@ Six banks turned in three facing pairs in the     1,000, 741, 1,135
 gap, one at its foot, the hub at its head
 The same with two banks at the foot and the       1,059, 988, 596
 centre slot of row 1 left to the hub
+The same with the drain's read OR fenced beside    189, 152, 104
+the drain
 ================================================  ==========================
 
 The turned banks were tried to global route only, on a branch with the
@@ -364,8 +366,13 @@ bank 7, and band C over the centre column stays as full, so 7% of the die
 still asks more than detailed routing can fill. With the hub opened to
 band C the hub clears, but its overflow moves into the channels, which
 then carry the lanes of bank 7 and of the two foot banks, and band C at
-the east end of the centre column stays the fullest place. Neither
-arrangement is taken; a next one would relieve band C first.
+the east end of the centre column stays the fullest place. That end was
+filled by the drain's read OR, whose 192 cells no group held. Fenced
+beside the drain, it leaves no gcell edge short of free tracks at three
+seeds; in the three columns the same fence loads the centre band's east
+mouth and raises the overflow. None of the turned arrangements is taken
+yet: they need the cut budget given their cuts and a drop and EM analysis
+of the turned banks' grid.
 
 5 Bands
 =======

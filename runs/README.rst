@@ -149,6 +149,18 @@ rxfe_route_5         a2b6c5a  global route,     +0.295     0.000       +0.093   
                               seed 2
 rxfe_route_5         a2b6c5a  global route,     +0.329     0.000       +0.100     596       -        606,291
                               seed 3
+rxfe_route_5         681b4c8  global route,     -0.209     -0.326      +0.066     189       -        619,385
+                              seed 1
+rxfe_route_5         681b4c8  global route,     +0.289     0.000       +0.100     152       -        603,957
+                              seed 2
+rxfe_route_5         681b4c8  global route,     -0.364     -0.639      +0.100     104       -        613,261
+                              seed 3
+rxfe_route_5         23ae81c  global route,     -0.884     -0.884      +0.077     1,730     -        598,587
+                              seed 1
+rxfe_route_5         23ae81c  global route,     +0.004     0.000       +0.038     2,365     -        603,734
+                              seed 2
+rxfe_route_5         23ae81c  global route,     +0.079     0.000       +0.037     1,523     -        598,641
+                              seed 3
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -183,7 +195,10 @@ rxfe_release_2 is the whole ``make signoff`` run on a clean clone of
 run 5 tries six banks turned in the gap between the pairs, on the branch
 ``turned-banks`` with the cut budget off, and stops at global route; its
 rows at a2b6c5a, on the branch ``turned-open-hub``, open the hub to
-band C with two banks at the foot of the gap.
+band C with two banks at the foot of the gap; those at 681b4c8, on the
+branch ``turned-band-c``, add a fence for the drain's read OR beside the
+drain, and those at 23ae81c, on the branch ``read-or-fence``, put the same
+fence into the three columns.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the

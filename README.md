@@ -160,14 +160,19 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
   `turned-banks`, gave 741 to 1,135 but still leave 7% of the die asking
   more than detailed routing can fill, at the hub's openings beside
   bank 7 and in band C; with the hub opened to band C (branch
-  `turned-open-hub`) it gave 596 to 1,059, the overflow moving into the
-  collar channels ([runs/rxfe_route_5.rst](runs/rxfe_route_5.rst)).
+  `turned-open-hub`) it gave 596 to 1,059. Band C's east end was full
+  because of the drain's read OR, 192 unfenced cells that the placer put
+  into band C: fenced beside the drain (branch `turned-band-c`) the
+  overflow falls to 104 to 189 tracks with no gcell edge short of free
+  tracks, while the same fence in the three columns raises it to 1,523 to
+  2,365 ([runs/rxfe_route_5.rst](runs/rxfe_route_5.rst)).
   A 32-bit read return was reviewed and not made (rxfe Design Review,
   rows C1 to C3). The floorplan's cut budget finds 22 of 28 cuts over
   70% of their tracks, the centre band's mouths at 179% and 188%
-  (runs/rxfe_route_4.rst). Band C at the east end of the centre column is
-  the fullest place in every arrangement tried, so the next one would
-  relieve it first.
+  (runs/rxfe_route_4.rst). The turned banks with the open hub and the
+  fenced read OR are the arrangement to build next; they need the cut
+  budget given their cuts and a drop and EM analysis of the turned banks'
+  grid before they can replace the three columns.
 - Following from the unfinished route: DRC (2,688 faults, spacing and width faults on Metal2 to Metal5 and one Via2 fault), LVS (222 shorts),
   antenna (83 nets), slack (setup -1.448 ns, hold -0.189 ns, recovery -0.652 ns), electrical (14 slew and 22 load faults at the slow corner) and flat timing (setup -1.451 ns, hold -0.189 ns).
   The worst hold path's capture clock runs 0.43 ns late through two
