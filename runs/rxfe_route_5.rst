@@ -484,3 +484,29 @@ In the three columns the centre band's mouths are the limit, and the
 fence puts the OR's wires through the east mouth, so the overflow rises.
 The fence is kept only for the open hub, whose head of the gap meets
 band A and both corridors over its full height.
+
+10 Detailed route of the fenced read OR
+=======================================
+
+The layout of seed 3 of section 8 (branch ``turned-band-c``, commit
+681b4c8) was taken on through the flow's detailed route (``make
+rxfe.route THREADS=8``), six calls of three passes as in the main line.
+The following table gives each call against the release layout of the
+three columns.
+
+=====  ================  ===============
+Call   Fenced read OR    Three columns,
+       (violations)      rxfe_release_2
+=====  ================  ===============
+1      3,083             -
+6      187               10,951
+=====  ================  ===============
+
+The calls in between left 656, 338, 257 and 230. Of the 187, 72 are the
+router's TopMetal1 shorts between the top's straps and the partitions'
+supply pins of the same net, which the three columns' route reports too
+(72 of its 10,951), 113 are Metal5 shorts and 2 Metal5 spacing faults,
+along band A near y = 1,080 um and in band C over the west column near
+y = 1,380 um. Setup after the route is -0.476 ns (TNS -2.1 ns) and hold
++0.075 ns, on the flow's extraction of a route that still has shorts.
+The router reports 151 antenna violations.

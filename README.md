@@ -164,8 +164,11 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
   because of the drain's read OR, 192 unfenced cells that the placer put
   into band C: fenced beside the drain (branch `turned-band-c`) the
   overflow falls to 104 to 189 tracks with no gcell edge short of free
-  tracks, while the same fence in the three columns raises it to 1,523 to
-  2,365 ([runs/rxfe_route_5.rst](runs/rxfe_route_5.rst)).
+  tracks, and its detailed route ends its six calls with 187 violations
+  (115 on Metal5 and the 72 TopMetal1 shorts at the partitions' pins that
+  the three columns' route reports too), against 10,951. The same fence
+  in the three columns raises their overflow to 1,523 to 2,365
+  ([runs/rxfe_route_5.rst](runs/rxfe_route_5.rst)).
   A 32-bit read return was reviewed and not made (rxfe Design Review,
   rows C1 to C3). The floorplan's cut budget finds 22 of 28 cuts over
   70% of their tracks, the centre band's mouths at 179% and 188%
