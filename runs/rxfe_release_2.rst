@@ -115,7 +115,12 @@ spacing faults of the same route (M2.b 777, M4.b 794, M5.b 530, M3.b 487
 and 100 more). The worst antenna ratio is 1,093.8 on Metal3 into
 ``load_slew798`` (net795). The electrical faults at the slow corner are
 14 slew faults, the worst 2.701 ns at ``u_chan0/cfg_data[9]``, and 22 load
-faults, the worst 408.3 fF at ``_11408_/Y``.
+faults, the worst 408.3 fF at ``_11408_/Y``. The electrical check also
+fails its ``port_buffers`` item, as it did in rxfe_release_1: 180 ports,
+the 52 ADC inputs and the 128 bus outputs, meet a partition pin with no
+buffer between, since these nets are kept without port buffers (rxfe
+Design Review, row B6). The pending row of rxfe_release_1 did not name
+this item; it does now.
 
 3 Own checks
 ============

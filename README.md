@@ -177,10 +177,17 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
   budget given their cuts and a drop and EM analysis of the turned banks'
   grid before they can replace the three columns.
 - Following from the unfinished route: DRC (2,688 faults, spacing and width faults on Metal2 to Metal5 and one Via2 fault), LVS (222 shorts),
-  antenna (83 nets), slack (setup -1.448 ns, hold -0.189 ns, recovery -0.652 ns), electrical (14 slew and 22 load faults at the slow corner) and flat timing (setup -1.451 ns, hold -0.189 ns).
+  antenna (83 nets), slack (setup -1.448 ns, hold -0.189 ns, recovery -0.652 ns), electrical (14 slew and 22 load faults at the slow corner, besides the port buffers below) and flat timing (setup -1.451 ns, hold -0.189 ns).
   The worst hold path's capture clock runs 0.43 ns late through two
   detoured buffers; the global router took the non-default rule off 266
   clock nets to ease congestion.
+- Port buffers of the top: sign-off's electrical check fails on 180 ports,
+  the 52 ADC inputs and the 128 bus outputs, that meet a partition pin with
+  no buffer between. No row lies under the partitions, and the buffers
+  stood in the street feet up to 700 um from their pins, so these nets
+  are kept without one (rxfe Design Review, row B6). This item does not
+  follow from the route; a row under the partitions for the port buffers
+  would mend it and has not been tried.
 - Port register skew of the top. Each partition's clk pin now gets two
   buffers after the clock tree, so that its registers meet the mean of the
   top's registers, which took the partitions' port registers from 0.04 to
