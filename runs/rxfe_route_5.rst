@@ -510,3 +510,36 @@ along band A near y = 1,080 um and in band C over the west column near
 y = 1,380 um. Setup after the route is -0.476 ns (TNS -2.1 ns) and hold
 +0.075 ns, on the flow's extraction of a route that still has shorts.
 The router reports 151 antenna violations.
+
+11 Sign-off of the trial layout
+===============================
+
+``signoff run signoff/rxfe.toml`` was run on the routed layout of
+section 10 in the branch's folder, with its own output folder, without a
+sign-off run of the partition beside it. The checks that had ended when
+this record was written give the following.
+
+=================  ==========================================================
+Check              Result
+=================  ==========================================================
+grid, macros,      pass, with the turned banks joined to the TopMetal1 straps
+placement          by stacked vias
+routing            open: 129 Metal5 shorts, against 12,500 re-checked
+                   violations of rxfe_release_2
+lvs                open: 10 shorts, against 222; the partition's inside is
+                   not vouched for, since no sign-off run of it stood beside
+                   this one
+antenna            open: 148 nets
+slack              open: setup -0.928 ns (60 endpoints, a partition's
+                   res_first into result queue 3's entry clock gates) and
+                   hold -0.025 ns (5 endpoints), against -1.448 and
+                   -0.189 ns; no recovery miss
+electrical         open: 2 slew and 18 load faults at the slow corner and
+                   the port buffer item of the main line
+power, ir          pass, but without the partitions' power, which the
+                   partition's sign-off run provides, so these figures and
+                   the EM check on them say nothing about the turned banks'
+                   grid
+=================  ==========================================================
+
+DRC had not ended when this record was written.
