@@ -516,8 +516,7 @@ The router reports 151 antenna violations.
 
 ``signoff run signoff/rxfe.toml`` was run on the routed layout of
 section 10 in the branch's folder, with its own output folder, without a
-sign-off run of the partition beside it. The checks that had ended when
-this record was written give the following.
+sign-off run of the partition beside it. Its checks give the following.
 
 =================  ==========================================================
 Check              Result
@@ -542,4 +541,10 @@ power, ir          pass, but without the partitions' power, which the
                    grid
 =================  ==========================================================
 
-DRC had not ended when this record was written.
+The kit's DRC deck, which ended last after 97 minutes, finds 2 faults,
+both M5.b at x = 3,049 um on the east edge (y = 1,247.07 and 1,534.36 um),
+against 2,688 for rxfe_release_2. The run ends SIGNOFF FAIL on two items
+of the trial's set-up alone: ``levels``, since no run of the partition
+judged its GDS beside this one, and ``record``, since its power lacks the
+partitions' 161.6 mW and its setup figure moved by more than the
+recorded tolerance.

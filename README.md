@@ -167,8 +167,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
   tracks, and its detailed route ends its six calls with 187 violations
   (115 on Metal5 and the 72 TopMetal1 shorts at the partitions' pins that
   the three columns' route reports too), against 10,951; sign-off of that
-  trial layout finds 129 Metal5 shorts, 10 LVS shorts, setup -0.928 ns and
-  hold -0.025 ns. The same fence
+  trial layout finds 129 Metal5 shorts, 2 DRC faults, 10 LVS shorts,
+  setup -0.928 ns and hold -0.025 ns. The same fence
   in the three columns raises their overflow to 1,523 to 2,365
   ([runs/rxfe_route_5.rst](runs/rxfe_route_5.rst)).
   A 32-bit read return was reviewed and not made (rxfe Design Review,
