@@ -30,8 +30,9 @@ check_supplies 0
 
 # The cut budget counts the netlist's wires between placement groups at
 # every cut of the arrangement, and stops the floorplan where one exceeds
-# its share of the tracks.
-if {[file exists flow/$level/cut_budget.py]} {
+# its share of the tracks. A level may turn it off with CUT_BUDGET = 0.
+set cut_budget [expr {![info exists ::env(CUT_BUDGET)] || $::env(CUT_BUDGET)}]
+if {$cut_budget && [file exists flow/$level/cut_budget.py]} {
     file mkdir $reports
     write_def $build/2_floorplan_budget.def
     set open_cuts [expr {[info exists ::env(CUT_BUDGET_OPEN)] ? $::env(CUT_BUDGET_OPEN) : ""}]
