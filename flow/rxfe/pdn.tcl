@@ -179,14 +179,25 @@ add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
 # Banks
 # -----------------------------------------------------------------------------
 
-# Metal5 straps cross every Metal4 supply pin of a bank. Three pairs a bank
-# put a VDD strap over both the VDD! and the VDDARRAY! stretch in either
-# orientation and leave most Metal5 tracks over the banks to signals.
-define_pdn_grid -name bank_grid -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -voltage_domains CORE
+# Metal5 straps cross every Metal4 supply pin of an upright bank. Three
+# pairs a bank put a VDD strap over both the VDD! and the VDDARRAY! stretch
+# in either orientation and leave most Metal5 tracks over the banks to
+# signals.
+define_pdn_grid -name bank_grid -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -orient {R0 MX MY R180} \
+    -voltage_domains CORE
 
 add_pdn_stripe -grid bank_grid -layer Metal5 -width 3.0 -pitch 39.2 -offset 6.0
 add_pdn_connect -grid bank_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid bank_grid -layers {Metal5 TopMetal1}
+
+# A turned bank's Metal4 supply pins run east-west, along the Metal5
+# straps, so the top's TopMetal1 straps over it take stacked vias down to
+# every pin they cross. The long VDD! pins in the middle of the bank and
+# the VDDARRAY! stretch are each wider than the strap pitch, so every
+# supply is reached.
+define_pdn_grid -name turned_bank_grid -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -orient {R90 R270} \
+    -voltage_domains CORE
+add_pdn_connect -grid turned_bank_grid -layers {Metal4 TopMetal1}
 
 # -----------------------------------------------------------------------------
 # Partitions
