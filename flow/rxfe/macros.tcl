@@ -1,5 +1,5 @@
 # =============================================================================
-# macros.tcl : partitions in two pairs, banks in three columns
+# macros.tcl : partitions in two pairs, six banks turned between
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -78,58 +78,16 @@ dict for {index inst} $partitions {
 set partition_top [expr {$row_y + $partition_height}]
 
 # -----------------------------------------------------------------------------
-# Streets and centre column
+# Gap between the pairs
 # -----------------------------------------------------------------------------
 
-# The centre column stands midway between the pairs. Every vertical wire
-# into its lower banks passes one of the two streets, and the router spreads
-# them over both, so neither street is made wider than the other.
-set west_street_x [expr {$core_west + $pair_width}]
-set east_pair_x   [dict get $partition_x 2]
-set center_x      [snap_down [expr {($west_street_x + $east_pair_x - $bank_width) / 2.0}] $site_width $core_west]
-set east_street_x [expr {$center_x + $bank_width}]
-set west_street   [expr {$center_x - $west_street_x}]
-set east_street   [expr {$east_pair_x - $east_street_x}]
-if {min($west_street, $east_street) < $::env(STREET_MIN)} {
-    error [format "streets of %.2f and %.2f um are below their track budget of %s um" \
-        $west_street $east_street $::env(STREET_MIN)]
-}
+set gap_west [expr {$core_west + $pair_width}]
+set gap_east [dict get $partition_x 2]
 
-# -----------------------------------------------------------------------------
-# Bank columns
-# -----------------------------------------------------------------------------
-
-# Each slot is a column and a level counted from the south. Banks 2j and
-# 2j+1 face each other across one band, except 12 and 13 in band A over the
-# two pairs, so an MBIST pair mostly has its collars side by side.
-set bank_slots {
-     0 {center 0}  1 {center 1}  2 {center 2}  3 {center 3}
-     4 {center 4}  5 {center 5}  6 {center 6}  7 {center 7}
-     8 {center 8}  9 {center 9}
-    10 {west 1}   11 {west 2}   12 {west 0}
-    13 {east 0}   14 {east 1}   15 {east 2}
-}
-
-# North columns: row 1 faces band A over the partitions, rows 2 and 3 face
-# band C between them, and row 3 closes the column at the north edge.
-set row3_y [snap_down [expr {$core_north - $bank_height}] $row_height $core_south]
-set band_c_bottom [snap_down [expr {$row3_y - $::env(BAND_C)}] $row_height $core_south]
-set row2_y [expr {$band_c_bottom - $bank_height}]
-set row1_y [snap_down [expr {$row2_y - $bank_height - $::env(BANK_GAP)}] $row_height $core_south]
-set north_levels [list [list $row1_y R0] [list $row2_y MX] [list $row3_y R0]]
-
-# Centre column: its top three banks stand as in the north columns, so
-# bands A and C run across the die. Below them, three facing pairs and a
-# fourth bank turned to face band A are stacked up from the south edge
-# with bands just wide enough for their collars. What is left of the
-# height widens band A in the centre, where the queue heads, arbiters and
-# crossbar sit between the two pairs. Wide bands lower down would draw
-# that logic below the partition tops, and all its wires through the
-# streets.
-#
-# A lower band holds two collars at the top's utilization, inside the
-# halos of the banks on either side. The collar area is the mean of the
-# 16 collars, with every flop counted as its scan twin.
+# A band of two facing collars holds both at the top's utilization, inside
+# the halos of the banks on either side, and a band of one collar holds one.
+# The collar area is the mean of the 16 collars, with every flop counted as
+# its scan twin.
 set collar_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -140,41 +98,84 @@ foreach inst [$block getInsts] {
     set collar_area [expr {$collar_area + [ord::dbu_to_microns [$master getWidth]] *
                                           [ord::dbu_to_microns [$master getHeight]] / 16.0}]
 }
-set lower_band [snap_up [expr {2.0 * $collar_area / $::env(TOP_UTILIZATION) / $bank_width + 2 * $::env(BANK_HALO)}] \
-    $row_height 0.0]
-puts [format "macros: a collar holds %.0f um2 of cells, so a lower band of two collars is %.2f um" \
-    $collar_area $lower_band]
-set center_levels {}
-set y $core_south
+set collar_depth [expr {$collar_area / $::env(TOP_UTILIZATION) / $bank_width}]
+set two_collars  [expr {2.0 * $collar_depth + 2 * $::env(BANK_HALO)}]
+set one_collar   [expr {$collar_depth + 2 * $::env(BANK_HALO)}]
+puts [format "macros: a collar holds %.0f um2 of cells, %.2f um of a bank edge at %.0f%%" \
+    $collar_area $collar_depth [expr {100.0 * $::env(TOP_UTILIZATION)}]]
+
+# -----------------------------------------------------------------------------
+# Foot of the gap
+# -----------------------------------------------------------------------------
+
+# One bank stands on the core's south edge midway between the pairs, with
+# its pins facing up into the foot band, which every channel opens onto.
+# The foot streets beside it lead clk and rst_n in from the south edge.
+set center_x      [snap_down [expr {($gap_west + $gap_east - $bank_width) / 2.0}] $site_width $core_west]
+set west_street   [expr {$center_x - $gap_west}]
+set east_street   [expr {$gap_east - $center_x - $bank_width}]
+if {min($west_street, $east_street) < $::env(STREET_MIN)} {
+    error [format "foot streets of %.2f and %.2f um are below their track budget of %s um" \
+        $west_street $east_street $::env(STREET_MIN)]
+}
+set foot_top    [expr {$core_south + $bank_height}]
+set turned_y    [snap_up [expr {$foot_top + $one_collar}] $row_height $core_south]
+set turned_top  [expr {$turned_y + $bank_width}]
+
+# -----------------------------------------------------------------------------
+# Turned pairs
+# -----------------------------------------------------------------------------
+
+# Six banks stand turned in the gap, in three pairs whose pins face each
+# other across a channel. The banks keep BANK_GAP from the partitions and
+# from each other back to back, and the channels take the rest of the gap.
+# In each pair the west bank is turned R90 (pins east) and the east bank
+# R270 (pins west). The channels run up to the head of the gap, where the
+# queue heads, arbiters, crossbar and drain sit under band A.
+set bank_channel [expr {($gap_east - $gap_west - 6 * $bank_height - 4 * $::env(BANK_GAP)) / 3.0}]
+if {$bank_channel < $two_collars} {
+    error [format "channels of %.2f um cannot hold two collars in %.2f um" $bank_channel $two_collars]
+}
+set turned_slots {}
+set x [expr {$gap_west + $::env(BANK_GAP)}]
 for {set pair 0} {$pair < 3} {incr pair} {
-    lappend center_levels [list $y MX]
-    set y [expr {$y + 2 * $bank_height + $lower_band}]
-    lappend center_levels [list [expr {$y - $bank_height}] R0]
-    set y [expr {$y + $::env(BANK_GAP)}]
+    lappend turned_slots [list $x R90] [list [expr {$x + $bank_height + $bank_channel}] R270]
+    set x [expr {$x + 2 * $bank_height + $bank_channel + $::env(BANK_GAP)}]
 }
-lappend center_levels [list $y MX] {*}$north_levels
-set center_band_bottom [expr {$y + $bank_height}]
-set center_band [expr {$row1_y - $center_band_bottom}]
-if {$center_band < $::env(CENTER_BAND_MIN)} {
-    error [format "the centre band is %.2f um, below its minimum of %s um" $center_band $::env(CENTER_BAND_MIN)]
-}
+
+# -----------------------------------------------------------------------------
+# Bank rows over the pairs
+# -----------------------------------------------------------------------------
+
+# Row 1 faces band A over the partitions, rows 2 and 3 face band C between
+# them, and row 3 closes the columns at the north edge.
+set row3_y [snap_down [expr {$core_north - $bank_height}] $row_height $core_south]
+set band_c_bottom [snap_down [expr {$row3_y - $::env(BAND_C)}] $row_height $core_south]
+set row2_y [expr {$band_c_bottom - $bank_height}]
+set row1_y [snap_down [expr {$row2_y - $bank_height - $::env(BANK_GAP)}] $row_height $core_south]
+set north_levels [list [list $row1_y R0] [list $row2_y MX] [list $row3_y R0]]
 
 set band_a [expr {$row1_y - $partition_top}]
 if {$band_a < $::env(BAND_A_MIN)} {
     error [format "band A is %.2f um, below its minimum of %s um" $band_a $::env(BAND_A_MIN)]
 }
+set head [expr {$row1_y - $turned_top}]
+if {$head < $::env(CENTER_BAND_MIN)} {
+    error [format "the head of the gap is %.2f um, below its minimum of %s um" $head $::env(CENTER_BAND_MIN)]
+}
 
 # The partition outline comes from the partition's own flow. Report the
-# outline of the same area that would leave band A and the streets equal
+# outline of the same area that would leave band A and the channels equal
 # margins over their minimums, as the aspect to give that flow.
 set partition_area [expr {$partition_width * $partition_height}]
 set narrow [expr {0.5 * $partition_width}]
 set wide   [expr {1.5 * $partition_width}]
 for {set step 0} {$step < 60} {incr step} {
     set width  [expr {($narrow + $wide) / 2.0}]
-    set street [expr {($core_east - $core_west - 4 * $width - 2 * $channel - $bank_width) / 2.0}]
+    set gap    [expr {$core_east - $core_west - 4 * $width - 2 * $channel}]
+    set spare  [expr {($gap - 6 * $bank_height - 4 * $::env(BANK_GAP)) / 3.0 - $two_collars}]
     set band   [expr {$row1_y - $row_y - $partition_area / $width}]
-    if {$street - $::env(STREET_MIN) > $band - $::env(BAND_A_MIN)} {
+    if {$spare > $band - $::env(BAND_A_MIN)} {
         set narrow $width
     } else {
         set wide $width
@@ -183,31 +184,53 @@ for {set step 0} {$step < 60} {incr step} {
 puts [format "macros: a partition outline of %.2f x %.2f um would leave %.2f um over both minimums" \
     $width [expr {$partition_area / $width}] [expr {$band - $::env(BAND_A_MIN)}]]
 
-# The north columns stand near the die's edges. The free corridors over the
-# pairs then lie beside the centre column, where the logic that they hold
-# works with the centre band, and global routing overflowed a fifth less
-# than with the corridors at the edges. A narrow gap between a column and
-# the die edge lets wires that cross the column on Metal5 over its banks
-# come down to the bands at its outer end.
+# -----------------------------------------------------------------------------
+# Bank slots
+# -----------------------------------------------------------------------------
+
+# Bank 0 stands at the foot and banks 1 to 6 in the channels in the order
+# of the read chain, which runs from bank 0 to bank 7. The chain's hops from
+# bank 2 to 3 and from 4 to 5 pass round a turned bank. Banks 7 to 9 fill
+# the column over the head of the gap. The north columns stand 60 um
+# inside the die's edges, with the corridors over the pairs between them
+# and the centre column.
 set inset [snap_down $::env(NORTH_INSET) $site_width 0.0]
 set column_x [dict create \
     west   [expr {$core_west + $inset}] \
     center $center_x \
     east   [expr {$core_east - $bank_width - $inset}]]
 
-dict for {index slot} $bank_slots {
-    lassign $slot column row_index
-    if {$column eq "center"} {
-        lassign [lindex $center_levels $row_index] y orient
-    } else {
-        lassign [lindex $north_levels $row_index] y orient
-    }
-    place_fixed [dict get $banks $index] [dict get $column_x $column] $y $orient
+set bank_slots {
+     0 {foot 0}    1 {turned 0}  2 {turned 1}  3 {turned 2}
+     4 {turned 3}  5 {turned 4}  6 {turned 5}  7 {center 0}
+     8 {center 1}  9 {center 2}
+    10 {west 1}   11 {west 2}   12 {west 0}
+    13 {east 0}   14 {east 1}   15 {east 2}
 }
 
-puts [format "macros: partitions %.2f x %.2f um, streets %.2f and %.2f um, band A %.2f um (%.2f um in the centre), band C %.2f um, lower centre bands %.2f um" \
-    $partition_width $partition_height $west_street $east_street \
-    $band_a $center_band [expr {$row3_y - $band_c_bottom}] $lower_band]
+dict for {index slot} $bank_slots {
+    lassign $slot column position
+    switch $column {
+        foot {
+            set x $center_x
+            set y $core_south
+            set orient MX
+        }
+        turned {
+            lassign [lindex $turned_slots $position] x orient
+            set y $turned_y
+        }
+        default {
+            set x [dict get $column_x $column]
+            lassign [lindex $north_levels $position] y orient
+        }
+    }
+    place_fixed [dict get $banks $index] $x $y $orient
+}
+
+puts [format "macros: partitions %.2f x %.2f um, foot streets %.2f and %.2f um, foot band %.2f um, channels %.2f um, head of the gap %.2f um, band A %.2f um, band C %.2f um" \
+    $partition_width $partition_height $west_street $east_street [expr {$turned_y - $foot_top}] \
+    $bank_channel $head $band_a [expr {$row3_y - $band_c_bottom}]]
 
 # -----------------------------------------------------------------------------
 # Halos
@@ -226,15 +249,14 @@ dict for {index bank} $banks {
 }
 
 # -----------------------------------------------------------------------------
-# Street blockages
+# Foot street blockages
 # -----------------------------------------------------------------------------
 
-# The streets carry every wire into the lower centre column, which has no
-# other way past the partitions and banks. Logic placed there took the tracks
-# that these wires need, so global placement keeps the streets free up to the
-# top of bank 6. The blockages are soft, because the buffers of the reset,
-# scan enable and lane trees into the fenced lower bands and the repeaters of
-# the bus can stand nowhere else.
+# The foot streets carry the wires into the foot band and the lower ends of
+# the channels, which have no other way past the partitions and banks, so
+# global placement keeps them free up to the turned banks. The blockages are
+# soft, because the buffers of the reset, scan enable and lane trees into
+# the fenced bands and the clock root at the pins can stand nowhere else.
 proc block_placement {west south east north} {
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
         [ord::microns_to_dbu $west] [ord::microns_to_dbu $south] \
@@ -242,5 +264,5 @@ proc block_placement {west south east north} {
     $blockage setSoft
 }
 
-block_placement $west_street_x $core_south $center_x $center_band_bottom
-block_placement $east_street_x $core_south $east_pair_x $center_band_bottom
+block_placement $gap_west $core_south $center_x $turned_y
+block_placement [expr {$center_x + $bank_width}] $core_south $gap_east $turned_y

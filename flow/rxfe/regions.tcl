@@ -1,5 +1,5 @@
 # =============================================================================
-# regions.tcl : synthesis buffers removed, lower bands fenced for collars
+# regions.tcl : synthesis buffers removed, channels fenced for collars
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -36,13 +36,14 @@ if {[llength $synthesis_buffers] == 0} {
 remove_buffers {*}$synthesis_buffers
 
 # -----------------------------------------------------------------------------
-# Lower centre bands
+# Channels and foot band
 # -----------------------------------------------------------------------------
 
-# The lower centre bands are reached only through the streets. Result queue,
-# bus and crossbar cells that the placer put there sent their wires up the
-# streets, so each band takes only the collars of its two banks. The fences
-# hold during placement only (flow/common/place.tcl).
+# The channels between the turned banks and the foot band are reached only
+# from the head and the foot of the gap. Result queue, bus and crossbar
+# cells that the placer put into such bands sent their wires along them, so
+# each takes only the collars of the banks that face it. The fences hold
+# during placement only (flow/common/place.tcl).
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -51,25 +52,69 @@ foreach inst [$block getInsts] {
     }
 }
 
-set members 0
-foreach {lower upper} {0 1 2 3 4 5} {
-    set south [[dict get $banks $lower] getBBox]
-    set north [[dict get $banks $upper] getBBox]
-    set region [odb::dbRegion_create $block lower_band_$lower]
+proc fence_collars {name box members} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [$south xMin] [$south yMax] [$south xMax] [$north yMin]
-    set group [odb::dbGroup_create $region lower_band_$lower]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
-        set name [string map {\\ {}} [$inst getName]]
-        if {[string match "gen_bank\\\[$lower\\\].u_collar/*" $name] ||
-            [string match "gen_bank\\\[$upper\\\].u_collar/*" $name]} {
-            $group addInst $inst
-            incr members
+        set cell [string map {\\ {}} [$inst getName]]
+        foreach bank $members {
+            if {[string match "gen_bank\\\[$bank\\\].u_collar/*" $cell]} {
+                $group addInst $inst
+                incr count
+            }
         }
     }
+    if {$count == 0} {
+        error "no collar cells of banks $members for $name"
+    }
+    return $count
 }
-puts "regions: $members collar cells fenced into the lower centre bands"
+
+# Each bank turned R90 faces the nearest bank turned R270 to its east.
+set members 0
+set turned_bottom ""
+dict for {west_index west_bank} $banks {
+    if {[$west_bank getOrient] ne "R90"} continue
+    set west_box [$west_bank getBBox]
+    set turned_bottom [$west_box yMin]
+    set east_index ""
+    dict for {index bank} $banks {
+        if {[$bank getOrient] ne "R270" || [[$bank getBBox] xMin] < [$west_box xMax]} continue
+        if {$east_index eq "" || [[$bank getBBox] xMin] < [[[dict get $banks $east_index] getBBox] xMin]} {
+            set east_index $index
+        }
+    }
+    if {$east_index eq ""} {
+        error "bank $west_index faces no turned bank"
+    }
+    set east_box [[dict get $banks $east_index] getBBox]
+    incr members [fence_collars channel_$west_index \
+        [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]] [list $west_index $east_index]]
+}
+if {$turned_bottom eq ""} {
+    error "no bank turned R90"
+}
+
+# The foot band lies between the bank at the foot, whose pins face up, and
+# the turned banks.
+set foot_index ""
+dict for {index bank} $banks {
+    if {[$bank getOrient] eq "MX" && [[$bank getBBox] yMax] < $turned_bottom} {
+        set foot_index $index
+    }
+}
+if {$foot_index eq ""} {
+    error "no bank at the foot of the gap"
+}
+set foot_box [[dict get $banks $foot_index] getBBox]
+incr members [fence_collars foot_band \
+    [list [$foot_box xMin] [$foot_box yMax] [$foot_box xMax] $turned_bottom] [list $foot_index]]
+puts "regions: $members collar cells fenced into the channels and the foot band"
 
 # -----------------------------------------------------------------------------
 # Lane selects of the north banks
