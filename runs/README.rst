@@ -131,6 +131,14 @@ rxfe_release_1       0abe53d  detailed route,   -0.854     -28.509     +0.049   
                               passes
 rxchan_signoff_9     0abe53d  sign-off          +0.438     0.000       +0.050     -         0        364,747
 rxfe_release_1       0abe53d  sign-off          -1.311     -           -0.053     -         3,811    608,283
+rxfe_route_5         49fb73e  clock tree,       +0.099     0.000       +0.100     -         -        589,438
+                              seed 1
+rxfe_route_5         49fb73e  global route,     -0.858     -4.866      +0.074     1,215     -        615,831
+                              seed 1
+rxfe_route_5         49fb73e  global route,     -1.095     -11.158     +0.100     966       -        611,756
+                              seed 2
+rxfe_route_5         49fb73e  global route,     -0.657     -10.239     -0.097     1,247     -        612,414
+                              seed 3
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -157,6 +165,8 @@ carry the top's 10 um TopMetal1 straps and the drop analysis is fed at the
 tap stubs. Runs rxchan_signoff_8 and 9 and rxfe_signoff_6 and
 rxfe_release_1 are whole ``make signoff`` runs on clean clones; the
 partition's setup figure is its bus output port's.
+The top's routing run 5 tries six banks turned in the gap between the
+pairs, with the cut budget off, and stops at global route.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the
@@ -204,6 +214,7 @@ Record                     Decision
 ``rxfe_release_1.rst``     release run, partition straps, grid vias, sources
 ``rxfe_power_1.rst``       power integrity table of the release run
 ``rxfe_mbist_1.rst``       memory BIST with routed delays at both corners
+``rxfe_route_5.rst``       global route of six banks turned in the gap
 =========================  ==================================================
 
 3 Stage run times
