@@ -26,12 +26,12 @@ set partitions [lsort -real -index 0 [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rxchan"} continue
     list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]
 }]]
-set center [lmap inst [$block getInsts] {
+# The foot streets lie beside the lowest bank of the gap.
+set center [lindex [lsort -real -index 2 [lmap inst [$block getInsts] {
     set box [$inst getBBox]
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rxchan"} continue
-    if {[ord::dbu_to_microns [$box yMin]] > 10.0} continue
-    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
-}]
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]
+}]] 0]
 # The partitions of a pair may abut, and then leave no channel.
 set channels {}
 foreach {west east} {0 1 2 3} {
@@ -167,8 +167,8 @@ proc fill_gap {west east west_partition east_partition die_width} {
 foreach channel $channels {
     fill_gap {*}$channel 1 1 $die_width
 }
-fill_gap [lindex $partitions 1 1] [lindex $center 0 0] 1 0 $die_width
-fill_gap [lindex $center 0 1] [lindex $partitions 2 0] 0 1 $die_width
+fill_gap [lindex $partitions 1 1] [lindex $center 0] 1 0 $die_width
+fill_gap [lindex $center 1] [lindex $partitions 2 0] 0 1 $die_width
 
 # Each rail joins a strap through a via stack two cuts wide. A stack as wide
 # as the strap would close a strap's width of vertical tracks at every row.
