@@ -108,9 +108,10 @@ puts [format "macros: a collar holds %.0f um2 of cells, %.2f um of a bank edge a
 # Foot of the gap
 # -----------------------------------------------------------------------------
 
-# One bank stands on the core's south edge midway between the pairs, with
-# its pins facing up into the foot band, which every channel opens onto.
-# The foot streets beside it lead clk and rst_n in from the south edge.
+# Two banks stand back to back midway between the pairs. The lower one
+# faces down into the edge band on the core's south edge, and the upper one
+# faces up into the foot band, which every channel opens onto. The foot
+# streets beside them lead clk and rst_n in from the south edge.
 set center_x      [snap_down [expr {($gap_west + $gap_east - $bank_width) / 2.0}] $site_width $core_west]
 set west_street   [expr {$center_x - $gap_west}]
 set east_street   [expr {$gap_east - $center_x - $bank_width}]
@@ -118,9 +119,12 @@ if {min($west_street, $east_street) < $::env(STREET_MIN)} {
     error [format "foot streets of %.2f and %.2f um are below their track budget of %s um" \
         $west_street $east_street $::env(STREET_MIN)]
 }
-set foot_top    [expr {$core_south + $bank_height}]
-set turned_y    [snap_up [expr {$foot_top + $one_collar}] $row_height $core_south]
-set turned_top  [expr {$turned_y + $bank_width}]
+set edge_y     [snap_up [expr {$core_south + $one_collar}] $row_height $core_south]
+set foot_y     [expr {$edge_y + $bank_height + $::env(BANK_GAP)}]
+set foot_top   [expr {$foot_y + $bank_height}]
+set turned_y   [snap_up [expr {$foot_top + $one_collar}] $row_height $core_south]
+set turned_top [expr {$turned_y + $bank_width}]
+set foot_levels [list [list $edge_y R0] [list $foot_y MX]]
 
 # -----------------------------------------------------------------------------
 # Turned pairs
@@ -131,7 +135,9 @@ set turned_top  [expr {$turned_y + $bank_width}]
 # from each other back to back, and the channels take the rest of the gap.
 # In each pair the west bank is turned R90 (pins east) and the east bank
 # R270 (pins west). The channels run up to the head of the gap, where the
-# queue heads, arbiters, crossbar and drain sit under band A.
+# queue heads, arbiters, crossbar and drain sit. Row 1 leaves its centre
+# slot empty, so the head reaches up to row 2 and meets band A and the
+# corridors along both of its sides.
 set bank_channel [expr {($gap_east - $gap_west - 6 * $bank_height - 4 * $::env(BANK_GAP)) / 3.0}]
 if {$bank_channel < $two_collars} {
     error [format "channels of %.2f um cannot hold two collars in %.2f um" $bank_channel $two_collars]
@@ -159,7 +165,7 @@ set band_a [expr {$row1_y - $partition_top}]
 if {$band_a < $::env(BAND_A_MIN)} {
     error [format "band A is %.2f um, below its minimum of %s um" $band_a $::env(BAND_A_MIN)]
 }
-set head [expr {$row1_y - $turned_top}]
+set head [expr {$row2_y - $turned_top}]
 if {$head < $::env(CENTER_BAND_MIN)} {
     error [format "the head of the gap is %.2f um, below its minimum of %s um" $head $::env(CENTER_BAND_MIN)]
 }
@@ -188,10 +194,9 @@ puts [format "macros: a partition outline of %.2f x %.2f um would leave %.2f um 
 # Bank slots
 # -----------------------------------------------------------------------------
 
-# Bank 0 stands at the foot and banks 1 to 6 in the channels in the order
-# of the read chain, which runs from bank 0 to bank 7. The chain's hops from
-# bank 2 to 3 and from 4 to 5 pass round a turned bank. Banks 7 to 9 fill
-# the column over the head of the gap. The north columns stand 60 um
+# Banks 0 and 1 stand at the foot and banks 2 to 7 in the channels, so
+# that each MBIST pair from bank 2 on shares a channel. Banks 8 and 9 fill
+# rows 2 and 3 over the head of the gap. The north columns stand 60 um
 # inside the die's edges, with the corridors over the pairs between them
 # and the centre column.
 set inset [snap_down $::env(NORTH_INSET) $site_width 0.0]
@@ -201,8 +206,8 @@ set column_x [dict create \
     east   [expr {$core_east - $bank_width - $inset}]]
 
 set bank_slots {
-     0 {foot 0}    1 {turned 0}  2 {turned 1}  3 {turned 2}
-     4 {turned 3}  5 {turned 4}  6 {turned 5}  7 {center 0}
+     0 {foot 0}    1 {foot 1}    2 {turned 0}  3 {turned 1}
+     4 {turned 2}  5 {turned 3}  6 {turned 4}  7 {turned 5}
      8 {center 1}  9 {center 2}
     10 {west 1}   11 {west 2}   12 {west 0}
     13 {east 0}   14 {east 1}   15 {east 2}
@@ -213,8 +218,7 @@ dict for {index slot} $bank_slots {
     switch $column {
         foot {
             set x $center_x
-            set y $core_south
-            set orient MX
+            lassign [lindex $foot_levels $position] y orient
         }
         turned {
             lassign [lindex $turned_slots $position] x orient
@@ -228,9 +232,10 @@ dict for {index slot} $bank_slots {
     place_fixed [dict get $banks $index] $x $y $orient
 }
 
-puts [format "macros: partitions %.2f x %.2f um, foot streets %.2f and %.2f um, foot band %.2f um, channels %.2f um, head of the gap %.2f um, band A %.2f um, band C %.2f um" \
-    $partition_width $partition_height $west_street $east_street [expr {$turned_y - $foot_top}] \
-    $bank_channel $head $band_a [expr {$row3_y - $band_c_bottom}]]
+puts [format "macros: partitions %.2f x %.2f um, foot streets %.2f and %.2f um, edge band %.2f um, foot band %.2f um, channels %.2f um, turned banks %.2f to %.2f um, head of the gap %.2f um, band A %.2f um, band C %.2f um" \
+    $partition_width $partition_height $west_street $east_street [expr {$edge_y - $core_south}] \
+    [expr {$turned_y - $foot_top}] $bank_channel $turned_y $turned_top $head $band_a \
+    [expr {$row3_y - $band_c_bottom}]]
 
 # -----------------------------------------------------------------------------
 # Halos
@@ -252,9 +257,9 @@ dict for {index bank} $banks {
 # Foot street blockages
 # -----------------------------------------------------------------------------
 
-# The foot streets carry the wires into the foot band and the lower ends of
-# the channels, which have no other way past the partitions and banks, so
-# global placement keeps them free up to the turned banks. The blockages are
+# The foot streets carry the wires into the foot and edge bands and the
+# lower ends of the channels, which have no other way past the partitions
+# and banks, so global placement keeps them free up to the turned banks. The blockages are
 # soft, because the buffers of the reset, scan enable and lane trees into
 # the fenced bands and the clock root at the pins can stand nowhere else.
 proc block_placement {west south east north} {

@@ -36,10 +36,10 @@ if {[llength $synthesis_buffers] == 0} {
 remove_buffers {*}$synthesis_buffers
 
 # -----------------------------------------------------------------------------
-# Channels and foot band
+# Channels and foot bands
 # -----------------------------------------------------------------------------
 
-# The channels between the turned banks and the foot band are reached only
+# The channels between the turned banks and the foot bands are reached only
 # from the head and the foot of the gap. Result queue, bus and crossbar
 # cells that the placer put into such bands sent their wires along them, so
 # each takes only the collars of the banks that face it. The fences hold
@@ -100,21 +100,28 @@ if {$turned_bottom eq ""} {
     error "no bank turned R90"
 }
 
-# The foot band lies between the bank at the foot, whose pins face up, and
-# the turned banks.
+# The foot band lies between the upper foot bank, whose pins face up, and
+# the turned banks, and the edge band between the core's south edge and the
+# lower foot bank, whose pins face down.
 set foot_index ""
+set edge_index ""
 dict for {index bank} $banks {
-    if {[$bank getOrient] eq "MX" && [[$bank getBBox] yMax] < $turned_bottom} {
-        set foot_index $index
+    if {[[$bank getBBox] yMax] >= $turned_bottom} continue
+    switch [$bank getOrient] {
+        MX { set foot_index $index }
+        R0 { set edge_index $index }
     }
 }
-if {$foot_index eq ""} {
-    error "no bank at the foot of the gap"
+if {$foot_index eq "" || $edge_index eq ""} {
+    error "the foot of the gap needs a bank facing up and one facing down"
 }
 set foot_box [[dict get $banks $foot_index] getBBox]
 incr members [fence_collars foot_band \
     [list [$foot_box xMin] [$foot_box yMax] [$foot_box xMax] $turned_bottom] [list $foot_index]]
-puts "regions: $members collar cells fenced into the channels and the foot band"
+set edge_box [[dict get $banks $edge_index] getBBox]
+incr members [fence_collars edge_band \
+    [list [$edge_box xMin] [[$block getCoreArea] yMin] [$edge_box xMax] [$edge_box yMin]] [list $edge_index]]
+puts "regions: $members collar cells fenced into the channels and the foot and edge bands"
 
 # -----------------------------------------------------------------------------
 # Lane selects of the north banks
