@@ -133,11 +133,11 @@ rxchan_signoff_9     0abe53d  sign-off          +0.438     0.000       +0.050   
 rxfe_release_1       0abe53d  sign-off          -1.311     -           -0.053     -         3,811    608,283
 rxfe_route_5         49fb73e  clock tree,       +0.099     0.000       +0.100     -         -        589,438
                               seed 1
-rxfe_route_5         49fb73e  global route,     -0.858     -4.866      +0.074     1,215     -        615,831
+rxfe_route_5         49fb73e  global route,     -0.858     -4.866      +0.074     1,000     -        615,831
                               seed 1
-rxfe_route_5         49fb73e  global route,     -1.095     -11.158     +0.100     966       -        611,756
+rxfe_route_5         49fb73e  global route,     -1.095     -11.158     +0.100     741       -        611,756
                               seed 2
-rxfe_route_5         49fb73e  global route,     -0.657     -10.239     -0.097     1,247     -        612,414
+rxfe_route_5         49fb73e  global route,     -0.657     -10.239     -0.097     1,135     -        612,414
                               seed 3
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 

@@ -9,12 +9,15 @@ rxfe Routing, Run 5
 1 Run
 =====
 
-The arrangement of commit 49fb73e was taken through placement, the clock
-tree and global route (``make rxfe.global_route``) with 4 threads at
-placer seeds 1, 2 and 3, with the partition hardened on the same commit.
-For seeds 2 and 3 the placement stamp was removed and ``PLACE_SEED`` given
-on the command line, so that the flow ran again from global placement on
-the same floorplan. Detailed routing and sign-off were not run.
+The arrangement of commit 49fb73e, on the branch ``turned-banks`` and not
+on the main line, was taken through placement, the clock tree and global
+route (``make rxfe.global_route``) with 4 threads at placer seeds 1, 2
+and 3, with the partition hardened on the same commit. For seeds 2 and 3
+the placement stamp was removed and ``PLACE_SEED`` given on the command
+line, so that the flow ran again from global placement on the same
+floorplan. Detailed routing and sign-off were not run. The branch's
+commits are 258139a (a setting that turns the cut budget off), aa08982
+(the turned banks' supply vias) and 49fb73e (the arrangement).
 
 2 Arrangement
 =============
@@ -46,26 +49,29 @@ placement, as the lower bands' were.
 ========
 
 The following table gives the figures of each seed against the three
-columns. The overflow is the global router's total after the clock tree,
-before repair. Setup and hold are those after repair on global routes.
+columns. The overflow is the global router's last figure after the clock
+tree, before repair, as in run 4. The total of its congestion report for
+the same route and the tracks over 115% stand beside it. Setup and hold
+are those after repair on global routes.
 
-==============================  ========  ==========  ==========  =========  =========
-Layout                          Overflow  Over 115%   Setup (ns)  TNS (ns)   Hold (ns)
-                                (tracks)  (tracks)
-==============================  ========  ==========  ==========  =========  =========
-Three columns, rxfe_release_1   1,372     -           -0.283      -0.395     -0.106
+==============================  ========  ========  ==========  ==========  =========  =========
+Layout                          Overflow  Report    Over 115%   Setup (ns)  TNS (ns)   Hold (ns)
+                                (tracks)  (tracks)  (tracks)
+==============================  ========  ========  ==========  ==========  =========  =========
+Three columns, rxfe_release_1   1,372     1,500     7,569       -0.283      -0.395     -0.106
 (0abe53d), seed 1
-Three columns, 5950be5, seed 1  1,583     8,084       -0.586      -4.845     -0.059
-Turned banks, seed 1            1,215     6,330       -0.858      -4.866     +0.074
-Turned banks, seed 2            966       6,073       -1.095      -11.158    +0.100
-Turned banks, seed 3            1,247     5,996       -0.657      -10.239    -0.097
-==============================  ========  ==========  ==========  =========  =========
+Three columns, rxfe_release_2   1,381     1,583     8,084       -0.586      -4.845     -0.059
+(5950be5), seed 1
+Turned banks, seed 1            1,000     1,215     6,330       -0.858      -4.866     +0.074
+Turned banks, seed 2            741       966       6,073       -1.095      -11.158    +0.100
+Turned banks, seed 3            1,135     1,247     5,996       -0.657      -10.239    -0.097
+==============================  ========  ========  ==========  ==========  =========  =========
 
 The three columns gave 1,136 to 2,339 tracks at three seeds in run 4. The
-turned banks, at 966 to 1,247, lie at the low end of that spread and
-partly below it. The
-router still finds 7% to 8% of the die asking more than detailed routing
-can fill at every seed:
+turned banks, at 741 to 1,135, lie below that spread at every seed, about
+two fifths less on the mean of three seeds. The router still finds 7% to
+8% of the die asking more than detailed routing can fill at every seed,
+as it does for the three columns:
 
 .. code-block:: text
 
@@ -74,7 +80,8 @@ can fill at every seed:
    seed 3: 7% of the die ..., up to 166% near (1900.8, 1425.6) um
 
 The following table splits the congestion report of each layout by area,
-in tracks. The report's sums are a little above the router's totals.
+in tracks, the three columns at 5950be5 and seed 1. The report's sums are
+a little above the router's totals.
 
 ==========================================  ============  ======  ======  ======
 Area                                        Three         Seed 1  Seed 2  Seed 3
@@ -129,3 +136,15 @@ the three columns. The floorplan check passes on the layout of seed 3,
 and no pin stands on an edge beside a bank. Pin access to the banks'
 Metal2 pins on a north-south edge was not checked, since detailed routing
 was not run.
+
+6 Judgement
+===========
+
+The turned banks take the overflow below the three columns' spread, but
+the hub still meets the corridors only through two openings at band A
+height beside bank 7, and band C over the centre column is as full as
+before, so a detailed route would still not close. The arrangement is
+not taken into the main line. A next trial would open the hub's north
+side (bank 7 out of row 1) and widen band C, and it needs the cut budget
+given the new cuts and a drop and EM analysis of the turned banks' grid
+before it can be built.
