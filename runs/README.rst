@@ -139,6 +139,14 @@ rxfe_route_5         49fb73e  global route,     -1.095     -11.158     +0.100   
                               seed 2
 rxfe_route_5         49fb73e  global route,     -0.657     -10.239     -0.097     1,135     -        612,414
                               seed 3
+rxfe_route_5         a2b6c5a  clock tree,       +0.140     0.000       +0.100     -         -        593,837
+                              seed 1
+rxfe_route_5         a2b6c5a  global route,     -0.272     -0.272      +0.093     1,059     -        612,815
+                              seed 1
+rxfe_route_5         a2b6c5a  global route,     +0.295     0.000       +0.093     988       -        600,330
+                              seed 2
+rxfe_route_5         a2b6c5a  global route,     +0.329     0.000       +0.100     596       -        606,291
+                              seed 3
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -166,7 +174,9 @@ tap stubs. Runs rxchan_signoff_8 and 9 and rxfe_signoff_6 and
 rxfe_release_1 are whole ``make signoff`` runs on clean clones; the
 partition's setup figure is its bus output port's.
 The top's routing run 5 tries six banks turned in the gap between the
-pairs, with the cut budget off, and stops at global route.
+pairs, with the cut budget off, and stops at global route. Its rows at
+a2b6c5a, on the branch ``turned-open-hub``, have two banks at the foot of
+the gap and the centre slot of row 1 empty.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the
@@ -214,7 +224,8 @@ Record                     Decision
 ``rxfe_release_1.rst``     release run, partition straps, grid vias, sources
 ``rxfe_power_1.rst``       power integrity table of the release run
 ``rxfe_mbist_1.rst``       memory BIST with routed delays at both corners
-``rxfe_route_5.rst``       global route of six banks turned in the gap
+``rxfe_route_5.rst``       global route of six banks turned in the gap,
+                           then with the hub open to band C
 =========================  ==================================================
 
 3 Stage run times

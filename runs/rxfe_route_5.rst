@@ -148,3 +148,147 @@ not taken into the main line. A next trial would open the hub's north
 side (bank 7 out of row 1) and widen band C, and it needs the cut budget
 given the new cuts and a drop and EM analysis of the turned banks' grid
 before it can be built.
+
+7 Open Hub
+==========
+
+7.1 Arrangement
+---------------
+
+The arrangement of commit a2b6c5a, on the branch ``turned-open-hub`` made
+from ``turned-banks``, opens the hub's north side. Banks 0 and 1 stand
+back to back at the foot of the gap, bank 0 in R0 facing down into an
+edge band on the core's south edge and bank 1 in MX facing up into the
+foot band. The turned pairs are banks 2 and 3, 4 and 5, 6 and 7, and row
+1 leaves its centre slot empty, so that the head of the gap reaches from
+the turned banks up to bank 8 in row 2. Banks 8 to 15 keep their slots.
+The grid now finds the foot streets beside the lowest bank of the gap
+(553aa37), since it took them from a bank on the core's edge. The
+following table gives the regions that ``macros.tcl`` derives.
+
+=========================  ================  ==================================
+Region                     Size (um)         Content
+=========================  ================  ==================================
+Foot streets               72.96, 73.76      clk and rst_n, wires into the
+                                             foot and edge bands, soft
+                                             blockages
+Edge band                  34.02             collar of bank 0 (fenced)
+Foot band                  34.60             collar of bank 1 (fenced)
+Channels                   67.80             two collars each (fenced)
+Turned banks               313.74 to         banks 2 to 7
+                           1098.22
+Head of the gap            931.20 x 43.34    hub, open to band A and both
+                           below row 1,      corridors over its full height
+                           784.48 x 123.14
+                           in row 1
+Band A                     56.70             queues, collars of banks 12 and
+                                             13
+Band C                     45.36             collars of rows 2 and 3
+=========================  ================  ==================================
+
+The model study placed the turned banks 14.76 um from the partitions with
+channels of 60.48 um. The channels here keep the turned banks' derivation
+(one ``BANK_GAP`` from the partitions and back to back, 67.80 um). The
+turned banks stand 155 um higher than in section 2, so the head of the
+gap, at about 137,000 um2, is a quarter smaller than before. The floorplan
+check passes on the layout of seed 3 (57.16% against 53%, 20 macros, 36
+keep-outs, 412 pins on their sides), and the supply check of the
+floorplan passes.
+
+7.2 Result
+----------
+
+The flow, the seeds and the figures are those of section 3. The following
+table gives them against the turned banks.
+
+==============================  ========  ========  ==========  ==========  =========  =========
+Layout                          Overflow  Report    Over 115%   Setup (ns)  TNS (ns)   Hold (ns)
+                                (tracks)  (tracks)  (tracks)
+==============================  ========  ========  ==========  ==========  =========  =========
+Turned banks, seed 1            1,000     1,215     6,330       -0.858      -4.866     +0.074
+Turned banks, seed 2            741       966       6,073       -1.095      -11.158    +0.100
+Turned banks, seed 3            1,135     1,247     5,996       -0.657      -10.239    -0.097
+Open hub, seed 1                1,059     1,245     6,625       -0.272      -0.272     +0.093
+Open hub, seed 2                988       1,156     5,549       +0.295      0.000      +0.093
+Open hub, seed 3                596       773       5,450       +0.329      0.000      +0.100
+==============================  ========  ========  ==========  ==========  =========  =========
+
+The open hub gives 596 to 1,059 tracks, 881 on the mean of three seeds
+against 959 for the turned banks, and seeds 1 and 2 overflow more than
+they did with the turned banks. The router still finds 7% to 8% of the
+die asking more than detailed routing can fill:
+
+.. code-block:: text
+
+   seed 1: 8% of the die ..., up to 150% near (1814.4, 748.8) um
+   seed 2: 8% of the die ..., up to 179% near (1886.4, 1425.6) um
+   seed 3: 7% of the die ..., up to 142% near (1886.4, 1411.2) um
+
+The following table splits the congestion reports by the areas of
+section 3, in tracks. For the open hub, the hub is the head of the gap
+with the centre slot of row 1. The rows that begin with "Of these" give
+parts of the area above them, and band C's edges are the gcells within
+20 um of the band.
+
+==========================================  ======  ======  ======  ======  ======  ======
+Area                                        Turned  Turned  Turned  Open    Open    Open
+                                            1       2       3       hub 1   hub 2   hub 3
+==========================================  ======  ======  ======  ======  ======  ======
+Hub                                            389     408     399      45      49      34
+Band C                                         292     242     274     281     272     235
+Corridors, edge gaps and over north banks      303     169     392     301     385     195
+Of these, band C's edges over banks 8, 9       250     139     334     294     337     192
+Band A over the pairs                          125      84     127      91      88      42
+Gap below the hub                               71      74      75     679     275     261
+Of these, the channels and their pin edges      59      74      69     535     190     169
+Over the partitions                             68      42     199      63      38      22
+Total                                        1,248   1,019   1,466   1,460   1,107     789
+==========================================  ======  ======  ======  ======  ======  ======
+
+The hub itself is nearly clear at every seed. Its overflow has moved
+into the channels, worst in channel 3 (x = 1828 to 1896 um) at y = 650
+to 750 um, the middle of the pin edges of banks 6 and 7, with 99 to 230
+tracks. The nets there are those of the collars of banks 6 and 7, the
+read chain's hop from bank 5 and buffered nets. Banks 0 to 7 each take
+four lanes from the hub. Bank 7's lanes now run down channel 3, where
+they ended at the head before, and those of the two foot banks run the
+whole length of the gap. That is the likely cause, but it was not
+followed net by net. The foot and edge bands and the foot streets carry
+69 to 85 tracks, worst where the foot streets meet the ends of the two
+bands (x = 1150 to 1200 um and 1850 to 1950 um). Band C and its edges
+over banks 8 and 9 are as full as before, 427 to 609 tracks against 381
+to 608, worst at the east end of the centre column (x = 1850 to 1950 um,
+y = 1350 to 1450 um) at every seed.
+
+At seed 3 the hub holds about 90,600 um2 of cells (27,400 um2 below row
+1 and 63,200 um2 in the slot) and the corridors about 160,000 um2, close
+to the 90,000 and 167,000 um2 of the turned banks, so the hub still
+spreads into the corridors. Setup after repair is better than with the
+turned banks at every seed, and met at seeds 2 and 3. The worst path of
+seed 1 runs from ``u_drain.aperture[3]`` to the memory enable of bank 1
+at the foot, where an ``inv_1`` drives 0.195 pF with a slew of 1.22 ns.
+
+7.3 Not done
+------------
+
+Detailed routing and sign-off were not run. The partition's views and the
+top's synthesis are those of the turned banks' build, whose content stamps
+match this branch, so make did not rebuild them. The cut budget stays off,
+the floorplan document still describes the three columns, and the RTL's
+note on the read chains still names the centre column. The floorplan gives
+181 PDN-0110 warnings for vias left out between Metal4 and TopMetal1,
+against 180 for the turned banks, and the drop and EM over the turned and
+foot banks were not analysed. The lane select fences at band A start
+0.15 um above the halos of banks 2 and 7. The placement figures of 7.2
+were taken at seed 3 only.
+
+7.4 Judgement
+-------------
+
+Opening the hub's north side clears the hub and improves setup, but it
+does not lower the overflow beyond the spread of seeds. The overflow
+moves into the channels, which now carry the lanes of bank 7 and of two
+foot banks, while band C over the centre column stays full. The
+arrangement is not taken into the main line. Band C at the east end of
+the centre column is full in both arrangements of the gap, so a next
+trial would relieve it first.
