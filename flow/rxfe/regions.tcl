@@ -193,6 +193,118 @@ foreach {side band middle members} [list \
 puts "regions: $selects lane select cells fenced"
 
 # -----------------------------------------------------------------------------
+# Read OR of the drain
+# -----------------------------------------------------------------------------
+
+# The drain ORs the six chain feet (banks 7, 8, 10, 12, 13 and 14), and
+# synthesis flattens that OR into unnamed cells. Left free, the placer put
+# its first stage into band C at the east end of the centre column, where
+# three of the feet stand. The returns of bank 14 and of the feet below then
+# came into band C and the OR's outputs went back out to the drain, about
+# 180 of the 280 wires across that end of the band. The OR therefore stands
+# at the east end of the head of the gap, beside the drain, and each foot's
+# return comes down a corridor or along the head to it. The cells are those
+# on a path from a collar to the drain that no drain register also feeds.
+proc unnamed_logic {inst} {
+    expr {[regexp {^_[0-9]+_$} [$inst getName]] && ![[$inst getMaster] isSequential]
+          && ![[$inst getMaster] isBlock]}
+}
+
+proc fed_by_drain {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach source [[$iterm getNet] getITerms] {
+            if {[$source isOutputSignal] && [string match {u_drain*} [[$source getInst] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc load_cells {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [$load getInst]
+            }
+        }
+    }
+    return $loads
+}
+
+set frontier {}
+foreach inst [$block getInsts] {
+    if {[string match {gen_bank*u_collar/*} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend frontier $inst
+    }
+}
+set reached [dict create]
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+        foreach load [load_cells $inst] {
+            set name [$load getName]
+            if {[dict exists $reached $name] || ![unnamed_logic $load] || [fed_by_drain $load]} continue
+            dict set reached $name $load
+            lappend next $load
+        }
+    }
+    set frontier $next
+}
+
+# Keep the cells from which the drain is reached
+set read_or [dict create]
+set changed 1
+while {$changed} {
+    set changed 0
+    dict for {name inst} $reached {
+        if {[dict exists $read_or $name]} continue
+        foreach load [load_cells $inst] {
+            if {[string match {u_drain*} [$load getName]] || [dict exists $read_or [$load getName]]
+                    || ([unnamed_logic $load] && [fed_by_drain $load])} {
+                dict set read_or $name $inst
+                set changed 1
+                break
+            }
+        }
+    }
+}
+if {[dict size $read_or] < 64} {
+    error "found [dict size $read_or] cells of the drain's read OR, fewer than its 64 bits"
+}
+
+set area 0.0
+dict for {name inst} $read_or {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+}
+
+# The head of the gap runs from the turned banks up to bank 8, over the
+# centre column's width.
+set center_box [[dict get $banks 8] getBBox]
+set head_bottom 0
+dict for {index bank} $banks {
+    if {[$bank getOrient] in {R90 R270}} {
+        set head_bottom [expr {max($head_bottom, [[$bank getBBox] yMax])}]
+    }
+}
+set head_bottom [expr {$head_bottom + $halo}]
+set head_top    [expr {[$center_box yMin] - $halo}]
+set width [expr {int($area / 0.4 / ($head_top - $head_bottom))}]
+set region [odb::dbRegion_create $block drain_read_or]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {[$center_box xMax] - $width}] $head_bottom [$center_box xMax] $head_top
+set group [odb::dbGroup_create $region drain_read_or]
+dict for {name inst} $read_or {
+    $group addInst $inst
+}
+puts [format "regions: %d cells of the drain's read OR in %.2f um at the east end of the head of the gap" \
+    [dict size $read_or] [ord::dbu_to_microns $width]]
+
+# -----------------------------------------------------------------------------
 # ADC inputs and bus outputs
 # -----------------------------------------------------------------------------
 
