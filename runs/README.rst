@@ -147,6 +147,14 @@ rxfe_route_5         a2b6c5a  global route,     +0.295     0.000       +0.093   
                               seed 2
 rxfe_route_5         a2b6c5a  global route,     +0.329     0.000       +0.100     596       -        606,291
                               seed 3
+rxfe_route_5         681b4c8  clock tree,       +0.095     0.000       +0.092     -         -        588,783
+                              seed 1
+rxfe_route_5         681b4c8  global route,     -0.209     -0.326      +0.066     189       -        619,385
+                              seed 1
+rxfe_route_5         681b4c8  global route,     +0.289     0.000       +0.100     152       -        603,957
+                              seed 2
+rxfe_route_5         681b4c8  global route,     -0.364     -0.639      +0.100     104       -        613,261
+                              seed 3
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -176,7 +184,8 @@ partition's setup figure is its bus output port's.
 The top's routing run 5 tries six banks turned in the gap between the
 pairs, with the cut budget off, and stops at global route. Its rows at
 a2b6c5a, on the branch ``turned-open-hub``, have two banks at the foot of
-the gap and the centre slot of row 1 empty.
+the gap and the centre slot of row 1 empty. Its rows at 681b4c8, on the branch
+``turned-band-c``, add a fence for the drain's read OR beside the drain.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the
@@ -225,7 +234,8 @@ Record                     Decision
 ``rxfe_power_1.rst``       power integrity table of the release run
 ``rxfe_mbist_1.rst``       memory BIST with routed delays at both corners
 ``rxfe_route_5.rst``       global route of six banks turned in the gap,
-                           then with the hub open to band C
+                           then with the hub open to band C, then with the
+                           drain's read OR fenced out of band C
 =========================  ==================================================
 
 3 Stage run times

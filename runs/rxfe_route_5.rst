@@ -292,3 +292,169 @@ foot banks, while band C over the centre column stays full. The
 arrangement is not taken into the main line. Band C at the east end of
 the centre column is full in both arrangements of the gap, so a next
 trial would relieve it first.
+
+8 Band C
+========
+
+8.1 Cause
+---------
+
+The guides of the global route and the netlist of the open hub were read
+net by net at each seed, following buffers to the logic that drives and
+loads each wire. The fullest place, band C at the east end of the centre
+column, is filled by the drain's read OR. The drain ORs the 64-bit returns
+of the six chain feet (banks 7, 8, 10, 12, 13 and 14), and synthesis
+flattens that OR into 192 unnamed cells, 64 each of ``nor4_1``, ``or2_1``
+and ``nand2b_1``. With no group of their own, the placer put the first
+stage into band C at x = 1770 to 1850 um, between the three feet that
+stand in band C, and the rest into the head of the gap below bank 8. Band C
+reaches the head only round bank 8 through a corridor, and the drain stands
+at the east end of the head and in the east corridor (the median of its
+cells at x = 1968 um at seed 3). The OR's wires therefore met at the east
+end of the band. Bank 14's return came west across the east corridor into
+band C and bank 10's east along the whole band. Bank 7's return and the
+wires of the OR's cells in the head came up the east corridor and turned
+west, and the OR's outputs went back east and down to the drain.
+
+The following table counts the wires on Metal3 and Metal5 that cross the
+line x = 1900 um between y = 1350 and 1450 um, by the groups that drive
+and load them. A wire is westward when its driver lies east of the line.
+
+===============================================  =========  ======  ======  ======  ======  ======  ======
+Groups                                           Heading    Open    Open    Open    Fenced  Fenced  Fenced
+                                                            hub 1   hub 2   hub 3   1       2       3
+===============================================  =========  ======  ======  ======  ======  ======  ======
+Read OR between its stages and to the drain      mostly        116     142     115       0       0       0
+                                                 eastward
+Return of bank 14 to the read OR                 westward       65      51      57       0       0       0
+Returns of banks 7 and 10 to the read OR         eastward       11      23      13       2       1       1
+Return of bank 8 to the read OR                  eastward        3       0       0      46      37      39
+Collar 9 and bank 9                              both           35      42      38      40      40      38
+Collar 8 and bank 8                              both           14      21      16      17      14      17
+Lane select of bank 9 to its collar              westward        8       0       7      15      15      17
+Hub and control to several groups (read          both            7      12      12      67      70      68
+address, MBIST)
+Clock tree                                       both            7       7       7      14      15      18
+Other                                            both           18      20      16      20      32      21
+Total                                                          284     318     281     221     224     219
+===============================================  =========  ======  ======  ======  ======  ======  ======
+
+Of the open hub's wires there, 185 to 216 belong to the read OR. The
+collars of banks 8 and 9, the lane select of bank 9 and the broadcasts
+account for 64 to 75.
+
+8.2 Change
+----------
+
+Commit 681b4c8, on the branch ``turned-band-c`` made from
+``turned-open-hub``, fences the read OR at the east end of the head of the
+gap (``regions.tcl``). Its cells are found as the unnamed cells on a path
+from a collar to the drain that no drain register also feeds. The fence is
+an exclusive region over the full height of the head, from the turned banks
+to bank 8 with the bank halos, and 29.12 um wide, which holds the OR's
+cells at 40%. It stands beside the drain, above bank 7 and east of channel 3,
+so each foot's return comes down a corridor or along the head to it, and
+only bank 8's return still crosses the east end of band C. The fence is
+released after placement with the others. Nothing else changed, so the
+floorplan stage ran again on the open hub's netlist and partition views.
+
+8.3 Result
+----------
+
+The flow, the seeds and the figures are those of section 7.2. The
+following table gives them against the open hub.
+
+==============================  ========  ========  ==========  ==========  =========  =========
+Layout                          Overflow  Report    Over 115%   Setup (ns)  TNS (ns)   Hold (ns)
+                                (tracks)  (tracks)  (tracks)
+==============================  ========  ========  ==========  ==========  =========  =========
+Open hub, seed 1                1,059     1,245     6,625       -0.272      -0.272     +0.093
+Open hub, seed 2                988       1,156     5,549       +0.295      0.000      +0.093
+Open hub, seed 3                596       773       5,450       +0.329      0.000      +0.100
+Fenced read OR, seed 1          189       205       2,964       -0.209      -0.326     +0.066
+Fenced read OR, seed 2          152       150       2,504       +0.289      0.000      +0.100
+Fenced read OR, seed 3          104       113       2,255       -0.364      -0.639     +0.100
+==============================  ========  ========  ==========  ==========  =========  =========
+
+The overflow falls to 104 to 189 tracks, 148 on the mean of three seeds
+against 881, and the tracks asked over 115% fall by half or more. The
+router still finds 6% to 7% of the die asking more than detailed routing
+can fill, but no gcell edge is short of free tracks at any seed, against
+126 to 272 for the open hub:
+
+.. code-block:: text
+
+   seed 1: 7% of the die ..., up to 137% near (1814.4, 720.0) um.
+           With 2964 tracks over 115% and 0 gcell edges short of free tracks
+   seed 2: 6% of the die ..., up to 135% near (1051.2, 0.0) um.
+           With 2504 tracks over 115% and 0 gcell edges short of free tracks
+   seed 3: 7% of the die ..., up to 135% near (1051.2, 0.0) um.
+           With 2255 tracks over 115% and 0 gcell edges short of free tracks
+
+The following table gives the hot spot's figures. The report's figure is
+the overflow of its gcells within x = 1850 to 1950 um and y = 1350 to 1450
+um, and band C and its edges are those of section 7.2.
+
+=============================================  ======  ======  ======  ======  ======  ======
+Figure (tracks or wires)                       Open    Open    Open    Fenced  Fenced  Fenced
+                                               hub 1   hub 2   hub 3   1       2       3
+=============================================  ======  ======  ======  ======  ======  ======
+Wires across x = 1900 um in band C and over       284     318     281     221     224     219
+banks 8 and 9
+Report, x = 1850 to 1950 um, y = 1350 to          144     212     158      13       4       1
+1450 um
+Report, band C                                    281     272     235      33      21      18
+Report, band C's edges over banks 8 and 9         294     337     192       0       0       0
+=============================================  ======  ======  ======  ======  ======  ======
+
+The following table splits the congestion reports by the areas of section
+7.2, in tracks. The report's sums lie above the router's totals, as before.
+
+==========================================  ======  ======  ======  ======  ======  ======
+Area                                        Open    Open    Open    Fenced  Fenced  Fenced
+                                            hub 1   hub 2   hub 3   1       2       3
+==========================================  ======  ======  ======  ======  ======  ======
+Hub                                             45      49      34       2       1       0
+Band C                                         281     272     235      33      21      18
+Corridors, edge gaps and over north banks      301     385     195       1       4       6
+Of these, band C's edges over banks 8, 9       294     337     192       0       0       0
+Band A over the pairs                           91      88      42      31      27      22
+Gap below the hub                              679     275     261     170     130     108
+Of these, the channels and their pin edges     535     190     169     113      67      63
+Over the partitions                             63      38      22      14       6       9
+Total                                        1,460   1,107     789     251     189     163
+==========================================  ======  ======  ======  ======  ======  ======
+
+Band C and its edges drop from 427 to 609 tracks to 18 to 33, and the
+corridors clear with them. What is left lies in the gap below the hub, in
+channel 3 at the middle of the pin edges of banks 6 and 7 and where the
+foot streets meet the foot and edge bands, as in section 7.2. The hub's
+broadcasts to the north collars (read address and MBIST) now cross the
+east end of band C 67 to 70 times, against 7 to 12, in tracks that the OR
+left.
+
+The floorplan check passes on the layout of seed 3 (56.42% against 53%,
+20 macros, 36 keep-outs, 412 pins on their sides, eight scan chains). No
+path of the drain is among the ten worst of any seed. The setup failures
+of seeds 1 and 3 lie in result queue 3. At seed 1 they run from
+``fifo_count[0]`` to ``head_entry`` through seven ``load_slew`` buffers
+and one ``fanout`` buffer in series, and at seed 3 from ``u_chan3`` to the entry clock gates, where an
+``inv_1`` drives 0.273 pF with a slew of 1.71 ns. They were not followed up.
+
+8.4 Not done
+------------
+
+Detailed routing and sign-off were not run. The partition's views and the
+top's synthesis are those of the open hub's build, whose content stamps
+match this branch. The read OR's paths were not timed apart from the ten
+worst of the report. The items of section 7.3 still stand.
+
+8.5 Judgement
+-------------
+
+Band C's east end was full because of one unfenced structure, the drain's
+read OR, and fencing it beside the drain clears band C at every seed and
+takes the overflow from 596 to 1,059 tracks down to 104 to 189. The
+arrangement is the best of run 5 so far, and a next step would take it
+through detailed routing at seed 2, after the queue 3 paths are mended.
+The channels beside banks 6 and 7 and the foot are now the fullest places.
