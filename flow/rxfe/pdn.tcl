@@ -26,12 +26,12 @@ set partitions [lsort -real -index 0 [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rxchan"} continue
     list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]
 }]]
-set center [lmap inst [$block getInsts] {
+# The foot streets lie beside the lowest bank of the gap.
+set center [lindex [lsort -real -index 2 [lmap inst [$block getInsts] {
     set box [$inst getBBox]
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rxchan"} continue
-    if {[ord::dbu_to_microns [$box yMin]] > 10.0} continue
-    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
-}]
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]
+}]] 0]
 # The partitions of a pair may abut, and then leave no channel.
 set channels {}
 foreach {west east} {0 1 2 3} {
@@ -167,8 +167,8 @@ proc fill_gap {west east west_partition east_partition die_width} {
 foreach channel $channels {
     fill_gap {*}$channel 1 1 $die_width
 }
-fill_gap [lindex $partitions 1 1] [lindex $center 0 0] 1 0 $die_width
-fill_gap [lindex $center 0 1] [lindex $partitions 2 0] 0 1 $die_width
+fill_gap [lindex $partitions 1 1] [lindex $center 0] 1 0 $die_width
+fill_gap [lindex $center 1] [lindex $partitions 2 0] 0 1 $die_width
 
 # Each rail joins a strap through a via stack two cuts wide. A stack as wide
 # as the strap would close a strap's width of vertical tracks at every row.
@@ -179,14 +179,25 @@ add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
 # Banks
 # -----------------------------------------------------------------------------
 
-# Metal5 straps cross every Metal4 supply pin of a bank. Three pairs a bank
-# put a VDD strap over both the VDD! and the VDDARRAY! stretch in either
-# orientation and leave most Metal5 tracks over the banks to signals.
-define_pdn_grid -name bank_grid -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -voltage_domains CORE
+# Metal5 straps cross every Metal4 supply pin of an upright bank. Three
+# pairs a bank put a VDD strap over both the VDD! and the VDDARRAY! stretch
+# in either orientation and leave most Metal5 tracks over the banks to
+# signals.
+define_pdn_grid -name bank_grid -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -orient {R0 MX MY R180} \
+    -voltage_domains CORE
 
 add_pdn_stripe -grid bank_grid -layer Metal5 -width 3.0 -pitch 39.2 -offset 6.0
 add_pdn_connect -grid bank_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid bank_grid -layers {Metal5 TopMetal1}
+
+# A turned bank's Metal4 supply pins run east-west, along the Metal5
+# straps, so the top's TopMetal1 straps over it take stacked vias down to
+# every pin they cross. The long VDD! pins in the middle of the bank and
+# the VDDARRAY! stretch are each wider than the strap pitch, so every
+# supply is reached.
+define_pdn_grid -name turned_bank_grid -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -orient {R90 R270} \
+    -voltage_domains CORE
+add_pdn_connect -grid turned_bank_grid -layers {Metal4 TopMetal1}
 
 # -----------------------------------------------------------------------------
 # Partitions
