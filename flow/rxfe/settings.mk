@@ -87,6 +87,10 @@ SCAN_CHAIN_LIMIT ?= 1000
 
 PLACE_DENSITY ?= 0.64
 
+# Of placer seeds 1 to 3, seed 3 left the least overflow after the clock tree
+# (104 tracks, against 189 and 152)
+PLACE_SEED    ?= 3
+
 # Pins that one tie cell may hold, the Liberty fanout limit
 TIE_FANOUT    ?= 8
 
