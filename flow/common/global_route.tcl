@@ -22,6 +22,9 @@ foreach adjustment $::env(LAYER_ADJUSTMENTS) {
     lassign [split $adjustment :] layer share
     set_global_routing_layer_adjustment $layer $share
 }
+if {[file exists flow/$level/pin_edges.tcl]} {
+    source flow/$level/pin_edges.tcl
+}
 
 # A level may keep overflow that is spread thin, for the detailed router to
 # resolve. Without ROUTE_OVERFLOW the stage stops on any.

@@ -12,6 +12,7 @@ foreach adjustment $::env(LAYER_ADJUSTMENTS) {
     lassign [split $adjustment :] layer share
     set_global_routing_layer_adjustment $layer $share
 }
+source flow/rxfe/pin_edges.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 global_route -allow_congestion -verbose \

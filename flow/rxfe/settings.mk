@@ -121,6 +121,13 @@ PARTITION_CLOCK_LATE ?= 0.02
 # 0.05 on every layer left the least overflow on the placed top (6,406 tracks,
 # against 19,514 at 0.15), spread at most 4 tracks over any edge.
 LAYER_ADJUSTMENTS ?= Metal2:0.05 Metal3:0.05 Metal4:0.05 Metal5:0.05
+
+# Share of Metal5 held back over the last 3.6 um of a macro's pin edge. The
+# detailed route left its Metal5 shorts along the partitions' north edges and
+# the bank rows' pin edges, where global routing had placed wires up to the
+# full count of tracks.
+PIN_EDGE_STRIP      ?= 3.6
+PIN_EDGE_ADJUSTMENT ?= 0.5
 ANTENNA_MARGIN    ?= 30
 
 # The global route keeps its overflow and leaves it to the detailed router,
