@@ -43,6 +43,23 @@ for {set round 1} {$round <= $::env(ROUTE_ROUNDS)} {incr round} {
 }
 
 # -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+# The global route's diodes left no antenna fault, but the detailed router's
+# layer choices broke the rule again on 151 nets. Diodes go in on the routed
+# wires and the router mends their nets in a further call, twice at most.
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
+        -output_drc $reports/5_2_route_drc.rpt \
+        -verbose 1 \
+        -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
