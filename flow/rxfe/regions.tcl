@@ -303,3 +303,25 @@ dict for {name inst} $read_or {
 }
 puts [format "regions: %d cells of the drain's read OR in %.2f um at the east end of the head of the gap" \
     [dict size $read_or] [ord::dbu_to_microns $width]]
+
+# -----------------------------------------------------------------------------
+# ADC inputs and bus outputs
+# -----------------------------------------------------------------------------
+
+# An ADC port feeds one partition pin 3.78 um above it, and no row lies under
+# the partitions, so its port buffer stood in a street foot up to 700 um
+# away, with both of its wires along the south margin and their antenna
+# diodes beside it. The nets are kept as they are, so that each port drives
+# its partition pin directly. A txp_out port is driven in the same way by
+# the partition pin 3.78 um above it.
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[string match {adc*} [$bterm getName]] || [string match {txp_out*} [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+        incr kept
+    }
+}
+if {$kept != 180} {
+    error "found $kept ADC and bus output ports, not 180"
+}
+puts "regions: $kept ADC and bus output nets kept without port buffers"

@@ -25,10 +25,8 @@ SIGNAL_LAYERS     ?= Metal2-Metal5
 # the partitions. A foot street keeps the 58 um that a street of the lower
 # column needed. The north columns stand 60 um inside the die edges, since
 # the edge gaps carry a quarter of the bus and its first stage. The head of
-# the gap keeps at least the centre band's old minimum. The south band under
-# the partitions holds one row for the port buffers of the ADC inputs and bus
-# outputs, and the partition halo above it.
-SOUTH_BAND        ?= 4.78
+# the gap keeps at least the centre band's old minimum.
+SOUTH_BAND        ?= 0
 PARTITION_CHANNEL ?= 0
 STREET_MIN        ?= 58
 BAND_C            ?= 45.36
