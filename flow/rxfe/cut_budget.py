@@ -170,16 +170,34 @@ def read_def(path):
     return layout
 
 
+TURNED = ("W", "E", "FW", "FE")
+
+
 def pin_point(macro, place, orient, pin):
+    # DEF W is R90 and E is R270, and FW and FE are those two mirrored
+    # about the vertical axis
     width, height = macro["size"]
     x, y = macro["pins"][pin]
-    if orient in ("FS", "S"):
-        y = height - y
-    if orient in ("FN", "S"):
-        x = width - x
-    if orient not in ("N", "FS", "FN", "S"):
+    placed = {
+        "N":  (x, y),
+        "S":  (width - x, height - y),
+        "FN": (width - x, y),
+        "FS": (x, height - y),
+        "W":  (height - y, x),
+        "E":  (y, width - x),
+        "FW": (y, x),
+        "FE": (height - y, width - x),
+    }
+    if orient not in placed:
         fail(f"orientation {orient} is not handled")
-    return (place[0] + x, place[1] + y)
+    return (place[0] + placed[orient][0], place[1] + placed[orient][1])
+
+
+def macro_box(macro, place, orient):
+    width, height = macro["size"]
+    if orient in TURNED:
+        width, height = height, width
+    return (place[0], place[1], place[0] + width, place[1] + height)
 
 
 # -----------------------------------------------------------------------------
@@ -195,8 +213,7 @@ def floorplan(layout, macros):
             continue
         if place is None:
             fail(f"macro {name} is not placed")
-        width, height = macros[master]["size"]
-        box = (place[0], place[1], place[0] + width, place[1] + height)
+        box = macro_box(macros[master], place, orient)
         match_partition = re.fullmatch(r"u_chan(\d)", name)
         match_bank = re.search(r"gen_bank\\?\[(\d+)\\?\]", name)
         if match_partition:
@@ -586,8 +603,7 @@ def main():
         master, place, orient = layout["components"][component]
         if master in macros:
             x, y = pin_point(macros[master], place, orient, pin)
-            width, height = macros[master]["size"]
-            box = (place[0], place[1], place[0] + width, place[1] + height)
+            box = macro_box(macros[master], place, orient)
             gaps = [(x - box[0], (box[0] - 1, y)), (box[2] - x, (box[2] + 1, y)),
                     (y - box[1], (x, box[1] - 1)), (box[3] - y, (x, box[3] + 1))]
             return min(gaps)[1]
