@@ -26,13 +26,20 @@ HORIZONTAL_HIGH  = HIGH_SHARE / HORIZONTAL_PITCH
 # 37.8 um, and three pairs of 3 um straps over each 118.78 um bank.
 PARTITION_M5_SHARE = 1.0 - 2.0 / 37.8
 BANK_M5_SHARE      = 1.0 - 6 * 3.0 / 118.78
+M5_SHARE = {
+    "free":        1.0,
+    "partition":   PARTITION_M5_SHARE,
+    "bank":        BANK_M5_SHARE,
+    "turned bank": BANK_M5_SHARE,
+}
 
 # The model's router spreads wires away from an edge above this use, which
 # is the floorplan's limit, whatever limit the report is checked against.
 ROUTE_TARGET = 0.70
 
-MAX_STEP    = 40.0
-BUNDLE_BITS = 16
+MAX_STEP     = 40.0
+BUNDLE_BITS  = 16
+COLLAR_DEPTH = 13.0
 
 
 def fail(message):
@@ -200,6 +207,19 @@ def macro_box(macro, place, orient):
     return (place[0], place[1], place[0] + width, place[1] + height)
 
 
+def pin_side(macro, place, orient):
+    # the edge nearest the mean of the signal pins
+    points = [pin_point(macro, place, orient, pin) for pin in macro["pins"]
+              if not pin.endswith("!") and not re.match(r"^(VDD|VSS)", pin)]
+    if not points:
+        fail("macro without signal pins")
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    box = macro_box(macro, place, orient)
+    distances = {"west": x - box[0], "east": box[2] - x, "south": y - box[1], "north": box[3] - y}
+    return min(distances, key=distances.get)
+
+
 # -----------------------------------------------------------------------------
 # Floorplan regions
 # -----------------------------------------------------------------------------
@@ -220,36 +240,89 @@ def floorplan(layout, macros):
             partitions[int(match_partition.group(1))] = (name, box)
             blocks.append(("partition", box))
         elif match_bank:
-            banks[int(match_bank.group(1))] = (name, box)
-            blocks.append(("bank", box))
+            banks[int(match_bank.group(1))] = (name, box, pin_side(macros[master], place, orient))
+            blocks.append(("turned bank" if orient in TURNED else "bank", box))
         else:
             fail(f"macro {name} is neither a partition nor a bank")
     if len(partitions) != 4 or len(banks) != 16:
         fail(f"found {len(partitions)} partitions and {len(banks)} banks")
+    die = layout["die"]
+    middle = lambda low, high: (low + high) / 2
+    plan = {"die": die, "partitions": partitions, "banks": banks, "blocks": blocks}
 
-    plan = {"die": layout["die"], "partitions": partitions, "banks": banks, "blocks": blocks}
-    plan["partition_top"] = max(box[3] for _, box in partitions.values())
-    lowest = min(banks.values(), key=lambda item: item[1][1])[1]
-    plan["center"] = (lowest[0], lowest[2])
-    center_banks = sorted((box for _, box in banks.values() if abs(box[0] - lowest[0]) < 1),
-                          key=lambda box: box[1])
-    for lower, upper in zip(center_banks, center_banks[1:]):
-        if lower[3] < plan["partition_top"] < upper[1]:
-            plan["center_band"] = (lowest[0], lower[3], lowest[2], upper[1])
-    if "center_band" not in plan:
-        fail("no centre band around the partition top")
-    north = [box for _, box in banks.values()
-             if box[1] > plan["partition_top"] and abs(box[0] - lowest[0]) >= 1]
-    columns = sorted({round(box[0], 2) for box in north})
-    if len(columns) != 2:
-        fail(f"found {len(columns)} north side columns")
-    plan["north_columns"] = [(x, x + (lowest[2] - lowest[0])) for x in columns]
-    rows = sorted({(round(box[1], 2), round(box[3], 2)) for box in north})
-    if len(rows) != 3:
-        fail(f"found {len(rows)} north bank rows")
+    # pairs and the gap
+    order = sorted(box for _, box in partitions.values())
+    plan["gap"] = (max(order[0][2], order[1][2]), min(order[2][0], order[3][0]))
+    plan["pair_boundaries"] = (middle(order[0][2], order[1][0]), middle(order[2][2], order[3][0]))
+    plan["partition_top"] = max(box[3] for box in order)
+    gap_west, gap_east = plan["gap"]
+    if gap_east - gap_west < 1.0:
+        fail("the partitions leave no gap between the pairs")
+
+    # turned pairs
+    turned = {index: (box, side) for index, (_, box, side) in banks.items() if side in ("west", "east")}
+    if len(turned) != 6 or any(box[0] < gap_west or box[2] > gap_east for box, _ in turned.values()):
+        fail(f"unknown arrangement: found {len(turned)} banks with pins west or east, and the budget "
+             "models six of them turned in the gap between the partition pairs")
+    channels = []
+    for index, (box, side) in sorted(turned.items(), key=lambda item: item[1][0][0]):
+        if side != "east":
+            continue
+        facing = [(other_box[0], other) for other, (other_box, other_side) in turned.items()
+                  if other_side == "west" and other_box[0] >= box[2]]
+        if not facing:
+            fail(f"unknown arrangement: turned bank {index} faces no bank across a channel")
+        partner_box = turned[min(facing)[1]][0]
+        channels.append(((index, min(facing)[1]),
+                         (box[2], max(box[1], partner_box[1]), partner_box[0], min(box[3], partner_box[3]))))
+    if len(channels) != 3 or len({pair[1] for pair, _ in channels}) != 3:
+        fail("unknown arrangement: the turned banks do not stand in three facing pairs")
+    plan["channels"] = channels
+    plan["turned"] = {index: box for index, (box, _) in turned.items()}
+    turned_bottom = min(box[1] for box, _ in turned.values())
+    turned_top = max(box[3] for box, _ in turned.values())
+
+    # foot of the gap
+    foot = {index: (box, side) for index, (_, box, side) in banks.items()
+            if index not in turned and box[3] <= turned_bottom}
+    facing_down = [index for index, (_, side) in foot.items() if side == "south"]
+    facing_up = [index for index, (_, side) in foot.items() if side == "north"]
+    if len(foot) != 2 or len(facing_down) != 1 or len(facing_up) != 1:
+        fail("unknown arrangement: the foot of the gap needs one bank facing down and one facing up")
+    lower_box = foot[facing_down[0]][0]
+    upper_box = foot[facing_up[0]][0]
+    if lower_box[1] > upper_box[1] or min(lower_box[0], upper_box[0]) < gap_west \
+            or max(lower_box[2], upper_box[2]) > gap_east:
+        fail("unknown arrangement: the foot banks do not stand back to back in the gap")
+    plan["foot"] = {facing_down[0]: lower_box, facing_up[0]: upper_box}
+    plan["edge_band"] = (lower_box[0], die[1], lower_box[2], lower_box[1])
+    plan["foot_band"] = (upper_box[0], upper_box[3], upper_box[2], turned_bottom)
+    plan["foot_streets"] = ((gap_west, min(lower_box[0], upper_box[0])),
+                            (max(lower_box[2], upper_box[2]), gap_east))
+
+    # bank rows over the pairs
+    north = {index: box for index, (_, box, _) in banks.items() if index not in turned and index not in foot}
+    columns = sorted({(round(box[0], 3), round(box[2], 3)) for box in north.values()})
+    rows = sorted({(round(box[1], 3), round(box[3], 3)) for box in north.values()})
+    if len(columns) != 3 or len(rows) != 3 or min(box[1] for box in north.values()) < turned_top:
+        fail(f"unknown arrangement: the banks over the pairs stand in {len(columns)} columns and "
+             f"{len(rows)} rows, and the budget models three of each above the turned banks")
+    west_column, center_column, east_column = columns
+    if not west_column[1] <= gap_west <= center_column[0] or not center_column[1] <= gap_east <= east_column[0]:
+        fail("unknown arrangement: the centre bank column does not stand over the gap")
+    slots = {}
+    for index, box in north.items():
+        column = ("west", "centre", "east")[columns.index((round(box[0], 3), round(box[2], 3)))]
+        row = rows.index((round(box[1], 3), round(box[3], 3))) + 1
+        slots[column, row] = (index, box)
+    if ("centre", 1) in slots or len(slots) != 8:
+        fail("unknown arrangement: the head of the gap needs row 1's centre slot empty and the other eight filled")
+    plan["columns"] = {"west": west_column, "centre": center_column, "east": east_column}
     plan["rows"] = rows
+    plan["slots"] = slots
+    plan["head"] = (center_column[0], turned_top, center_column[1], rows[1][0])
     plan["band_a"] = (plan["partition_top"], rows[0][0])
-    gaps = [(upper[0] - lower[1], lower[1], upper[0]) for lower, upper in zip(rows, rows[1:])]
+    gaps = [(above[0] - below[1], below[1], above[0]) for below, above in zip(rows, rows[1:])]
     widest = max(gaps)
     plan["band_c"] = (widest[1], widest[2])
     return plan
@@ -301,9 +374,7 @@ def build_grid(plan, extra_x, extra_y):
             if here == "free" and there == "free":
                 tracks = HORIZONTAL_FREE * length
             else:
-                share = min(PARTITION_M5_SHARE if "partition" in (here, there) else 1.0,
-                            BANK_M5_SHARE if "bank" in (here, there) else 1.0)
-                tracks = HORIZONTAL_HIGH * share * length
+                tracks = HORIZONTAL_HIGH * min(M5_SHARE[here], M5_SHARE[there]) * length
             capacity[(i, j), (i + 1, j)] = tracks
         if (i, j + 1) in kind and here == "free" and kind[i, j + 1] == "free":
             capacity[(i, j), (i, j + 1)] = VERTICAL_FREE * (xs[i + 1] - xs[i])
@@ -394,15 +465,15 @@ def route_bundles(xs, ys, capacity, bundles, limit, rounds):
 
 def group_anchors(layout, macros, plan):
     die = plan["die"]
-    center_band = plan["center_band"]
+    head = plan["head"]
     band_a = plan["band_a"]
     band_c = plan["band_c"]
-    west_column, east_column = plan["north_columns"]
+    columns = plan["columns"]
     middle = lambda low, high: (low + high) / 2
 
     anchors = {
-        "centre band": (middle(center_band[0], center_band[2]), middle(center_band[1], center_band[3])),
-        "east corridor band C": (middle(plan["center"][1], east_column[0]), middle(*band_c)),
+        "head of the gap": (middle(head[0], head[2]), middle(head[1], head[3])),
+        "east corridor band C": (middle(columns["centre"][1], columns["east"][0]), middle(*band_c)),
         "clock pins": None,
         "east edge band C": (die[2] - 10.0, middle(*band_c)),
     }
@@ -419,11 +490,13 @@ def group_anchors(layout, macros, plan):
             fail(f"{name} has no res_ pins")
         anchors[f"queue {index}"] = (sum(x for x, _ in points) / len(points), middle(*band_a))
 
-    for index, (name, box) in plan["banks"].items():
-        master, place, orient = layout["components"][name]
-        pin_edge_south = orient in ("N", "FN")
-        y = box[1] - 13.0 if pin_edge_south else box[3] + 13.0
-        anchors[f"collar {index}"] = (middle(box[0], box[2]), y)
+    for index, (name, box, side) in plan["banks"].items():
+        anchors[f"collar {index}"] = {
+            "south": (middle(box[0], box[2]), box[1] - COLLAR_DEPTH),
+            "north": (middle(box[0], box[2]), box[3] + COLLAR_DEPTH),
+            "west":  (box[0] - COLLAR_DEPTH, middle(box[1], box[3])),
+            "east":  (box[2] + COLLAR_DEPTH, middle(box[1], box[3])),
+        }[side]
     return anchors
 
 
@@ -436,9 +509,9 @@ def component_group(name, layout):
         (r"^gen_queue\[(\d+)\]", lambda m: f"queue {m.group(1)}"),
         (r"^gen_bank\[(\d+)\]", lambda m: f"collar {m.group(1)}"),
         (r"^u_txp_pipe[./]\w+\[(\d+)\]", lambda m: f"port txp_in[{m.group(1)}]"),
-        (r"^sync_error\[", lambda m: "centre band"),
-        (r"^u_(crossbar|drain|frame_control)[./]", lambda m: "centre band"),
-        (r"^u_control[./]u_(config|status)[./]", lambda m: "centre band"),
+        (r"^sync_error\[", lambda m: "head of the gap"),
+        (r"^u_(crossbar|drain|frame_control)[./]", lambda m: "head of the gap"),
+        (r"^u_control[./]u_(config|status)[./]", lambda m: "head of the gap"),
         (r"^u_control[./]", lambda m: "east corridor band C"),
         (r"^u_reset_(core|bus)[./]", lambda m: "clock pins"),
         (r"^u_reset_(dl|tck)[./]", lambda m: "east edge band C"),
@@ -500,50 +573,63 @@ def label_cells(layout, macros):
 
 def named_cuts(plan):
     cuts = []
-    partition_top = plan["partition_top"]
-    center_west, center_east = plan["center"]
-    west_column, east_column = plan["north_columns"]
+    die = plan["die"]
+    gap_west, gap_east = plan["gap"]
+    pair_west, pair_east = plan["pair_boundaries"]
+    columns = plan["columns"]
+    west_column, center_column, east_column = columns["west"], columns["centre"], columns["east"]
+    head = plan["head"]
     band_a = plan["band_a"]
     band_c = plan["band_c"]
-    die = plan["die"]
-    west_pair_east = max(box[2] for _, box in plan["partitions"].values() if box[2] <= center_west + 1)
-    east_pair_west = min(box[0] for _, box in plan["partitions"].values() if box[0] >= center_east - 1)
-    center_banks = sorted((index, box) for index, (_, box) in plan["banks"].items()
-                          if abs(box[0] - center_west) < 1 and box[3] <= partition_top + 50)
+    middle = lambda low, high: (low + high) / 2
 
-    for index, box in center_banks:
-        y = (box[1] + box[3]) / 2
-        cuts.append(("west street", "across", ("h", y, west_pair_east, center_west)))
-        cuts.append(("east street", "across", ("h", y, center_east, east_pair_west)))
-        cuts.append(("Metal5 over the lower centre column", "along", ("v", (box[0] + box[2]) / 2, box[1], box[3])))
+    # foot of the gap
+    west_street, east_street = plan["foot_streets"]
+    for box in plan["foot"].values():
+        y = middle(box[1], box[3])
+        cuts.append(("west foot street", "across", ("h", y, *west_street)))
+        cuts.append(("east foot street", "across", ("h", y, *east_street)))
+        cuts.append(("Metal5 over the foot banks", "along", ("v", middle(box[0], box[2]), box[1], box[3])))
+    for name, box in (("edge band", plan["edge_band"]), ("foot band", plan["foot_band"])):
+        cuts.append((name, "along", ("v", middle(box[0], box[2]), box[1], box[3])))
 
-    for number, (low, high) in enumerate(plan["rows"], start=1):
-        y = (low + high) / 2
+    # channels and turned banks
+    turned = plan["turned"].values()
+    turned_middle = middle(min(box[1] for box in turned), max(box[3] for box in turned))
+    for (west_index, east_index), box in plan["channels"]:
+        cuts.append((f"channel of banks {west_index} and {east_index}", "across",
+                     ("h", turned_middle, box[0], box[2])))
+    for index, box in sorted(plan["turned"].items()):
+        cuts.append((f"Metal5 over bank {index}", "along", ("v", middle(box[0], box[2]), box[1], box[3])))
+
+    # head of the gap
+    cuts.append(("head of the gap west mouth", "along", ("v", head[0], head[1], head[3])))
+    cuts.append(("head of the gap east mouth", "along", ("v", head[2], head[1], head[3])))
+
+    # corridors and edge gaps
+    for low, high in plan["rows"]:
+        y = middle(low, high)
         cuts.append(("west edge gap", "across", ("h", y, die[0], west_column[0])))
-        cuts.append(("west corridor", "across", ("h", y, west_column[1], center_west)))
-        cuts.append(("east corridor", "across", ("h", y, center_east, east_column[0])))
+        cuts.append(("west corridor", "across", ("h", y, west_column[1], center_column[0])))
+        cuts.append(("east corridor", "across", ("h", y, center_column[1], east_column[0])))
         cuts.append(("east edge gap", "across", ("h", y, east_column[1], die[2])))
-        for side, (west, east) in (("west", west_column), ("centre", (center_west, center_east)),
-                                   ("east", east_column)):
-            cuts.append((f"Metal5 over the {side} column", "along",
-                         ("v", (west + east) / 2, low, high)))
 
-    for x, where in ((west_column[0], "west column"), (west_pair_east / 2, "pair boundary west"),
-                     (west_column[1], "west corridor"), (west_pair_east, "west street")):
+    # bands A and C
+    for x, where in ((west_column[0], "west column"), (pair_west, "pair boundary west"),
+                     (west_column[1], "west corridor"), (gap_west, "west edge of the gap"),
+                     (gap_east, "east edge of the gap"), (east_column[0], "east corridor"),
+                     (pair_east, "pair boundary east"), (east_column[1], "east column")):
         cuts.append((f"band A at the {where}", "along", ("v", x, band_a[0], band_a[1])))
-    east_pair_middle = (east_pair_west + die[2]) / 2
-    for x, where in ((east_pair_west, "east street"), (east_column[0], "east corridor"),
-                     (east_pair_middle, "pair boundary east"), (east_column[1], "east column")):
-        cuts.append((f"band A at the {where}", "along", ("v", x, band_a[0], band_a[1])))
-    center_band = plan["center_band"]
-    cuts.append(("centre band west mouth", "along", ("v", center_west, center_band[1], center_band[3])))
-    cuts.append(("centre band east mouth", "along", ("v", center_east, center_band[1], center_band[3])))
-    for x, where in ((west_column[1], "west column"), (center_west, "centre column west"),
-                     (center_east, "centre column east"), (east_column[0], "east column")):
+    for x, where in ((west_column[1], "west column"), (center_column[0], "centre column west"),
+                     (center_column[1], "centre column east"), (east_column[0], "east column")):
         cuts.append((f"band C at the {where}", "along", ("v", x, band_c[0], band_c[1])))
 
+    # Metal5 over the bank rows and partitions
+    for (column, row), (_, box) in sorted(plan["slots"].items(), key=lambda item: (item[0][1], item[1][1][0])):
+        cuts.append((f"Metal5 over the {column} column in row {row}", "along",
+                     ("v", middle(box[0], box[2]), box[1], box[3])))
     for index, (_, box) in sorted(plan["partitions"].items()):
-        cuts.append((f"Metal5 over u_chan{index}", "along", ("v", (box[0] + box[2]) / 2, box[1], box[3])))
+        cuts.append((f"Metal5 over u_chan{index}", "along", ("v", middle(box[0], box[2]), box[1], box[3])))
     return cuts
 
 
