@@ -40,37 +40,43 @@ BANK_HALO         ?= 3.5
 # between their wells (NW.b1); one row keeps the banks on the row grid
 BANK_GAP          ?= 3.78
 
-# The cut budget's model knows only the three bank columns, so it is off
-# while the banks stand turned in the gap. Its open cuts below belong to the
-# three columns.
-CUT_BUDGET        ?= 0
-
 # Every cut may take 70% of its usable tracks. A cut that the arrangement
 # cannot bring under that stands here with its measured use in percent, and
-# the floorplan stops if it grows or another cut goes over.
+# the floorplan stops if it grows or another cut goes over. The figures are
+# those of the floorplan of 681b4c8, the arrangement on the main line.
 CUT_LIMIT         ?= 0.70
-CUT_BUDGET_OPEN   ?= west street=87.9; \
-                     east street=86.4; \
-                     west edge gap=118.8; \
-                     west corridor=88.0; \
-                     east corridor=88.6; \
-                     east edge gap=110.4; \
-                     Metal5 over the west column=74.5; \
-                     Metal5 over the centre column=95.1; \
-                     band A at the west column=122.1; \
-                     band A at the pair boundary west=127.3; \
-                     band A at the west corridor=102.4; \
-                     band A at the west street=153.4; \
-                     band A at the east street=156.2; \
-                     band A at the east corridor=93.2; \
-                     band A at the pair boundary east=113.4; \
-                     band A at the east column=97.2; \
-                     centre band west mouth=179.3; \
-                     centre band east mouth=188.2; \
-                     band C at the west column=85.9; \
-                     band C at the centre column west=155.7; \
-                     band C at the centre column east=167.5; \
-                     band C at the east column=90.9;
+CUT_BUDGET_OPEN   ?= west foot street=72.5; \
+                     east foot street=80.8; \
+                     edge band=176.9; \
+                     foot band=171.0; \
+                     channel of banks 2 and 3=189.9; \
+                     channel of banks 4 and 5=197.3; \
+                     channel of banks 6 and 7=181.3; \
+                     Metal5 over bank 3=99.9; \
+                     Metal5 over bank 4=97.9; \
+                     Metal5 over bank 5=101.3; \
+                     Metal5 over bank 6=96.8; \
+                     head of the gap west mouth=125.5; \
+                     head of the gap east mouth=156.8; \
+                     west edge gap=99.3; \
+                     east corridor=79.9; \
+                     east edge gap=112.5; \
+                     band A at the west column=110.5; \
+                     band A at the pair boundary west=116.0; \
+                     band A at the west corridor=89.5; \
+                     band A at the west edge of the gap=81.5; \
+                     band A at the east edge of the gap=101.9; \
+                     band A at the east corridor=92.0; \
+                     band A at the pair boundary east=118.5; \
+                     band A at the east column=106.2; \
+                     band C at the west column=84.9; \
+                     band C at the centre column west=96.5; \
+                     band C at the centre column east=91.0; \
+                     band C at the east column=83.3; \
+                     Metal5 over the west column in row 1=70.6; \
+                     Metal5 over the east column in row 1=72.1; \
+                     Metal5 over the centre column in row 2=106.4; \
+                     Metal5 over the centre column in row 3=107.9;
 
 # -----------------------------------------------------------------------------
 # Scan
