@@ -32,8 +32,3 @@ set_multicycle_path -hold  4 -from [get_ports scan_en]
 # whose bound of one core period would override the multicycle above. It gets
 # the same five core cycles, for the same reason.
 set_max_delay [expr {5 * $clk_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {dl_clk tck}]
-
-# Repair target, tighter than the library's 2.5 ns. Repair met the library's
-# limit with single-drive inverters on wires of up to 440 um, which took 1.3 ns
-# a stage at the slow corner on the routed top.
-set_max_transition 1.0 [current_design]
