@@ -2,11 +2,13 @@
 # pin_edges.tcl : Metal5 held back along macro pin edges
 # =============================================================================
 
-# Global routing counts every Metal5 track over the strip where a partition's
-# north pins or a bank row's pins meet the top, but the detailed router needs
-# most of it for the vias down to the Metal4 pins. Wires planned along those
-# strips up to the full count were left shorted there.
-set strip [expr {$::env(PIN_EDGE_STRIP)}]
+# Over a partition's last 8.5 um, above its last Metal5 strap, the top's
+# Metal5 tracks are cut every 30 um by the pads of the partition's rail via
+# stacks, and its north pins are reached there from Metal4. Global routing
+# counted those tracks whole and planned wires along them, which the
+# detailed router left shorted, jogging past each pad. The strip is kept
+# for the pins' own vias. Along a bank row's pin edge half of Metal5 is held
+# back for the same reason.
 set edges 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -17,14 +19,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     set south [ord::dbu_to_microns [$box yMin]]
     set north [ord::dbu_to_microns [$box yMax]]
     set orient [$inst getOrient]
-    if {[$master getName] eq "rxchan" || $orient eq "MX"} {
+    if {[$master getName] eq "rxchan"} {
+        set strip $::env(PARTITION_EDGE_STRIP)
+        set share $::env(PARTITION_EDGE_ADJUSTMENT)
+        set area [list $west [expr {$north - $strip}] $east $north]
+    } elseif {$orient eq "MX"} {
+        set strip $::env(PIN_EDGE_STRIP)
+        set share $::env(PIN_EDGE_ADJUSTMENT)
         set area [list $west [expr {$north - $strip}] $east $north]
     } elseif {$orient eq "R0"} {
+        set strip $::env(PIN_EDGE_STRIP)
+        set share $::env(PIN_EDGE_ADJUSTMENT)
         set area [list $west $south $east [expr {$south + $strip}]]
     } else {
         continue
     }
-    set_global_routing_region_adjustment $area -layer Metal5 -adjustment $::env(PIN_EDGE_ADJUSTMENT)
+    set_global_routing_region_adjustment $area -layer Metal5 -adjustment $share
     incr edges
 }
-puts "pin edges: Metal5 held back by $::env(PIN_EDGE_ADJUSTMENT) along $edges pin edges"
+puts "pin edges: Metal5 held back along $edges pin edges"

@@ -95,6 +95,9 @@ PLACE_DENSITY ?= 0.64
 # (104 tracks, against 189 and 152)
 PLACE_SEED    ?= 3
 
+# Buffer on each partition output pin that feeds the top's cells
+PARTITION_OUTPUT_BUFFER ?= sg13g2_buf_4
+
 # Pins that one tie cell may hold, the Liberty fanout limit
 TIE_FANOUT    ?= 8
 
@@ -126,12 +129,13 @@ PARTITION_CLOCK_LATE ?= 0.02
 # against 19,514 at 0.15), spread at most 4 tracks over any edge.
 LAYER_ADJUSTMENTS ?= Metal2:0.05 Metal3:0.05 Metal4:0.05 Metal5:0.05
 
-# Share of Metal5 held back over the last 3.6 um of a macro's pin edge. The
-# detailed route left its Metal5 shorts along the partitions' north edges and
-# the bank rows' pin edges, where global routing had placed wires up to the
-# full count of tracks.
-PIN_EDGE_STRIP      ?= 3.6
-PIN_EDGE_ADJUSTMENT ?= 0.5
+# Share of Metal5 held back along macro pin edges (flow/rxfe/pin_edges.tcl):
+# over a partition's north edge from its last Metal5 strap on, and over the
+# last 3.6 um of a bank row's pin edge
+PARTITION_EDGE_STRIP      ?= 10.8
+PARTITION_EDGE_ADJUSTMENT ?= 0.9
+PIN_EDGE_STRIP            ?= 3.6
+PIN_EDGE_ADJUSTMENT       ?= 0.5
 ANTENNA_MARGIN    ?= 30
 
 # The global route keeps its overflow and leaves it to the detailed router,
