@@ -258,6 +258,43 @@ foreach net_name {VDD VSS} {
 }
 puts "grid: $removed_cuts rail TopVia1 cuts removed beside bank via arrays"
 
+# Where a TopMetal1 strap overhangs a bank's east or west edge, a rail's via
+# stack in the first row beside the bank puts its Metal5 pad 0.03 um from the
+# end of the bank's Metal5 strap of the same supply (M5.b at bank 13's and
+# bank 15's east edges). The gap is filled, so that pad and strap are one
+# shape.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set notch  [ord::microns_to_dbu 0.21]
+set bridged 0
+foreach net_name {VDD VSS} {
+    set swire  [lindex [[$block findNet $net_name] getSWires] 0]
+    set straps {}
+    set pads   {}
+    foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $metal5} continue
+        if {[$wire getDY] >= [ord::microns_to_dbu 2.9]} {
+            lappend straps [via_box $wire]
+        } elseif {[$wire getWireShapeType] eq "DRCFILL"} {
+            lappend pads [via_box $wire]
+        }
+    }
+    foreach pad $pads {
+        lassign $pad px0 py0 px1 py1
+        foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$px1 <= $sx0 || $px0 >= $sx1} continue
+            if {$py0 > $sy1 && $py0 - $sy1 < $notch} {
+                odb::dbSBox_create $swire $metal5 $px0 $sy1 $px1 $py0 STRIPE
+                incr bridged
+            } elseif {$sy0 > $py1 && $sy0 - $py1 < $notch} {
+                odb::dbSBox_create $swire $metal5 $px0 $py1 $px1 $sy0 STRIPE
+                incr bridged
+            }
+        }
+    }
+}
+puts "grid: $bridged Metal5 notches between rail pads and bank straps filled"
+
 # A partition's supply pins are TopMetal1 straps 4 um wide over its whole
 # height, and over the partitions they are the grid's only north-south
 # metal. At 4 um the top's static drop on VSS reached 0.90% at the
