@@ -16,7 +16,7 @@ ifeq ($(LEVEL),)
 
 .DEFAULT_GOAL := all
 
-STAGES := synth floorplan place_gp place route_trial cts global_route route fill final gds views abstract equiv check early clean
+STAGES := synth floorplan place_gp place route_trial cts global_route route eco fill final gds views abstract equiv check early clean
 
 define level_stage
 $(1).$(2):
@@ -381,13 +381,17 @@ GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(LOAD) flow/common/global_route.tcl
 # A level may route in a script of its own
 ROUTE_SCRIPT     := $(firstword $(wildcard flow/$(LEVEL)/route.tcl) flow/common/route.tcl)
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(LOAD) $(ROUTE_SCRIPT)
-FILL_INPUTS      := $(BUILD_DIR)/5_2_route.odb $(LOAD) flow/common/fill.tcl
+# A level may mend its last routing violations in a stage of its own
+ECO_SCRIPT       := $(wildcard flow/$(LEVEL)/eco.tcl)
+ECO_INPUTS       := $(BUILD_DIR)/5_2_route.odb $(LOAD) $(ECO_SCRIPT)
+ROUTED           := $(BUILD_DIR)/$(if $(ECO_SCRIPT),5_2_eco,5_2_route).odb
+FILL_INPUTS      := $(ROUTED) $(LOAD) flow/common/fill.tcl
 FINAL_INPUTS     := $(BUILD_DIR)/5_3_fill.odb $(LOAD) flow/common/final.tcl
 MACRO_LEFS       := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) $(BLOCK_LEFS)
 MACRO_GDS        := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) $(BLOCK_GDS)
 GDS_INPUTS       := $(BUILD_DIR)/6_final.def flow/common/gds.py $(wildcard $(BLOCK_GDS))
 
-.PHONY: FORCE synth floorplan place_gp place route_trial cts global_route route fill final gds views abstract equiv check early clean
+.PHONY: FORCE synth floorplan place_gp place route_trial cts global_route route eco fill final gds views abstract equiv check early clean
 
 # A stage runs again only when the content of its inputs or settings changes.
 # Each stamp holds their checksums and is rewritten only when these differ.
@@ -405,6 +409,7 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,global_route,$(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call content_stamp,fill,$(FILL_INPUTS)))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS)))
@@ -465,6 +470,11 @@ route: $(BUILD_DIR)/5_2_route.odb
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call run_pnr,$(ROUTE_SCRIPT),$(LOGS)/5_2_route.log)
+
+eco: $(BUILD_DIR)/5_2_eco.odb
+
+$(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco.sha
+	$(call run_pnr,$(ECO_SCRIPT),$(LOGS)/5_2_eco.log)
 
 fill: $(BUILD_DIR)/5_3_fill.odb
 

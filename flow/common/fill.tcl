@@ -3,7 +3,7 @@
 # =============================================================================
 
 set stage_name 5_3_fill
-set stage_input $::env(BUILD_DIR)/5_2_route.odb
+set stage_input $::env(ROUTED)
 source flow/common/load.tcl
 source flow/common/checks.tcl
 

@@ -95,9 +95,6 @@ PLACE_DENSITY ?= 0.64
 # (104 tracks, against 189 and 152)
 PLACE_SEED    ?= 3
 
-# Buffer on each partition output pin that feeds the top's cells
-PARTITION_OUTPUT_BUFFER ?= sg13g2_buf_4
-
 # Pins that one tie cell may hold, the Liberty fanout limit
 TIE_FANOUT    ?= 8
 
@@ -148,6 +145,10 @@ ROUTE_OVERFLOW    ?= 1
 ROUTE_ITERATIONS  ?= 3
 ROUTE_ROUNDS      ?= 6
 ROUTE_ROUND_GAIN  ?= 0.03
+
+# Rounds of the ECO stage (flow/rxfe/eco.tcl), each of which takes up every
+# net left in a violation and routes it again
+ECO_ROUNDS        ?= 3
 
 # -----------------------------------------------------------------------------
 # Floorplan check
