@@ -206,8 +206,8 @@ check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_NETLIST)
 # pair or drain forces a fault that the bench must report.
 MBIST_NETLIST       ?= $(BUILD)/rxfe/6_final.v
 MBIST_BLOCK_NETLIST ?= $(BUILD)/rxchan/6_final.v
-MBIST_SPEF          ?= $(BUILD)/rxfe/6_final.spef
-MBIST_BLOCK_SPEF    ?= $(BUILD)/rxchan/6_final.spef
+MBIST_SPEF          ?= $(BUILD)/rxfe/6_final_%.spef
+MBIST_BLOCK_SPEF    ?= $(BUILD)/rxchan/6_final_%.spef
 MBIST_FAULT         ?=
 MBIST_CORNERS       := slow fast
 MBIST_SOURCES        = $(MBIST_NETLIST) $(MBIST_BLOCK_NETLIST) rtl/pkg/rxfe_pkg.sv tb/rxfe_tb_pkg.sv \
@@ -229,7 +229,7 @@ $(CHECK_DIR)/mbist_%/rxfe.sdf: $(MBIST_NETLIST) $(MBIST_BLOCK_NETLIST) $(MBIST_S
                                 flow/check/write_sdf.tcl
 	@mkdir -p $(@D)
 	SDF_CORNER=$* SDF_TOP_NETLIST=$(MBIST_NETLIST) SDF_BLOCK_NETLIST=$(MBIST_BLOCK_NETLIST) \
-	SDF_TOP_SPEF=$(MBIST_SPEF) SDF_BLOCK_SPEF=$(MBIST_BLOCK_SPEF) SDF_FILE=$@ \
+	SDF_TOP_SPEF=$(subst %,$*,$(MBIST_SPEF)) SDF_BLOCK_SPEF=$(subst %,$*,$(MBIST_BLOCK_SPEF)) SDF_FILE=$@ \
 	$(TIMER) flow/check/write_sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; rm -f $@; exit 1; }
 
 # Slow delays are taken at their maximum and fast ones at their minimum.

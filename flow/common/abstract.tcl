@@ -18,9 +18,7 @@ file mkdir $views
 
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules {*}$extraction_options
-    write_spef $views/$::env(TOP)_$corner.spef
-    read_spef $views/$::env(TOP)_$corner.spef
+    extract_corner_parasitics $views/$::env(TOP).spef
 } else {
     estimate_parasitics -placement
 }

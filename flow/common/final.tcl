@@ -20,11 +20,7 @@ write_sdc -no_timestamp $build/$stage_name.sdc
 # Extraction
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules {*}$extraction_options
-write_spef $build/$stage_name.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/$stage_name.spef
-}
+extract_corner_parasitics $build/$stage_name.spef
 
 check_timing_setup
 

@@ -77,11 +77,7 @@ source flow/common/save.tcl
 # Routed timing
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules {*}$extraction_options
-write_spef $reports/$stage_name.spef
-foreach corner $corners {
-    read_spef -corner $corner $reports/$stage_name.spef
-}
+extract_corner_parasitics $reports/$stage_name.spef
 check_timing_setup
 
 foreach corner $corners {
