@@ -24,12 +24,13 @@ HORIZONTAL_HIGH  = HIGH_SHARE / HORIZONTAL_PITCH
 
 # Metal5 over a block keeps the gaps of its straps: the partition's 2 um at
 # 37.8 um, and three pairs of 3 um straps over each 118.78 um bank. A
-# turned bank has no Metal5 straps, but each of its 200 Metal4 supply
-# stripes of 2.81 um takes a stacked via from TopMetal1, whose Metal5 pads
-# close those tracks over the bank's 784.48 um.
+# turned bank has no Metal5 straps, but 136 of its Metal4 supply stripes of
+# 2.81 um take a stacked via from TopMetal1, whose Metal5 pads close those
+# tracks over the bank's 784.48 um. The other stripes are crossed by no
+# strap of their supply.
 PARTITION_M5_SHARE = 1.0 - 2.0 / 37.8
 BANK_M5_SHARE      = 1.0 - 6 * 3.0 / 118.78
-TURNED_M5_SHARE    = 1.0 - 200 * 2.81 / 784.48
+TURNED_M5_SHARE    = 1.0 - 136 * 2.81 / 784.48
 M5_SHARE = {
     "free":        1.0,
     "partition":   PARTITION_M5_SHARE,

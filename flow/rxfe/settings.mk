@@ -43,40 +43,37 @@ BANK_GAP          ?= 3.78
 # Every cut may take 70% of its usable tracks. A cut that the arrangement
 # cannot bring under that stands here with its measured use in percent, and
 # the floorplan stops if it grows or another cut goes over. The figures are
-# those of the floorplan of 681b4c8, the arrangement on the main line.
+# those of the floorplan at commit 78a4c1b.
 CUT_LIMIT         ?= 0.70
-CUT_BUDGET_OPEN   ?= west foot street=72.5; \
-                     east foot street=80.8; \
+CUT_BUDGET_OPEN   ?= west foot street=73.7; \
+                     east foot street=79.7; \
                      edge band=176.9; \
-                     foot band=171.0; \
-                     channel of banks 2 and 3=189.9; \
-                     channel of banks 4 and 5=197.3; \
-                     channel of banks 6 and 7=181.3; \
-                     Metal5 over bank 3=99.9; \
-                     Metal5 over bank 4=97.9; \
-                     Metal5 over bank 5=101.3; \
-                     Metal5 over bank 6=96.8; \
-                     head of the gap west mouth=125.5; \
-                     head of the gap east mouth=156.8; \
-                     west edge gap=99.3; \
-                     east corridor=79.9; \
-                     east edge gap=112.5; \
-                     band A at the west column=110.5; \
-                     band A at the pair boundary west=116.0; \
-                     band A at the west corridor=89.5; \
-                     band A at the west edge of the gap=81.5; \
-                     band A at the east edge of the gap=101.9; \
-                     band A at the east corridor=92.0; \
-                     band A at the pair boundary east=118.5; \
-                     band A at the east column=106.2; \
-                     band C at the west column=84.9; \
-                     band C at the centre column west=96.5; \
+                     foot band=180.1; \
+                     channel of banks 2 and 3=173.3; \
+                     channel of banks 4 and 5=183.8; \
+                     channel of banks 6 and 7=181.9; \
+                     Metal5 over bank 3=75.0; \
+                     Metal5 over bank 4=70.0; \
+                     head of the gap west mouth=128.7; \
+                     head of the gap east mouth=154.3; \
+                     west edge gap=102.1; \
+                     east corridor=83.9; \
+                     east edge gap=114.6; \
+                     band A at the west column=113.0; \
+                     band A at the pair boundary west=113.6; \
+                     band A at the west corridor=87.0; \
+                     band A at the west edge of the gap=89.5; \
+                     band A at the east edge of the gap=107.4; \
+                     band A at the east corridor=91.4; \
+                     band A at the pair boundary east=117.9; \
+                     band A at the east column=106.8; \
+                     band C at the west column=87.2; \
+                     band C at the centre column west=84.1; \
                      band C at the centre column east=91.0; \
                      band C at the east column=83.3; \
-                     Metal5 over the west column in row 1=70.6; \
-                     Metal5 over the east column in row 1=72.1; \
-                     Metal5 over the centre column in row 2=106.4; \
-                     Metal5 over the centre column in row 3=107.9;
+                     Metal5 over the west column in row 1=72.1; \
+                     Metal5 over the centre column in row 2=102.5; \
+                     Metal5 over the centre column in row 3=103.9;
 
 # -----------------------------------------------------------------------------
 # Scan
