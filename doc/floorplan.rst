@@ -12,33 +12,33 @@ rxfe Floorplan
 The die of rxfe is a 2:1 rectangle sized from the measured cell areas. The
 four channel partitions stand on the south edge in two abutting pairs,
 ``u_chan0`` and ``u_chan1`` at the west end and ``u_chan2`` and ``u_chan3``
-at the east end. The 16 banks stand in three columns. A centre column of
-ten banks runs the full height midway between the pairs, and a column of
-three banks stands over each pair, 60 um inside the die's west and east
-edges. Two equal streets flank the centre column and carry the vertical
-wires past its lower banks. The pass-through bus crosses the partitions
-on their own tracks, a quarter in each, so ``u_chan0`` and ``u_chan2``
-are mirrored to bring their bus pins under an edge gap or a corridor.
-Band A runs across the die over
-the partitions and holds the result queues and the collars of the lowest
-north bank row. In the centre column it widens into the centre band, which
-holds the queue heads, the arbiters, the crossbar and the drain. Band C
-runs across the die between the two upper bank rows. Between each north
-column and the centre column a corridor over the pair holds the rest of
-the top's logic.
-
-.. image:: images/rxfe_placed.png
-   :width: 600
+at the east end. Six banks stand turned in the gap between the pairs, in
+three facing pairs with a collar channel between the pin edges of each
+pair. Two upright banks stand back to back at the foot of the gap, with a
+foot street on either side. Over the turned banks the head of the gap holds
+the hub of the top (queue heads, arbiters, crossbar and drain). The other
+eight banks stand in three rows over the pairs and the head, in a west, a
+centre and an east column, and row 1 leaves its centre slot to the head.
+Band A runs across the die over the partitions and holds the result queues
+and the collars of row 1. Band C runs across the die between rows 2 and 3.
+Between each north column and the centre column a corridor over the pair
+holds the rest of the top's logic. The pass-through bus crosses the
+partitions on their own tracks, a quarter in each, so ``u_chan0`` and
+``u_chan2`` are mirrored to bring their bus pins under an edge gap or a
+corridor.
 
 The scripts that build it are ``flow/rxfe/floorplan.tcl`` (outline),
-``macros.tcl`` (partitions, banks and halos), ``pins.tcl`` and
-``pdn.tcl``, with their settings in ``flow/rxfe/settings.mk``. Every size
-below is computed by these scripts from the netlist and the macro views.
-The figures in this document come from a synthesis of the RTL at commit
-0c0a56b, in which the collars of banks 0 to 7 select their own lane, the
-lanes of banks 8 to 15 are selected in the corridors, each read return
-chain stays within one band, and each partition carries a quarter of the
-pass-through bus with its second stage.
+``macros.tcl`` (partitions, banks and halos), ``regions.tcl`` (placement
+fences), ``pins.tcl``, ``pdn.tcl`` and ``cut_budget.py``, with their
+settings in ``flow/rxfe/settings.mk``. Every size below is computed by these
+scripts from the netlist and the macro views. The floorplan figures in this
+document come from the floorplan stage at commit 89354c2, and the routing
+figures of section 8 from commit eb52506. In that netlist the collars of
+banks 0 to 7 select their own lane, the lanes of banks 8 to 15 are selected
+in the corridors, and each partition carries a quarter of the pass-through
+bus with its second stage. The read returns of banks 8 to 15 are chained
+within one band each, and those of banks 0 to 7 form one chain that ends at
+bank 7, beside the head of the gap.
 
 2 Outline
 =========
@@ -101,9 +101,9 @@ the estimated one.
 Banks block Metal1 to Metal4, so every bank row needs a collar band on its
 pin edge and every crossing of the bank array needs a street. The following
 arrangements were sized against both outlines with a 40 um band between
-facing bank rows (two collars take 37.6 um at 53%, section 5), a 40 um
-band A over the partitions and 45 um streets between bank columns. The
-synthesis column is that of commit 7a93d34, whose die was 19 um narrower.
+facing bank rows, a 40 um band A over the partitions and 45 um streets
+between bank columns. The synthesis column is that of commit 7a93d34, whose
+die was 19 um narrower.
 
 =====================================================  ==========  ==========
 Arrangement                                            Plan        Synthesis
@@ -122,24 +122,68 @@ the most over a partition row. A turned bank is 784.48 um tall and two of
 them need 1,569 um, more than either die height, so turned banks fit only
 in one row. With the estimated areas no arrangement holds all 16 banks,
 because the partitions take 56.7% of the core. With the measured areas a
-full-height column holds ten banks and two columns of three stand over the
-partitions.
+full-height column with two columns of three over the partitions holds all
+16, and so does a mixture of turned and upright banks.
 
-The full-height column is put midway between the two pairs rather than at
-an edge. The lanes and the read return then split between two streets of
-equal width, and clk and rst_n enter at the foot of the centre. The two
-north columns stand at the die's edges. The free corridors over the pairs
-then lie beside the centre column, so that the frame control, the
-configuration registers, the downlink FIFO and the result queues that the
-placer puts there are close to the centre band. With the corridors at the
-die's edges their wires ran the length of band A and over the partitions,
-and global routing overflowed a fifth more.
+The full-height column was built first, midway between the pairs. The hub
+sat in a centre band between two banks of the column, whose only openings
+were two mouths of 117 um, and every wire between the hub and the
+partitions, the corridors and the lower banks passed them. The cut budget
+found the mouths at 179% and 188% of their tracks, and no setting of the
+heights and widths brought them within it. After the clock tree the global
+route overflowed by 1,136 to 2,339 tracks at three placer seeds
+(``runs/rxfe_route_4.rst``).
+
+The arrangement in use is a mixture. Six banks stand turned in the gap
+between the pairs, so that their collars face each other across channels
+that run up to the hub, and the other ten stand upright at the foot of the
+gap and in three rows over the pairs. The following table gives the global
+route after the clock tree for each arrangement tried, at placer seeds 1, 2
+and 3 (``runs/rxfe_route_4.rst`` and ``runs/rxfe_route_5.rst``).
+
+================================================  ==========================
+Arrangement                                       Overflow (tracks), seeds
+                                                  1, 2, 3
+================================================  ==========================
+Three columns, bus in the streets, band A         2,615 (seed 1 only)
+41.58 um
+Three columns, bus in the partitions, band A      3,599, 4,334, 3,152
+41.58 um
+Three columns, bus in the partitions, band A      1,231, 2,339, 1,136
+60.48 um, edge gaps 60 um
+Six banks turned in three facing pairs in the     1,000, 741, 1,135
+gap, one at its foot, the hub at its head
+The same with two banks at the foot and the       1,059, 988, 596
+centre slot of row 1 left to the hub
+The same with the drain's read OR fenced beside   189, 152, 104
+the drain
+================================================  ==========================
+
+With one bank at the foot, bank 7 held the centre slot of row 1 and the
+hub met the corridors only at band A height beside it, so the hub's cells
+spilled into the corridors. With two banks at the foot the head of the gap
+opens onto band A and both corridors over its full height and the hub
+clears, but band C over the centre column stayed full. Its east end was
+filled by the drain's read OR, whose 192 cells no group held. Fenced beside
+the drain, the OR takes the total of the router's congestion report to 205,
+150 and 113 tracks, and no gcell edge is short of free tracks at any seed.
+In the three columns the same fence loads the centre band's east mouth and
+raises the overflow. The last arrangement of the table is the one in use.
+
+The two north columns stand 60 um inside the die's west and east edges.
+The corridors over the pairs then lie beside the centre column and the head
+of the gap, so that the frame control, the configuration registers, the
+downlink FIFO and the result queues that the placer puts there are close to
+the hub. With the corridors at the die's edges their wires ran the length of
+band A and over the partitions, and global routing of the three columns
+overflowed a fifth more.
 
 3.2 Regions
 -----------
 
-The following table gives the regions from south to north, with the
-figures of the synthesis above.
+The following table gives the regions from south to north, and then the
+columns of the gap and beside it. Heights are given for bands and widths
+for streets, channels, corridors and gaps.
 
 =======================  =====================  ==================================
 Region                   Size (um)              Content
@@ -150,18 +194,30 @@ Partitions               543.84 x 1,081.08      ``u_chan0`` to ``u_chan3`` on th
                                                 core's south edge, abutting in
                                                 pairs, each carrying a quarter
                                                 of the bus
-Streets                  72.96 (west),          crossing wires of the centre
-                         73.76 (east)           column, repair buffers
-Centre column, lower     3 facing pairs,        banks 0 to 5 with their collars
-                         bands of 60.48
-Centre band              117.32                 bank 6 and 7 collars, queue
-                                                heads, arbiters, crossbar, drain
-Band A                   60.48                  queues, row 1 collars
-North rows 1 and 2       241.34                 banks 12, 7, 13 (row 1) and
-                                                10, 8, 14 (row 2), one row apart
-Band C                   41.58                  collars of rows 2 and 3
+Edge band                34.02                  collar of bank 0, between the
+                                                core's south edge and bank 0
+Foot banks               2 x 118.78,            banks 0 and 1, back to back in
+                         one row apart          the middle of the gap
+Foot band                34.60                  collar of bank 1, between bank 1
+                                                and the turned banks
+Turned banks             313.74 to 1,098.22     banks 2 to 7 in three facing
+                                                pairs
+Band A                   56.70                  result queues, partition pins,
+                                                collars of banks 12 and 13
+Head of the gap          166.48, over the       queue heads, arbiters, crossbar,
+                         centre column's        drain and its read OR, between
+                         width                  the turned banks and bank 8
+North rows 1 and 2       241.92                 banks 12 and 13 (row 1) and 10,
+                                                8, 14 (row 2), 4.36 apart
+Band C                   45.36                  collars of rows 2 and 3
 North row 3              118.78                 banks 11, 9, 15 at the north
                                                 edge of the core
+Foot streets             72.96 (west),          beside the foot banks up to the
+                         73.76 (east)           turned banks, clk and rst_n,
+                                                wires into the foot and edge
+                                                bands and the channels
+Channels                 67.80                  between the banks of each turned
+                                                pair, their two collars
 Corridors                316.16 (west),         bus quarters of ``u_chan1`` and
                          316.96 (east)          ``u_chan2`` with their first
                                                 stage, lane selects of the north
@@ -173,57 +229,90 @@ Edge gaps                60.00                  between each north column and
                                                 their first stage, side pins
 =======================  =====================  ==================================
 
-Banks 2j and 2j+1 share a band wherever the column allows it, so each MBIST
-pair has its collars side by side. The bank slots are a table in
-``macros.tcl``.
+The gap between the pairs is 931.20 um wide, the die width less four
+partitions. Row 1 leaves its centre slot empty, so the head of the gap
+opens onto band A and both corridors along its west and east sides. Banks
+2j and 2j+1 form an MBIST pair. From bank 2 on each pair shares a channel or
+a band, and banks 0 and 1 stand back to back at the foot. The bank slots are
+a table in ``macros.tcl``.
 
 3.3 Orientation and halos
 -------------------------
 
-A bank in R0 has its pins on its south edge, and in MX on its north edge.
-Every bank is turned so that its pin edge faces its band, and banks stand
-back to back elsewhere, one row (3.78 um, ``BANK_GAP``) apart, since
-their wells reach their outlines and need 1.8 um of p-well between them
-(NW.b1). Partitions stand with their ADC pins south, ``u_chan1`` and
-``u_chan3`` in R0 and ``u_chan0`` and ``u_chan2`` mirrored (MY), so that
-the bus pins near each partition's east edge lie under the west edge
-gap, the west corridor, the east corridor and the east edge gap. Rows are
-cut 1 um around every macro, which is the halo that the floorplan check
-holds. A bank's wells and buried n-layer reach its outline, and the kit
-asks up to 3.2 um of p-well between them and the wells of another net
+An upright bank in R0 has its pins on its south edge, and in MX on its north
+edge. A turned bank in R90 has its pins on its east edge, and in R270 on its
+west edge. In each turned pair the west bank is R90 and the east bank R270,
+so that both pin edges face the channel between them. At the foot, bank 0
+(R0) faces down into the edge band and bank 1 (MX) faces up into the foot
+band. Row 1 (R0) faces band A, and rows 2 (MX) and 3 (R0) face band C.
+Elsewhere banks stand back to back, at least one row (3.78 um,
+``BANK_GAP``) apart, since their wells reach their outlines and need 1.8 um
+of p-well between them (NW.b1). The turned banks keep the same distance
+from the partitions. Partitions stand with their ADC pins south,
+``u_chan1`` and ``u_chan3`` in R0 and ``u_chan0`` and ``u_chan2`` mirrored
+(MY), so that the bus pins near each partition's east edge lie under the
+west edge gap, the west corridor, the east corridor and the east edge gap.
+
+Rows are cut 1 um around every macro, which is the halo that the floorplan
+check holds. A bank's wells and buried n-layer reach its outline, and the
+kit asks up to 3.2 um of p-well between them and the wells of another net
 (NBL.c), so placement blockages keep cells 3.5 um from every bank
 (``BANK_HALO``). With 1 um the top's first sign-off run found 4,585 NW.b1,
 261 NBL.d and 64 NBL.c faults along the banks (``runs/rxfe_signoff_1.rst``).
 
-The streets beside the lower centre column (banks 0 to 6) carry soft
-placement blockages up to the top of bank 6, so that global placement puts
-no logic there. Repair buffers may still stand in them, and the lane trees
-into the lower bands need them. Each lower centre band is an exclusive
-region that holds only the collars of its two banks
-(``flow/rxfe/regions.tcl``). Without the region the placer put result queue,
-bus and crossbar cells there, about 20,000 um2 in all, whose wires then ran
-up the streets. A repair buffer whose loads all lie in one band joins the
-band's region before legalization (``flow/common/place.tcl``), so the reset
-and scan enable trees reach the collars from inside the band. Left outside,
-their last buffers drove the band's whole width, and the reset recovery into
-the collars missed by up to 2.28 ns. The fences are released at the end of
-placement. Kept, they put the clock tree and hold buffers of a band's
-collars into the streets beside it, and the top overflowed 13,394 tracks
-after the tree against 5,233 with them released. Synthesis buffers are
-removed before placement, except those at ports, because their trees
-joined lane loads of collars in different bands (``runs/rxfe_route_2.rst``).
+The channels and the foot and edge bands are reached only from the head and
+the foot of the gap. Each is therefore an exclusive region that holds only
+the collars of the banks that face it, 3,449 cells in all
+(``flow/rxfe/regions.tcl``). Without them the placer put result queue, bus
+and crossbar cells into such bands, whose wires then ran along them. A
+repair buffer whose loads all lie in one region joins that region before
+legalization (``flow/common/place.tcl``), so the reset and scan enable
+trees reach the collars from inside. Left outside, the last buffers of an
+earlier floorplan drove a band's whole width, and the reset recovery into
+its collars missed by up to 2.28 ns. Synthesis buffers are removed before
+placement, except those at ports, because their trees joined lane loads of
+collars in different bands (``runs/rxfe_route_2.rst``).
 
-The lane select of each north bank is an exclusive region in the corridor
-on the side of its collar, at the height of the collar's band: banks 8,
-10 and 11 in the west corridor and 9, 14 and 15 in the east one at band
-C, and banks 12 and 13 at band A. The regions span the corridor's width
-and are at least six rows tall. Left free, the placer drew the selects of
-banks 8 and 9 into band C over the centre column, and the four lanes then
-climbed over banks 7 and 8. Held at the ends of the centre band, their
-lanes and outputs crossed banks 6 and 7 instead, and the top overflowed
-4,647 and 5,571 tracks against 2,983 and 2,900 with the selects in the
-corridors (``runs/rxfe_route_3.rst``). These fences are released after
-placement too.
+The lane select of each north bank is an exclusive region in the corridor on
+the side of its collar, at the height of the collar's band. The regions span
+the corridor's width inside the bank halos and hold their cells at 40%,
+with at least six rows. The following table gives them.
+
+=========  ================  =======  ===========
+Banks      Corridor          Band     Height (um)
+=========  ================  =======  ===========
+8, 10, 11  west              C        30.14
+12         west              A        22.68
+9, 14, 15  east              C        30.10
+13         east              A        22.68
+=========  ================  =======  ===========
+
+They hold 1,042 cells. In the three columns the placer, left free, drew
+the selects of banks 8 and 9 into band C over the centre column, and their
+four lanes then climbed over the banks below (``runs/rxfe_route_3.rst``).
+
+The drain ORs the read returns of the six chain feet (banks 7, 8, 10, 12,
+13 and 14), and synthesis flattens that OR into 192 unnamed cells. They are
+found as the unnamed cells on a path from a collar to the drain that no
+drain register also feeds, and held in an exclusive region 29.12 um wide at
+the east end of the head of the gap, over its full height inside the bank
+halos, which holds them at 40%. Each foot's return then comes down a
+corridor or along the head to the drain. Left free, the OR's first stage
+stood in band C at the east end of the centre column, and 185 to 216 of the
+wires across that end of the band belonged to it (``runs/rxfe_route_5.rst``).
+
+The foot streets carry soft placement blockages from the core's south edge
+up to the turned banks, so that global placement puts no logic there. They
+carry the wires into the foot and edge bands and the lower ends of the
+channels, which have no other way past the partitions and banks. Repair
+buffers may still stand in them, because the buffers of the reset, scan
+enable and lane trees into the fenced bands and the clock root at the pins
+can stand nowhere else.
+
+Every fence is released at the end of placement. Kept, the fences of an
+earlier floorplan put the clock tree and hold buffers of a band's collars
+into the streets beside it, and the top overflowed 13,394 tracks after the
+tree against 5,233 with them released.
 
 3.4 Partition outline
 ---------------------
@@ -231,12 +320,13 @@ placement too.
 The partition flow gives an outline of 543.84 x 1,081.08 um with an aspect
 of 100:200 (width to height) for its core. After each synthesis
 ``macros.tcl`` also reports the outline of the same area that leaves band A
-and the streets equal margins over their minimums (540.06 x 1,088.64 um,
-22.92 um each, at commit 0c0a56b). The aspect is set wider than that,
-because the streets no longer carry the bus and band A is where the top's
-global route overflows (section 4). With the plan's 785:880 the two pairs and the centre column need
-3,724 um before the streets, against a die 3,085 um wide, and the floorplan
-stops with an error.
+and the channels equal margins over their minimums. At commit 89354c2 that
+outline is 538.57 x 1,091.66 um, with 16.12 um over both minimums. The
+partition keeps 543.84 x 1,081.08 um, which leaves band A 26.70 um and the
+channels 9.10 um over their minimums (section 8). With the plan's 785:880
+each partition would be 724 um wide, and the four would leave a gap of
+210 um for six turned banks that need 713 um, so the floorplan stops with an
+error.
 
 4 Cut Budget
 ============
@@ -249,10 +339,26 @@ Metal3 and Metal5 at 0.42 um pitch. The budget counts 35% of Metal2 and
 Metal3, which carry the pin access of every cell, and 85% of Metal4 and
 Metal5, and loses 4% of the vertical tracks to the via stacks of the
 TopMetal1 straps. A gap between macros then gives 2.40 vertical tracks per
-um and 2.86 horizontal tracks per um. Over a bank or a partition only
-Metal5 is open, east-west, between the block's straps, 1.72 tracks per um
-over a bank and 1.91 over a partition. These tracks are reached only from
-a street, a corridor or an edge gap at the same height.
+um and 2.86 horizontal tracks per um. Over a block only Metal5 is open,
+east-west, between the block's own supply shapes. These tracks are reached
+only from a street, a channel, a corridor or an edge gap at the same
+height. The following table gives the share of Metal5 that each block
+leaves.
+
+============  ==========================================  =======  ==========
+Block         Metal5 taken by                             Share    Tracks per
+                                                                   um
+============  ==========================================  =======  ==========
+Partition     a 2 um strap every 37.8 um                  94.7%    1.92
+Upright bank  three pairs of 3 um straps over 118.78 um   84.8%    1.72
+Turned bank   136 via stack pads of 2.81 um over          51.3%    1.04
+              784.48 um
+============  ==========================================  =======  ==========
+
+A turned bank has no Metal5 straps. Its Metal4 supply stripes run east-west,
+and 136 of them, 68 a supply, take a stacked via from TopMetal1 whose
+Metal5 pad closes those tracks (section 7.1). The other stripes are crossed
+by no strap of their supply.
 
 4.2 Demand
 ----------
@@ -265,143 +371,149 @@ following table.
 ================================================  ==========================================
 Group                                             Point
 ================================================  ==========================================
-Result queue of partition p                       band A over the partition's result pins
-Collars of banks 0 to 5, lane selects of banks    centre of their fence
-8 to 15
-Collars of banks 6 to 15                          13 um from the bank's pin edge, in its band
-Arbiters, crossbar, drain, frame controller,      centre of the centre band
-configuration registers, status
-Downlink, FIFO, TAP, MBIST controller and their   east corridor at the height of band C
-crossings
+Fenced cells (collars of banks 0 to 7, lane       centre of their fence
+selects of banks 8 to 15, the drain's read OR)
+Result queue of partition p                       middle of band A, over the mean of the
+                                                  partition's result pins
+Collars of banks 8 to 15                          13 um from the middle of the bank's pin
+                                                  edge, in its band
+Crossbar with the arbiters, drain, frame          centre of the head of the gap
+controller, configuration registers, status,
+sync error flags
+Rest of the control (downlink, FIFO, TAP, MBIST   middle of the east corridor at the height
+controller and their crossings)                   of band C
 First stage of bus bit i                          pin ``txp_in[i]``
-Core reset synchronizers                          pin ``clk``
-Downlink and JTAG reset synchronizers             east die edge at band C
-Unnamed logic                                     the group of most of its neighbours
+Core and bus reset synchronizers                  10 um north of pin ``clk``
+Downlink and JTAG reset synchronizers             10 um inside the east die edge, at band C
+Unnamed logic and buffers                         the group of most of its neighbours
 ================================================  ==========================================
 
-Each net that joins more than one point is routed over a grid of the free
-space and of Metal5 over the blocks, in cells of at most 40 um, as a tree
-from its first point. Nets with the same points are routed in bundles of
-16. The routing is repeated four times, and each time the cost of a grid
-edge rises with its use above 70% and with its history, so that wires
-leave a full band for a longer way round where one exists. A cut is a line
-across a channel or a block. Its demand is the number of nets whose routes
-cross it, and a cut measured at several heights or places is reported where
-it is fullest.
+A pin of a partition or a bank counts 1 um outside the nearest edge of its
+macro, and a port at its pin. Each net that joins more than one point is
+routed over a grid of the free space and of Metal5 over the blocks, in
+cells of at most 40 um, as a tree from its first point. Nets with the same
+points are routed in bundles of 16. The routing is repeated four times, and
+each time the cost of a grid edge rises with its use above 70% and with its
+history, so that wires leave a full band for a longer way round where one
+exists. A cut is a line across a street, a band, a channel or a block. Its
+demand is the number of nets whose routes cross it, and a cut measured at
+several heights or places is reported where it is fullest. At commit
+89354c2 the budget counts 4,476 nets between placement groups over 44 cuts,
+and no cell is left without a group.
 
 4.3 Result
 ----------
 
-The following table gives the budget of the floorplan at commit 0c0a56b.
+The following table gives the budget of the floorplan at commit 8166dcb.
+The edge band's cut runs from the die's south edge, so it includes the
+south margin.
 
-===================================  ========  ======  =====  ======
-Cut                                  Span um   Tracks  Nets   Use
-===================================  ========  ======  =====  ======
-west street                             72.96     175    154   87.9%
-east street                             73.76     177    153   86.4%
-Metal5 over the lower centre column    118.78     204     20    9.8%
-west edge gap                           60.00     144    171  118.8%
-west corridor                          316.16     759    668   88.0%
-east corridor                          316.96     761    674   88.6%
-east edge gap                           60.00     144    159  110.4%
-Metal5 over the west column            118.78     204    152   74.5%
-Metal5 over the centre column          118.78     204    194   95.1%
-Metal5 over the east column            118.78     204    142   69.6%
-band A at the west column               60.48     173    211  122.1%
-band A at the pair boundary west        60.48     173    220  127.3%
-band A at the west corridor             60.48     173    177  102.4%
-band A at the west street               60.48     173    265  153.4%
-band A at the east street               60.48     173    270  156.2%
-band A at the east corridor             60.48     173    161   93.2%
-band A at the pair boundary east        60.48     173    196  113.4%
-band A at the east column               60.48     173    168   97.2%
-centre band west mouth                 117.32     335    601  179.3%
-centre band east mouth                 117.32     335    631  188.2%
-band C at the west column               41.58     119    102   85.9%
-band C at the centre column west        41.58     119    185  155.7%
-band C at the centre column east        41.58     119    199  167.5%
-band C at the east column               41.58     119    108   90.9%
-Metal5 over each partition            1081.08    2072      0    0.0%
-===================================  ========  ======  =====  ======
+======================================  ========  ======  =====  ======
+Cut                                     Span      Tracks  Nets   Use
+                                        (um)
+======================================  ========  ======  =====  ======
+west foot street                           72.96     175    129   73.7%
+east foot street                           73.76     177    141   79.7%
+Metal5 over the foot banks                118.78     204      9    4.4%
+edge band                                  37.80     108    191  176.9%
+foot band                                  34.60      99    178  180.1%
+channel of banks 2 and 3                   67.80     163    282  173.3%
+channel of banks 4 and 5                   67.80     163    299  183.8%
+channel of banks 6 and 7                   67.80     163    296  181.9%
+Metal5 over bank 2                        784.48     814    146   17.9%
+Metal5 over bank 3                        784.48     814    611   75.0%
+Metal5 over bank 4                        784.48     814    570   70.0%
+Metal5 over bank 5                        784.48     814    545   66.9%
+Metal5 over bank 6                        784.48     814    516   63.4%
+Metal5 over bank 7                        784.48     814    186   22.8%
+head of the gap west mouth                166.48     476    612  128.7%
+head of the gap east mouth                166.48     476    734  154.3%
+west edge gap                              60.00     144    147  102.1%
+west corridor                             316.16     759    524   69.1%
+east corridor                             316.96     761    638   83.9%
+east edge gap                              60.00     144    165  114.6%
+band A at the west column                  56.70     162    183  113.0%
+band A at the pair boundary west           56.70     162    184  113.6%
+band A at the west corridor                56.70     162    141   87.0%
+band A at the west edge of the gap         56.70     162    145   89.5%
+band A at the east edge of the gap         56.70     162    174  107.4%
+band A at the east corridor                56.70     162    148   91.4%
+band A at the pair boundary east           56.70     162    191  117.9%
+band A at the east column                  56.70     162    173  106.8%
+band C at the west column                  45.36     130    113   87.2%
+band C at the centre column west           45.36     130    109   84.1%
+band C at the centre column east           45.36     130    118   91.0%
+band C at the east column                  45.36     130    108   83.3%
+Metal5 over the west column in row 1      118.78     204    147   72.1%
+Metal5 over the east column in row 1      118.78     204    142   69.6%
+Metal5 over the west column in row 2      118.78     204     61   29.9%
+Metal5 over the centre column in row 2    118.78     204    209  102.5%
+Metal5 over the east column in row 2      118.78     204     96   47.1%
+Metal5 over the west column in row 3      118.78     204     73   35.8%
+Metal5 over the centre column in row 3    118.78     204    212  103.9%
+Metal5 over the east column in row 3      118.78     204     70   34.3%
+Metal5 over u_chan0                      1081.08    2072      0    0.0%
+Metal5 over u_chan1                      1081.08    2072      0    0.0%
+Metal5 over u_chan2                      1081.08    2072      0    0.0%
+Metal5 over u_chan3                      1081.08    2072      0    0.0%
+======================================  ========  ======  =====  ======
 
 Every cut may take 70% of its tracks (``CUT_LIMIT``). The floorplan stops
 with an error where a cut exceeds that, unless the cut is listed in
 ``CUT_BUDGET_OPEN`` with its measured use, and it stops where a listed cut
-grows past its figure. Twenty-two cuts are open. This arrangement does not
-meet the budget, and no setting of its heights and widths does. The hub of
-the top (queue heads, arbiters, crossbar and drain) sits in the centre band
-between banks 6 and 7, whose only openings are its two mouths of 117 um.
-Everything between the hub and the partitions, the corridors and the lower
-banks passes them, about 600 nets each against 335 tracks. The bands and
-corridors that feed the mouths are over for the same reason. The bus, which
-took 64 tracks of each street, goes through the partitions, and the width
-it left in the streets went to band A (section 3.4).
+grows past its figure. The 29 cuts over 70% all stand open at the figures
+of this table. The fullest are the three collar channels, at 173% to 184%,
+and the edge and foot bands, at 177% and 180%. Each channel is reached only
+from the head and the foot of the gap, and the two bands only from the foot
+streets. The head's mouths follow, at 154% (east) and 129% (west).
 
-The global route after the clock tree follows the same pattern: its
-overflow lies at the mouths, along band A and where band C meets the
-corridors, and none lies in the streets. The following table gives the
-overflow at three placer seeds (``runs/rxfe_route_4.rst``).
-
-================================================  ==========================
-Arrangement                                       Overflow (tracks), seeds
-                                                  1, 2, 3
-================================================  ==========================
-Bus in the streets, band A 41.58 um               2,615 (seed 1 only)
-Bus in the partitions, band A 41.58 um            3,599, 4,334, 3,152
-Bus in the partitions, band A 60.48 um, edge      1,231, 2,339, 1,136
-gaps 60 um
-Six banks turned in three facing pairs in the     1,000, 741, 1,135
-gap, one at its foot, the hub at its head
-The same with two banks at the foot and the       1,059, 988, 596
-centre slot of row 1 left to the hub
-The same with the drain's read OR fenced beside    189, 152, 104
-the drain
-================================================  ==========================
-
-The turned banks were tried to global route only, on a branch with the
-cut budget off (``runs/rxfe_route_5.rst``). Their vertical channels route
-well and the corridors and band A lose most of their overflow, but the
-hub's cells spill into the corridors, whose wires reach it only beside
-bank 7, and band C over the centre column stays as full, so 7% of the die
-still asks more than detailed routing can fill. With the hub opened to
-band C the hub clears, but its overflow moves into the channels, which
-then carry the lanes of bank 7 and of the two foot banks, and band C at
-the east end of the centre column stays the fullest place. That end was
-filled by the drain's read OR, whose 192 cells no group held. Fenced
-beside the drain, it leaves no gcell edge short of free tracks at three
-seeds; in the three columns the same fence loads the centre band's east
-mouth and raises the overflow. None of the turned arrangements is taken
-yet: they need the cut budget given their cuts and a drop and EM analysis
-of the turned banks' grid.
+The model was compared with the global route of an earlier layout on the
+same floorplan, while it still closed Metal5 over a turned bank at all 200
+supply stripes (28.4% left). Both find the collar channels the worst area. For Metal5
+over the inner turned banks, the head's mouths, the corridors and the foot
+streets the two agree within about 15%. The model put the head's mouths at
+125% and 157%, while the router routed 555 to 650 nets across them with
+almost no overflow. The router's hot spot in band A lies near the west
+corner of bank 13, in the east pair only, which the model does not single
+out. Across band C the model counts about 35% fewer nets than the router.
+For the edge and foot bands and for Metal5 over banks 8 and 9 the model's
+figures are about three times the router's crossings. The model's constants
+were not tuned to match the router.
 
 5 Bands
 =======
 
-A collar holds 10,812 um2 of cells on average with scan flops, which takes
-26.0 um of a 784.48 um bank edge at 53%. The lower centre bands are derived
-from this area by ``macros.tcl``: two collars at 53% and the two bank halos
-of 3.5 um come to 59.0 um, rounded up to 16 rows (60.48 um). The following
-table gives the band heights against the collars they hold.
+A collar holds 10,748 um2 of cells on average with scan flops and with the
+synthesis buffers that are removed before placement, which takes 25.85 um
+of a 784.48 um bank edge at 53%. ``macros.tcl`` derives the bands from this
+depth. A band of one collar needs the collar and two bank halos of 3.5 um,
+32.85 um, and a band of two collars needs 58.70 um. The following table
+gives the band heights against the collars they hold.
 
 =====================  ========  =======  =================  ===========================
 Band                   Height    Collars  Collars at 53%     Rest of the band
                        (um)               (um)
 =====================  ========  =======  =================  ===========================
-Lower centre bands     60.48     2        52.0               none (fenced)
-Centre band            121.10    2        52.0               queue heads, arbiters,
-                                                             crossbar, drain
-Band A                 41.58     1        26.0               queues, partition pins
-Band C                 41.58     2        52.0               none
+Edge band              34.02     1        25.85              none (fenced)
+Foot band              34.60     1        25.85              none (fenced)
+Channels (width)       67.80     2        51.70              none (fenced)
+Head of the gap        166.48    0        -                  queue heads, arbiters,
+                                                             crossbar, drain, read OR
+Band A                 56.70     1        25.85              queues, partition pins
+Band C                 45.36     2        51.70              none
 =====================  ========  =======  =================  ===========================
 
-Bands A and C share the 87 um that the partitions and the three north bank
-rows leave of the core height. At 30.24 um band C held its two collars at
-104% of its rows, and its collars spilled into band A and the corridors.
-With the lanes of its banks selected in the corridors, band C holds its two
-collars at about 80% of the rows inside the halos at 41.58 um (``BAND_C``),
-and band A gets the same height for the partitions' traffic beside its
-one collar. The lower centre bands take their height from the collars, and
-the centre band keeps the rest of the centre column, 121.10 um.
+The edge band is one collar with its halos rounded up to whole rows, and
+the turned banks start on the first row at least 32.85 um above bank 1,
+which leaves the foot band 34.60 um. The channels take the rest of the gap
+after six turned banks and four bank gaps, (931.20 - 6 x 118.78 - 4 x
+3.78) / 3 = 67.80 um, and must hold two collars. At 45.36 um (``BAND_C``)
+band C leaves 38.36 um inside its halos, so two collars of the mean size
+fill 71% of its rows there. Row 3 stands at the core's north edge, row 2
+under band C and row 1 at least one bank gap under row 2, on the row grid.
+Band A takes the rest of the height over the partitions, 56.70 um, and the
+head of the gap the rest of the centre column between the turned banks and
+bank 8, 166.48 um.
 
 6 Pins
 ======
@@ -416,7 +528,7 @@ South  adc0 to adc3 (data and sync)                   under the adc\_ pins of ea
                                                       partition, 20 um either side
 South  txp_out[32p+31:32p]                            under the txp_out pins of
                                                       partition p, in their order
-South  clk, rst_n                                     foot of the west street
+South  clk, rst_n                                     foot of the west foot street
 North  txp_in[32p+31:32p]                             over the txp_in pins of
                                                       partition p, in their order
 East   out_*                                          band A
@@ -430,8 +542,11 @@ stand at the heights of band A and band C, in the gaps beside the north
 columns. Every port but the ADC inputs and the bus outputs gets a buffer
 of its own at placement. An ADC port feeds one partition pin 3.78 um above
 it, and a bus output is driven by one 3.78 um above it. No row lies under
-the partitions, so an ADC port's buffer stood in a street foot up to 700 um
-away, and these nets are kept without one. Vertical pins are on Metal2 and Metal4 and horizontal pins on Metal3.
+the partitions, and in the three columns an ADC port's buffer stood in a
+street foot up to 700 um away. The 180 ADC and bus output nets are
+therefore kept without port buffers. A row under the partitions for these
+buffers was tried, but the grid could not join that row's rails. Vertical
+pins are on Metal2 and Metal4 and horizontal pins on Metal3.
 
 7 Power Grid
 ============
@@ -446,12 +561,12 @@ Layer       Direction  Width     Pitch      Where
                        (um)      (um)
 ==========  =========  ========  =========  ==================================
 Metal1      east-west  0.44      rows       rails of the top's rows
-Metal5      east-west  3.0       39.2       across each bank's Metal4 supply
-                                            pins, three pairs a bank
+Metal5      east-west  3.0       39.2       across each upright bank's Metal4
+                                            supply pins, three pairs a bank
 TopMetal1   north-     10.0      60.0       over bands, streets and banks,
             south                           not over the partitions
-TopMetal1   north-     2.0       -          in a street that the pattern
-            south                           leaves without a supply
+TopMetal1   north-     2.0       -          in a foot street that the
+            south                           pattern leaves without a supply
 TopMetal1   north-     10.0      30.0       on each TopMetal1 supply pin of
             south                           a partition, as long as the pin
 TopMetal2   east-west  10.0      60.0       everywhere, over the partitions
@@ -460,10 +575,24 @@ TopMetal2   east-west  10.0      60.0       everywhere, over the partitions
 
 Rails join TopMetal1 through via stacks two cuts wide, so a strap closes
 only about 1.2 um of vertical tracks at each row. VDD!, VDDARRAY! and VSS!
-of the banks join VDD and VSS. Each bank gets its own grid of Metal5
-straps with vias down to its Metal4 pins and up to TopMetal1. Each
-partition gets a grid with TopVia2 only, from the top's TopMetal2 straps
-to its TopMetal1 supply pins.
+of the banks join VDD and VSS. Each upright bank gets its own grid of
+Metal5 straps with vias down to its Metal4 pins and up to TopMetal1. A
+turned bank's Metal4 supply pins run east-west, so it gets no Metal5
+straps, and the top's TopMetal1 straps over it take stacked vias down to
+every Metal4 supply pin they cross. The long VDD! pins in the middle of the
+bank and the VDDARRAY! stretch are each wider than the strap pitch, so
+every supply is reached. Each partition gets a grid with TopVia2 only, from
+the top's TopMetal2 straps to its TopMetal1 supply pins.
+
+Where a TopMetal1 strap stands over a bank's edge, the grid builder puts a
+rail's via stack beside the bank's own Metal5 to TopMetal1 array, and their
+TopVia1 cuts come closer than the rules allow (TV1.a and TV1.b). That stack
+loses its TopVia1 cut, and its Metal5 pad still joins the bank's strap of
+the same supply (two cuts at commit 89354c2). Where a strap overhangs the
+east edge of bank 13 or bank 15, a rail's Metal5 pad in the first row beside
+the bank stood 0.03 um from the end of the bank's Metal5 strap of the same
+supply, which sign-off's DRC found (M5.b). ``pdn.tcl`` fills both notches,
+so that pad and strap are one shape.
 
 A partition's supply pins are nine straps of each supply, 4 um wide and
 1,074 um long, and over the partitions they are the only north-south
@@ -482,11 +611,12 @@ held one 10 um strap had no room left for one of the other supply. With
 the pairs abutting the offset is 15.0 um.
 
 The partition grid has the rows' halo of 1 um, which cuts every TopMetal1
-pattern strap that comes that close to a partition. A street that is then
-left without a full strap of a supply gets a 2 um strap of it, 6 um or more from the partition edges and 2 um clear of the pattern
-straps that remain. Without the halo a pattern strap 0.84 um from
-``u_chan3`` was dropped together with the gap strap beside it, and the grid
-builder removed every row of the east channel of an earlier floorplan.
+pattern strap that comes that close to a partition. A foot street that is
+then left without a full strap of a supply gets a 2 um strap of it, 6 um or
+more from the partition edges and 2 um clear of the pattern straps that
+remain. Without the halo a pattern strap 0.84 um from ``u_chan3`` was
+dropped together with the gap strap beside it, and the grid builder removed
+every row of the east channel of an earlier floorplan.
 
 7.2 Taps
 --------
@@ -534,30 +664,51 @@ sign-off IR figure at the workload's power.
 At 1.25 times a peak of 260 mA each tap carries 54 mA, which splits both
 ways along a 10 um TopMetal2 strap, 2.7 mA per um against 6.4 mA per um
 (80% of half the LEF limit of 16 mA per um). A TopMetal1 strap carries
-under 10 mA against 60 mA. A 2 um street strap feeds only rows of its
+under 10 mA against 60 mA. A 2 um foot street strap feeds only rows of its
 street, under 1 mA.
 
 8 Margins
 =========
 
-The following table gives the margins of the arrangement at commit 0c0a56b.
+The following table gives the margins of the arrangement at commit 89354c2.
+A channel's minimum is its two collars at 53% with their halos (2 x 25.85 +
+2 x 3.5 um).
 
 =====================  ==========  ==========  ==========
 Figure                 Size (um)   Minimum     Margin
                                    (um)        (um)
 =====================  ==========  ==========  ==========
-Band A                 60.48       30          30.48
-Streets (narrower)     72.96       58          14.96
+Band A                 56.70       30          26.70
+Foot streets           72.96       58          14.96
+(narrower)
+Head of the gap        166.48      68          98.48
+Channels               67.80       58.70       9.10
 =====================  ==========  ==========  ==========
 
-For each 1% of top cell area the die width moves by about 2.9 um and its
-height by about 1.5 um, and band A moves in whole rows. The scripts stop
-with an error when band A or a street falls under its minimum, and the cut
-budget stops the floorplan where a cut grows (section 4.3).
+The minimums of band A, the foot streets and the head of the gap are
+``BAND_A_MIN``, ``STREET_MIN`` and ``CENTER_BAND_MIN``. For each 1% of top
+cell area the die width moves by about 2.9 um and its height by about
+1.5 um. A change of width goes to the gap, half of it to each foot street
+and a third of it to each channel, and band A and the head of the gap move
+in whole rows. The scripts stop with an error when band A, the head of the
+gap or a foot street falls under its minimum or a channel under its two
+collars, and the cut budget stops the floorplan where a cut grows (section
+4.3).
 
-Routing of the top does not close. With the bus in the partitions and
-band A at 60.48 um the top overflows by 1,136 to 2,339 tracks after its
-clock tree at three placer seeds, against 2,615 at commit 6aec2db and
-17,299 at commit 9646ae5. The overflow lies at the centre band's mouths,
-along band A and where band C meets the corridors, which the cut budget
-finds over by up to 188% (``runs/rxfe_route_4.rst``).
+Global routing holds back 90% of Metal5 over the last 10.8 um of each
+partition at its north edge, where the pads of the partition's rail via
+stacks cut the tracks and its north pins are reached, and 50% of Metal5
+over the last 3.6 um of each upright bank's pin edge
+(``flow/rxfe/pin_edges.tcl``).
+
+Routing of the top does not close yet. At commit eb52506 and placer seed 3
+the total of the router's final congestion report after the clock tree is
+188 tracks. The detailed route of that layout leaves 146 violations. Of
+these, 72 are TopMetal1 faults where the top's straps lie on the
+partitions' own supply pins, which are shapes of one net. Another 73 are
+Metal5 shorts, most of them where the north pins of ``u_chan2`` meet the
+collar of bank 13 and the east corridor (x = 2,216 to 2,453 um), which the
+router reports as more nets than tracks. An ECO stage
+(``flow/rxfe/eco.tcl``) routes the nets left in violations again. The
+figures of the other layouts tried are in ``runs/rxfe_route_5.rst`` and
+``runs/rxfe_route_6.rst``.
