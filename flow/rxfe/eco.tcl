@@ -36,10 +36,11 @@ proc route_changed {} {
 # Timing on the route's extraction
 # -----------------------------------------------------------------------------
 
-# The route's extracted timing read up to 0.45 ns worse in setup than the
-# global route's estimate that the last repair saw. Setup and hold are
-# repaired once more on the route's own parasitics. Every net of a cell that
-# repair added, resized or moved loses its wires and is routed again.
+# Estimates keep the platform's via figures, so the route's extraction read
+# setup up to 1.5 ns worse than the global route's estimate that the last
+# repair saw. Slew, load, setup and hold are repaired once more on the
+# route's own parasitics. Every net of a cell that repair added, resized or
+# moved loses its wires and is routed again.
 read_corner_parasitics $reports/5_2_route.spef
 puts "eco: routed timing before repair"
 report_worst_slack -max -digits 3
@@ -54,6 +55,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 

@@ -75,7 +75,7 @@ foreach span [bus_pins out] {
     lappend txp_out_pins {*}$names
 }
 
-# Clock and reset enter at the foot of the west street beside the centre column.
+# Clock and reset enter at the south end of the west foot street.
 set_io_pin_constraint -region bottom:[edge_span $chan1_east [expr {$chan1_east + 30}]] \
     -pin_names [port_names {clk rst_n}]
 

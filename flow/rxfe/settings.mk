@@ -88,9 +88,11 @@ SCAN_CHAIN_LIMIT ?= 1000
 
 PLACE_DENSITY ?= 0.64
 
-# Of placer seeds 1 to 3, seed 3 left the least overflow after the clock tree
-# (104 tracks, against 189 and 152)
-PLACE_SEED    ?= 3
+# Placer seed. With the partition views extracted as sign-off extracts, seeds
+# 1, 2 and 3 left 301, 301 and 468 tracks of overflow after the clock tree,
+# and seed 1 the fewest routing violations and the best setup after the ECO
+# stage (104 violations and -0.095 ns, against 162 and -0.120 ns).
+PLACE_SEED    ?= 1
 
 # Pins that one tie cell may hold, the Liberty fanout limit
 TIE_FANOUT    ?= 8
@@ -145,7 +147,7 @@ ROUTE_ROUND_GAIN  ?= 0.03
 
 # Rounds of the ECO stage (flow/rxfe/eco.tcl), each of which takes up every
 # net left in a violation and routes it again
-ECO_ROUNDS        ?= 3
+ECO_ROUNDS        ?= 5
 
 # -----------------------------------------------------------------------------
 # Floorplan check
