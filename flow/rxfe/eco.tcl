@@ -38,9 +38,11 @@ proc route_changed {} {
 
 # Estimates keep the platform's via figures, so the route's extraction read
 # setup up to 1.5 ns worse than the global route's estimate that the last
-# repair saw. Slew, load, setup and hold are repaired once more on the
-# route's own parasitics. Every net of a cell that repair added, resized or
-# moved loses its wires and is routed again.
+# repair saw. Setup and hold are repaired once more on the route's own
+# parasitics. Every net of a cell that repair added, resized or moved loses
+# its wires and is routed again. Slew and load repair here as well left
+# hold at -0.078 ns and 54 violations on signal nets, against +0.101 ns and
+# 32 without it.
 read_corner_parasitics $reports/5_2_route.spef
 puts "eco: routed timing before repair"
 report_worst_slack -max -digits 3
@@ -55,7 +57,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
