@@ -25,7 +25,11 @@ Between each north column and the centre column a corridor over the pair
 holds the rest of the top's logic. The pass-through bus crosses the
 partitions on their own tracks, a quarter in each, so ``u_chan0`` and
 ``u_chan2`` are mirrored to bring their bus pins under an edge gap or a
-corridor.
+corridor. The following picture shows the placed top, with the partitions
+and banks as outlines.
+
+.. image:: images/rxfe_placed.png
+   :width: 600
 
 The scripts that build it are ``flow/rxfe/floorplan.tcl`` (outline),
 ``macros.tcl`` (partitions, banks and halos), ``regions.tcl`` (placement
