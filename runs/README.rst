@@ -161,6 +161,12 @@ rxfe_route_5         23ae81c  global route,     +0.004     0.000       +0.038   
                               seed 2
 rxfe_route_5         23ae81c  global route,     +0.079     0.000       +0.037     1,523     -        598,641
                               seed 3
+rxfe_route_6         eb52506  global route      +0.161     -           +0.100     197       -        -
+rxfe_route_6         eb52506  detailed route    -0.183     -0.593      +0.075     -         146      -
+rxfe_route_6         1a3e1d0  global route,     -0.031     -0.031      +0.093     291       -        599,739
+                              seed 1
+rxfe_route_6         1a3e1d0  detailed route    -1.486     -35.480     -0.020     -         133      -
+rxfe_route_6         1a3e1d0  ECO stage, final  -0.095     -0.245      +0.101     -         104      615,419
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -252,6 +258,7 @@ Record                     Decision
 ``rxfe_release_2.rst``     release run with the partition clock buffers
 ``rxfe_power_2.rst``       power integrity table of the second release run
 ``rxfe_mbist_2.rst``       memory BIST with the routed delays of release 2
+``rxfe_route_6.rst``       turned banks on the main line, pin strips, ECO stage
 =========================  ==================================================
 
 3 Stage run times
