@@ -475,12 +475,13 @@ every granted head as a write lane, and every arbiter registers its
 grant as a valid bit and a lane number. Lanes and grants go to the
 collars of banks 0 to 7, and in the next cycle each ``rxfe_bank_collar``
 selects the lane that its grant names and loads it into its own write
-register. The collars of banks 8 to 15 stand in the north bands of the
-rxfe Floorplan, which are reached only round the bank rows, so their lane
-is selected on the way (``rxfe_lane_select``, one per bank, kept as a
-module of its own and placed in the corridor beside the collar's band)
-and only the selected lane travels on to the collar's write register. Either way the SRAM
-writes from the write register in the cycle after, and only the choice of
+register. The collars of banks 8 to 15 stand in band A and band C,
+which the lanes reach through the corridors (section 8.2). Their lane is
+therefore selected on the way (``rxfe_lane_select``, one per bank, kept
+as a module of its own and placed in the corridor on the side of its
+collar, at the height of the collar's band), and only the selected lane
+travels on to the collar's write register. Either way the SRAM writes
+from the write register in the cycle after, and only the choice of
 address between write and read stands between the write register and the
 SRAM pins. The following table lists the registers of the write path.
 
@@ -524,16 +525,17 @@ meet.
 The read data goes straight from the SRAM pins to the collar's capture
 register, with no logic in between. Each collar drives zero unless it
 holds the word just read, ORs its word into the return of the collar
-behind it in its chain and passes the result on towards the drain. A
-chain links only collars that share a band of the rxfe Floorplan, or the
-lower centre column and its centre band, as the following table gives,
-so no chain hop goes round a bank row and the drain's read mux is an OR
-of six words.
+behind it in its chain and passes the result on towards the drain. The
+collars of banks 8 to 15 are chained within one band each. Banks 0
+to 7 form one chain from the edge band through the foot band and the
+three channels to bank 7, beside the head of the gap (section 8.2). The
+drain's read mux is therefore an OR of six words. The following table
+gives the chains.
 
 ==============  ====================================
 Chain           Banks, from its head to the drain
 ==============  ====================================
-Centre          0, 1, 2, 3, 4, 5, 6, 7
+Gap             0, 1, 2, 3, 4, 5, 6, 7
 Band C, centre  9, 8
 Band C, west    11, 10
 Band C, east    15, 14
@@ -543,11 +545,10 @@ Band A, east    13
 
 The chains and the final OR share the read-mux cycle, from the capture
 registers into the read-ahead buffer, and nothing else is in that cycle.
-The longest chain passes eight collars over about 1.2 mm of the centre
-column. Synthesis keeps each collar as a module of its own, because a
-flat build merges the chains back into one OR tree of 16 words beside
-the drain, and the placer then brings every bank's 64 capture bits to
-the centre.
+The longest chain passes the eight collars of the gap. Synthesis keeps
+each collar as a module of its own, because a flat build merges the
+chains back into one OR tree of 16 words beside the drain, and the placer
+then brings every bank's 64 capture bits to the drain.
 
 The read request still reaches the collars in the cycle in which the
 drain issues it, from the drain's registers through the address map and
@@ -662,12 +663,14 @@ collar takes INVERT into its expected word.
 ``rxfe_txp_pipe`` registers ``txp_in`` once on clk, and each
 partition registers its quarter a second time in ``rxchan_txp_stage``
 (bits 32p to 32p+31 in partition p). Both stages reset to zero. The
-first stage stands near the inputs on the north edge. The second stage
-stands in the partition, whose own Metal2 and Metal4 carry the quarter
-from its north pins to its south pins, so the bus takes no track of the
-top's streets (section 8.2). The top's ``txp_out`` ports are driven
-straight from the partitions' pins. The first stage's reset passes a
-second synchronizer (section 2.2), so both stages leave reset together.
+first stage of each quarter stands near its inputs on the north edge, in
+the edge gap or corridor over its partition (section 8.2). The second
+stage stands in the partition, whose own Metal2 and Metal4 carry the
+quarter from its north pins to its south pins, so the bus takes none of
+the top's tracks in the gap between the pairs. The top's ``txp_out``
+ports are driven straight from the partitions' pins. The first stage's
+reset passes a second synchronizer (section 2.2), so both stages leave
+reset together.
 
 5 Frame timing
 ==============
@@ -851,23 +854,53 @@ The die is a 2:1 rectangle. Its size follows from the measured cell
 areas, counted with scan flops, at 58% utilization in the partitions and
 53% at the top, where top utilization is the top's standard-cell area
 over the core less the partition and bank outlines. The present
-synthesis gives a die of about 3.07 x 1.54 mm. The bank arrangement was chosen
-before layout so that this outline holds it, and the outline is never
-widened to fit the banks.
+synthesis gives a die of 3,106.56 x 1,551.06 um (rxfe Floorplan,
+section 2.2). The bank arrangement is chosen so that this outline holds
+it, and the outline is never widened to fit the banks.
 
 8.2 Arrangement and edges
 -------------------------
 
 The four partitions stand on the south edge in two abutting pairs,
 ``u_chan0`` and ``u_chan1`` at the west end and ``u_chan2`` and
-``u_chan3`` at the east end, so no channel lies between partitions. The
-banks stand in three columns: a centre column of ten banks over the full
-height between the pairs, and a column of three banks over each pair, 40
-um inside the die edge. Every bank faces its pin edge to a collar band. A
-street on each side of the centre column carries the write lanes, the
-read return and the BIST signals past the banks. Band A runs across the
-die over the partitions and holds the result queues. The drain lies in
-the centre band of the centre column, between the two streets.
+``u_chan3`` at the east end, so no channel lies between partitions. Six
+banks stand turned in the gap between the pairs, in three facing pairs
+with a collar channel between the pin edges of each pair. Two upright
+banks stand back to back at the foot of the gap, with a foot street on
+either side. The head of the gap, over the turned banks, holds the hub of
+the top (queue heads, arbiters, crossbar and drain). The other eight
+banks stand in three rows over the pairs and the head, in a west, a
+centre and an east column, and row 1 leaves its centre slot to the head.
+The west and east columns stand 60 um inside the die edges, which leaves
+an edge gap beside each. The following
+table gives the place of every bank and the region that its pin edge
+faces, which holds its collar.
+
+===============  =========================  ==============================
+Place            Banks, west to east        Pin edge faces
+===============  =========================  ==============================
+Foot, lower      0                          edge band, on the core's south
+                                            edge
+Foot, upper      1                          foot band, under the turned
+                                            banks
+Turned pairs     2 and 3, 4 and 5, 6 and 7  collar channel of the pair
+Row 1            12, 13                     band A
+Row 2            10, 8, 14                  band C
+Row 3            11, 9, 15                  band C
+===============  =========================  ==============================
+
+Band A runs across the die over the partitions and holds the result
+queues beside the collars of row 1. Band C runs across the die between
+rows 2 and 3. The collar channels and the foot and edge bands hold only
+the collars of the banks that face them and are reached only from the
+head and the foot of the gap. ``clk`` and ``rst_n`` enter at the foot
+of the west foot street, and both foot streets carry the wires into the
+foot and edge bands and the lower ends of the channels. Between each north column
+and the centre column a corridor over the pair holds the lane selects of
+the north banks (section 4.5) and the rest of the top's logic, such as
+the frame controller, the configuration registers and the downlink, close
+to the hub. The rxfe Floorplan gives the sizes of these regions in
+sections 3.2 and 5 and the choice of the arrangement in section 3.1.
 
 Each quarter of the pass-through bus enters on the north edge straight
 over the bus pins of its partition, in the west edge gap (``u_chan0``),
@@ -903,14 +936,15 @@ Level      Signal routing          Power grid
 rxchan     Metal1 to Metal4        Metal5 and TopMetal1, supply pins on
                                    TopMetal1
 rxfe       Metal1 to Metal5        TopMetal1 north-south and TopMetal2
-                                   east-west, Metal5 straps over the banks'
-                                   supply pins, TopMetal2 only over the
-                                   partitions
+                                   east-west, Metal5 straps over the
+                                   upright banks' supply pins, no
+                                   TopMetal1 pattern over the partitions
 =========  ======================  =========================================
 
 The banks block Metal1 to Metal4. Vertical wires pass them only in the
-streets, and horizontal wires cross them on Metal5 between the bank
-straps.
+foot streets, the collar channels, the corridors and the edge gaps, and
+horizontal wires cross them on Metal5 between the banks' supply
+shapes.
 
 8.4 Power grid
 --------------
@@ -919,8 +953,9 @@ Each rail has six taps on TopMetal2, three on the north edge and three
 on the south. They are the top's only supply pins. Over the partitions
 the top has TopMetal2 straps, which join each partition's TopMetal1 supply
 pins through vias, and a 10 um TopMetal1 strap on each of those pins.
-Channels and streets that the TopMetal1 pattern leaves
-without a supply get narrow straps of their own.
+A turned bank has no Metal5 straps, and the TopMetal1 straps over it
+take stacked vias down to its Metal4 supply pins. A foot street that the
+TopMetal1 pattern leaves without a supply gets a 2 um strap of it.
 
 The drops of the two levels add, so the static IR drop limit of 2% at
 1.25 times peak power is divided between them. Each level is allowed
