@@ -409,7 +409,7 @@ def build(args):
             text.append("")
             rows = []
             for layer in result["order"]:
-                for kind in ("wire", "cell", "via"):
+                for kind in ("wire", "pad", "cell", "via"):
                     key = (rail, layer, kind)
                     if key not in result["worst"]:
                         continue
@@ -430,11 +430,11 @@ def build(args):
                         note = ", ".join(part for part in (note, f"over {instance}") if part)
                     details = [note] if note else []
                     if use > 100:
-                        what = {"wire": "wire", "cell": "cell pin segment", "via": "via"}[kind]
+                        what = {"wire": "wire", "pad": "via pad", "cell": "cell pin segment", "via": "via"}[kind]
                         misses.append(f"{name} {rail} {layer} {what} at {location} uses {use:.1f}% of its limit")
                     if milliamps < 1e-6:
                         details.append("no current")
-                    rows.append([layer, "cell pin" if kind == "cell" else kind, str(result["counts"][key]), f"{milliamps:.4f}",
+                    rows.append([layer, {"cell": "cell pin", "pad": "via pad"}.get(kind, kind), str(result["counts"][key]), f"{milliamps:.4f}",
                                  size, f"{result['limits'][layer]:.2f} {unit}", f"{use:.1f}",
                                  " ".join([location, ", ".join(details)]).strip(), mark_text(marks)])
             text.append(table(["Layer", "Kind", "Count", f"mA x{PEAK_MARGIN}", "Size", "Limit", "Use %", "Location", "Mark"],

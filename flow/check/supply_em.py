@@ -74,7 +74,7 @@ def read_vias_lef(path, layers):
             continue
         if words[0] == "VIA" and len(words) >= 2 and name is None:
             name = words[1]
-            vias[name] = {"layers": [], "cuts": 0, "box": None}
+            vias[name] = {"layers": [], "cuts": 0, "box": None, "metal": {}}
         elif name and words[0] == "END" and words[1:2] == [name]:
             name = None
         elif name and words[0] == "LAYER":
@@ -85,6 +85,8 @@ def read_vias_lef(path, layers):
             box = tuple(float(value) for value in words[1:5])
             if layers.get(current, {}).get("type") == "CUT":
                 vias[name]["cuts"] += 1
+            else:
+                vias[name]["metal"][current] = merge(vias[name]["metal"].get(current), box)
             vias[name]["box"] = merge(vias[name]["box"], box)
     return vias
 
@@ -195,19 +197,25 @@ def def_vias(statements, units, layers):
             half_x = (columns * cut_x + (columns - 1) * space_x) / 2
             half_y = (rows * cut_y + (rows - 1) * space_y) / 2
             box = None
+            metal = {}
             for index, (enclose_x, enclose_y) in enumerate((enclosure[0:2], enclosure[2:4])):
                 shift_x, shift_y = offset[2 * index], offset[2 * index + 1]
-                box = merge(box, (origin[0] + shift_x - half_x - enclose_x, origin[1] + shift_y - half_y - enclose_y,
-                                  origin[0] + shift_x + half_x + enclose_x, origin[1] + shift_y + half_y + enclose_y))
+                layer_box = (origin[0] + shift_x - half_x - enclose_x, origin[1] + shift_y - half_y - enclose_y,
+                             origin[0] + shift_x + half_x + enclose_x, origin[1] + shift_y + half_y + enclose_y)
+                metal[(bottom, top)[index]] = tuple(value / units for value in layer_box)
+                box = merge(box, layer_box)
             vias[name] = {"layers": [bottom, cut, top], "cuts": rows * columns,
-                          "box": tuple(value / units for value in box)}
+                          "box": tuple(value / units for value in box), "metal": metal}
         else:
-            found = {"layers": [], "cuts": 0, "box": None}
+            found = {"layers": [], "cuts": 0, "box": None, "metal": {}}
             for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT (\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
                 if layer not in found["layers"]:
                     found["layers"].append(layer)
+                rect = tuple(int(value) / units for value in (x1, y1, x2, y2))
                 if layers.get(layer, {}).get("type") == "CUT":
                     found["cuts"] += 1
+                else:
+                    found["metal"][layer] = merge(found["metal"].get(layer), rect)
                 found["box"] = merge(found["box"], tuple(int(value) / units for value in (x1, y1, x2, y2)))
             if found["box"] is None:
                 fail(f"via {name} of the DEF has a form that this check does not read")
@@ -477,6 +485,7 @@ def analyse(run, def_path, tech_lef, lefs, volts):
         for layer, box in shapes["wires"]:
             wires[layer].add(box, None)
         placed = defaultdict(Grid)
+        pads = defaultdict(Grid)
         for index, (via, x, y) in enumerate(shapes["vias"]):
             if via not in vias:
                 fail(f"via {via} of {net} is defined neither in the DEF nor in the technology LEF")
@@ -485,6 +494,8 @@ def analyse(run, def_path, tech_lef, lefs, volts):
             routing = [layer for layer in definition["layers"] if layers.get(layer, {}).get("type") == "ROUTING"]
             key = tuple(sorted(routing, key=order.index))
             placed[key].add((x + box[0], y + box[1], x + box[2], y + box[3]), (index, definition["cuts"]))
+            for layer, pad in definition["metal"].items():
+                pads[layer].add((x + pad[0], y + pad[1], x + pad[2], y + pad[3]), None)
 
         # Every via is matched before any is judged, so that a via split into
         # several resistors shares its cuts among them.
@@ -531,8 +542,14 @@ def analyse(run, def_path, tech_lef, lefs, volts):
             else:
                 # Where shapes overlap, the narrowest cross-section counts
                 held = [box for box, _ in wires[layer].holding([start, end])]
+                # The solver meshes the metal of a via stack too, so a segment
+                # that no wire holds may lie inside a via's own pad of the net.
+                on_pads = [box for box, _ in pads[layer].holding([start, end])]
                 if held:
                     width = min(width_across(box, start, end) for box in held)
+                elif on_pads:
+                    width = min(width_across(box, start, end) for box in on_pads)
+                    kind = "pad"
                 else:
                     found = next(instances.holding([start, end], PIN_REACH), None)
                     if not found:
@@ -645,7 +662,7 @@ def main():
     print(f"{'layer':<10} {'kind':<5} {'count':>7} {'net':<5} {'mA x1.25':>9} {'size':>12} {'limit':>9} {'use %':>7}  where")
     failed = False
     for layer in order:
-        for kind in ("wire", "cell", "via"):
+        for kind in ("wire", "pad", "cell", "via"):
             if (layer, kind) not in worst:
                 continue
             use, net, milliamps, size, start, note = worst[(layer, kind)]
