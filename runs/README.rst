@@ -167,6 +167,8 @@ rxfe_route_6         1a3e1d0  global route,     -0.031     -0.031      +0.093   
                               seed 1
 rxfe_route_6         1a3e1d0  detailed route    -1.486     -35.480     -0.020     -         133      -
 rxfe_route_6         1a3e1d0  ECO stage, final  -0.095     -0.245      +0.101     -         104      615,419
+rxchan_signoff_11    1a3e1d0  sign-off          +0.350     0.000       +0.027     -         0        364,680
+rxfe_release_3       1a3e1d0  sign-off          -0.004     -           +0.099     -         0        615,419
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -204,7 +206,13 @@ rows at a2b6c5a, on the branch ``turned-open-hub``, open the hub to
 band C with two banks at the foot of the gap; those at 681b4c8, on the
 branch ``turned-band-c``, add a fence for the drain's read OR beside the
 drain, and those at 23ae81c, on the branch ``read-or-fence``, put the same
-fence into the three columns.
+fence into the three columns. The top's routing run 6 takes the turned
+banks into the main line; its rows at eb52506 are seed 3 with the
+partitions' north strips held back, those at 1a3e1d0 seed 1 on the
+partition views extracted as sign-off extracts, with the ECO stage.
+rxfe_release_3 is the whole ``make signoff`` run on a clean clone of
+1a3e1d0, whose layouts equal those of rxfe_route_6 at that commit, and
+rxchan_signoff_11 its partition part.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the
@@ -259,6 +267,9 @@ Record                     Decision
 ``rxfe_power_2.rst``       power integrity table of the second release run
 ``rxfe_mbist_2.rst``       memory BIST with the routed delays of release 2
 ``rxfe_route_6.rst``       turned banks on the main line, pin strips, ECO stage
+``rxfe_release_3.rst``     release run of the turned banks with the ECO stage
+``rxfe_power_3.rst``       power integrity table of the third release run
+``rxfe_mbist_3.rst``       memory BIST with the routed delays of release 3
 =========================  ==================================================
 
 3 Stage run times
