@@ -363,24 +363,26 @@ the worst setup and hold slack. It does not read the GDS or the LEF
 abstract, and it does not compare the timing models with the netlist.
 
 The following table gives its result on the set that the release run
-collected from the layouts of commit 5950be5 (run rxfe_release_2). The
+collected from the layouts of commit 1a3e1d0 (run rxfe_release_3). The
 router left no rule or antenna violation in the partition. The top's
-route is unfinished, so the rxfe figures, which time the partitions
-through their Liberty models on that route, are estimates.
+route keeps 32 Metal5 shorts, so the rxfe figures, which time the
+partitions through their Liberty models on that route, are estimates.
+Every SPEF of the set is scaled to its corner as sign-off scales it, and
+the partition's timing views come from the same extraction.
 
 =======  =======  ======  ===========  ==========
 Level    Mode     Corner  Setup (ns)   Hold (ns)
 =======  =======  ======  ===========  ==========
-rxchan   func     slow    +0.369       +0.234
-rxchan   func     fast    +2.159       +0.042
-rxchan   shift    slow    +22.400      +0.234
-rxchan   shift    fast    +23.219      +0.042
-rxfe     func     slow    -0.859       +0.208
-rxfe     func     fast    +2.180       +0.053
-rxfe     mbist    slow    -0.859       +0.208
-rxfe     mbist    fast    +2.180       +0.053
-rxfe     shift    slow    +10.989      +0.208
-rxfe     shift    fast    +11.435      +0.053
+rxchan   func     slow    +0.285       +0.226
+rxchan   func     fast    +2.174       +0.024
+rxchan   shift    slow    +22.315      +0.226
+rxchan   shift    fast    +23.225      +0.024
+rxfe     func     slow    -0.091       +0.294
+rxfe     func     fast    +2.192       +0.102
+rxfe     mbist    slow    -0.091       +0.294
+rxfe     mbist    fast    +2.192       +0.102
+rxfe     shift    slow    +11.479      +0.294
+rxfe     shift    fast    +11.724      +0.102
 =======  =======  ======  ===========  ==========
 
 The typical corner lies between the two in every row and also passed the
@@ -430,11 +432,11 @@ pins.
 
 The chip must feed all twelve taps from its grid outside the north and
 south edges. The block's static drop is counted from the taps, and
-the chip's drop up to them comes on top. At the workload's 189.5 mW
-(run rxfe_release_2, commit 5950be5) the block draws 157.9 mA, which is
-197.4 mA at 1.25 times peak. The taps do not share it evenly: the south
-taps carry 21.7 to 39.9 mA each at peak and the north taps 15.3 to
-30.9 mA, the most at the middle taps. The following table gives each
+the chip's drop up to them comes on top. At the workload's 189.3 mW
+(run rxfe_release_3, commit 1a3e1d0) the block draws 157.7 mA, which is
+197.2 mA at 1.25 times peak. The taps do not share it evenly: the south
+taps carry 20.6 to 37.8 mA each at peak and the north taps 16.0 to
+37.2 mA, the most at the middle taps. The following table gives each
 tap's current at peak, from west to east. These figures rest on the
 partition's abstract and the banks' typical view. The chip's wires to
 the taps must carry them, times 1.25, within their EM limits.
@@ -442,10 +444,10 @@ the taps must carry them, times 1.25, within their EM limits.
 =====  ======  ==========================  ==========================
 Rail   Edge    Taps at x (um)              Current at peak (mA)
 =====  ======  ==========================  ==========================
-VDD    south   542.76, 1,578.28, 2,613.80  33.4, 39.7, 34.8
-VDD    north   542.76, 1,578.28, 2,613.80  17.1, 17.6, 15.3
-VSS    south   492.76, 1,528.28, 2,563.80  21.7, 39.9, 27.0
-VSS    north   492.76, 1,528.28, 2,563.80  17.9, 30.9, 20.4
+VDD    south   542.76, 1,578.28, 2,613.80  33.0, 37.8, 34.4
+VDD    north   542.76, 1,578.28, 2,613.80  17.7, 18.7, 16.0
+VSS    south   492.76, 1,528.28, 2,563.80  20.6, 33.3, 25.5
+VSS    north   492.76, 1,528.28, 2,563.80  19.1, 37.2, 22.2
 =====  ======  ==========================  ==========================
 
 The block's own static drop from its taps is 6.37 mV on VDD and 8.07 mV
@@ -460,7 +462,7 @@ chains enter on ``scan_in`` and leave on ``scan_out``, both on the west
 edge.
 
 The following table gives the chains and their lengths in the routed
-netlists of commit 5950be5 (run rxfe_release_2, ``make check-scan-top``).
+netlists of commit 1a3e1d0 (run rxfe_release_3, ``make check-scan-top``).
 
 ============  ========  ============================  ===================================
 Bits          Clock     Flops                         Content
@@ -544,22 +546,18 @@ not affected by ``dl_rst_n``, ``trst_n`` or acquisition.
 9 Open Items
 ============
 
-The design is not signed off. The Status section of the project README
+The design is not signed off. The Closed and open section of the project README
 gives its state and the implementation runs behind each figure.
 
-In the release run rxfe_release_2 (commit 5950be5) the partition gives
-SIGNOFF PASS and the block SIGNOFF OPEN. The block's routing does not
-close: its global route overflows after the clock tree, its detailed
-router leaves 10,951 violations, and sign-off finds 2,688 DRC faults,
-222 LVS shorts and 83 antenna nets. Its timing, setup -1.448 ns, hold
--0.189 ns and recovery -0.652 ns, is read on that unfinished route and
-is an estimate, as are the rxfe figures of section 4.4. Its static drop,
-0.67% of the supply at peak, and its supply EM pass.
-
-34 of the block's clk port registers lie more than 300 ps from the mean
-clock arrival of the combined design at the slow corner, the core reset
-synchronizer and part of the bus's first stage, late within the block's
-own tree.
+In the release run rxfe_release_3 (commit 1a3e1d0) the partition gives
+SIGNOFF PASS. The block's sign-off is open on its routing: its detailed
+route and ECO stage leave 32 Metal5 shorts where ``u_chan2``'s north pins
+meet bank 13's collar, which sign-off's LVS finds as 4 shorts. The kit's
+DRC and the antenna rules pass. Its timing, setup -0.004 ns on one
+endpoint, hold +0.099 ns and recovery met, is read on that route and is an
+estimate, as are the rxfe figures of section 4.4. Its static drop, 0.69%
+of the supply at peak, its supply EM and the skew of its port registers
+pass.
 
 The hand-off set does not carry the sign-off extraction at maximum and
 minimum RC, and its timing models cover the functional clocks only.
