@@ -18,13 +18,14 @@ TAP and the MBIST controller.
 
 ## Release 1.2
 
-Release 1.2 is commit a439343. Its release run, rxfe_release_3
-(`make signoff` on a clean clone of commit 1a3e1d0 with 7 layout threads
-and 8 sign-off threads, recorded in
-[runs/rxfe_release_3.rst](runs/rxfe_release_3.rst)), builds the same
-layouts as a439343; the commits after 1a3e1d0 change the EM check, the
-power table, the pending rows and documents only, and the EM check and
-power table were run again with them on the run's sign-off folders.
+Release 1.2 builds the layouts of commit 1a3e1d0. Its release run,
+rxfe_release_3 (`make signoff` on a clean clone of 1a3e1d0 with 7 layout
+threads and 8 sign-off threads, recorded in
+[runs/rxfe_release_3.rst](runs/rxfe_release_3.rst)), gives the figures
+below. The commits after 1a3e1d0, up to the one of this README, change
+the EM check, the power table, the pending rows and documents only; the
+EM check and the power table were run again with them on the run's
+sign-off folders.
 It gives:
 
 - `rxchan`: **SIGNOFF PASS** (28 checks, among them the lock) in the
