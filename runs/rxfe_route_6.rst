@@ -201,3 +201,8 @@ With slew and load repair added to the ECO stage before its timing repair
 (b53f4e8), the flow's final timing of the same layout fell to -0.128 ns of
 setup and -0.078 ns of hold, and the stage kept 126 violations, 54 on
 signal nets, against 104 and 32. That repair was taken out again (1a3e1d0).
+
+A setup margin of 0.05 ns for the ECO stage's timing repair, tried on the
+seed 1 layout, made that repair touch 5,604 nets instead of 3,785, and the
+flow's final timing fell to -0.116 ns of setup and -0.167 ns of hold. Not
+kept.
