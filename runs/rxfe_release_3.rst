@@ -126,8 +126,9 @@ current ten times higher, the check fails, the Metal5 via pads at 112.0%.
 
 check-mbist-corners ran on the working build of commit 1a3e1d0, whose
 layouts equal the release run's (section 1), with the routed delays of
-both levels from the scaled SPEF of each corner. Its result is given in
-``runs/rxfe_mbist_3.rst``.
+both levels from the scaled SPEF of each corner. It passes at the fast and
+the slow corner, with timing check violations only at synchronizer first
+stages (``runs/rxfe_mbist_3.rst``).
 
 5 Not run
 =========

@@ -43,8 +43,8 @@ It gives:
   check-flat-timing (setup -0.006 ns) and check-clock-width (11 of the
   top's 700 clock nets) fail and stand in signoff/pending.
   check-mbist-corners, run on the working build of 1a3e1d0 whose layouts
-  equal the release run's, is recorded in
-  [runs/rxfe_mbist_3.rst](runs/rxfe_mbist_3.rst).
+  equal the release run's, passes at the fast and the slow corner
+  ([runs/rxfe_mbist_3.rst](runs/rxfe_mbist_3.rst)).
 
 **The design as a whole is not signed off.** The top's route keeps 32
 Metal5 shorts where `u_chan2`'s north pins meet bank 13's collar and the
@@ -78,7 +78,7 @@ names another run (its partition part is recorded as rxchan_signoff_11);
 | Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.7% (Metal1 rails); rxfe TopMetal2 65.0%, Metal1 cell pin segments 62.7% (each held to its cells' own current), Metal1 rails 61.9%, Metal4 via pads over the turned banks 61.1% | rxfe_release_3, `make check-em` at d64debb |
 | Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 689 of 700, while 11 carry 7.98 to 30.30 um of default-width wire where the router could not keep the rule's spacing (open) | rxfe_release_3, `make check-clock-width` |
 | Port register skew | within 2% of the period or 300 ps of the mean | every port register within its bound; clk port registers within 0.215 ns of the mean at the slow corner, 0.169 ns at the typical and 0.151 ns at the fast one | rxfe_release_3, `make check-skew` |
-| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays from SDF: the fast corner passes with no timing check violation; at the slow corner every bank passes and fails as it should, but the bench counts two core clock edges of bank 8 in the cycle where BIST releases it (open) | rxfe_release_2, rxfe_mbist_2 |
+| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with timing check violations only at synchronizer first stages | rxfe_release_3, rxfe_mbist_3 |
 | Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (956 or 957), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_3, `make check-scan-top` |
 | Power at the workload | - | 189.3 mW (the four partitions 161.6 mW, the banks 1.9 mW) | rxfe_release_3 |
 | Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_3 |
@@ -157,8 +157,9 @@ Closed:
 - Static IR drop of each level and of both together, and supply EM of
   both levels at 1.25 times peak, with the turned banks' grid.
 - The top's DRC (the kit's deck finds no fault), antenna rules, hold,
-  recovery and removal at every corner, and port register skew
-  (`make check-skew`).
+  recovery and removal at every corner, port register skew
+  (`make check-skew`), and the memory BIST with the routed delays at the
+  slow and the fast corner (`make check-mbist-corners`).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
@@ -195,8 +196,6 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 - Clock net width of the top: 11 of the 700 clock nets above the leaves
   carry 7.98 to 30.30 um of default-width wire where the router could not
   keep the double rule's spacing (`make check-clock-width`).
-- Memory BIST with the slow corner's routed delays (see the weaknesses
-  below and [runs/rxfe_mbist_3.rst](runs/rxfe_mbist_3.rst)).
 
 The design is not signed off.
 
@@ -230,15 +229,17 @@ and `rxchan` was signed off again on the new RTL.
   points on 20,000 random cycles, not on a proof.
 - The `tdo` register is a falling-edge flop and stays off the scan chains,
   because JTAG needs `tdo` to change on the falling edge of `tck`.
-- `check-mbist-corners` fails at the slow corner: bank 8's core clock takes
-  two rising edges in the cycle where `A_BIST_EN` falls after each run. In
-  the kit's model the core clock is a multiplexer of the two clock pins'
+- `check-mbist-corners` passes on the layouts of release 1.2, but on those
+  of the release runs rxfe_release_1 and rxfe_release_2 bank 8's core clock
+  took two rising edges at the slow corner in the cycle where `A_BIST_EN`
+  falls after each run. In the
+  kit's model the core clock is a multiplexer of the two clock pins'
   delayed copies, selected by `A_BIST_EN`, which neither the model nor the
-  Liberty checks against the clocks; the negative timing checks shift the
-  two copies apart, though both pins hang on one buffer. No memory enable
-  is active then and every result is right (runs/rxfe_mbist_1.rst to
-  runs/rxfe_mbist_3.rst). The fix would be an RTL change after freeze and
-  was not made.
+  Liberty checks against the clocks, and the negative timing checks shift
+  the two copies apart, so other delays can bring it back. No memory
+  enable is active then, and every result was right (runs/rxfe_mbist_1.rst
+  to runs/rxfe_mbist_3.rst). The cure would be an RTL change after freeze
+  and was not made.
 - The EM check holds a segment on cell pin shapes to the cells' own
   power in sign-off's power table, so a fault in that table would hide
   there. It does not model where the drop solver puts each cell's current.
