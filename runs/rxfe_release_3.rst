@@ -70,7 +70,9 @@ still stood in the clone, and nothing failed under them: sign-off's
 antenna and DRC items of the layout all passed ("nothing fails under the
 pending row ...: remove the row"). Both rows are removed on the main line,
 which makes the same run's verdict OPEN, with routing, lvs, slack and
-electrical open.
+electrical open. With the main line's pending rows copied into the clone,
+``signoff run --only antenna`` with its own output folder passed (1 of 1
+items); the DRC check, which took 37 minutes, was not run again.
 
 The routing faults lie where ``u_chan2``'s north pins meet bank 13's collar
 and the east corridor:
