@@ -25,8 +25,7 @@ threads and 8 sign-off threads, recorded in
 below. The commits after 1a3e1d0, up to the one of this README, change
 the EM check, the power table, the pending rows and documents only; the
 EM check and the power table were run again with them on the run's
-sign-off folders.
-It gives:
+sign-off folders. The verdicts are:
 
 - `rxchan`: **SIGNOFF PASS** (28 checks, among them the lock) in the
   modes func and shift at the slow, typical and fast corners.
