@@ -12,3 +12,11 @@ set_signoff_parts -noise_cures 0
 if {[info exists ::env(CTS_MAX_SKEW)]} {
     set tree_options [list -max_skew $::env(CTS_MAX_SKEW)]
 }
+
+# Repair on the routed top moves no cells and leaves the clock tree alone,
+# so that only the nets of new and resized cells lose their wires. Hold is
+# repaired to the margin without the repair's own padding for coupling
+# beyond it, which sign-off does not time: that padding put up to 1,928
+# buffers into the crowded bands at each repair.
+set eco_setup_options {-skip_cell_moves}
+set eco_hold_options  {-skip_cell_moves -hold_missed_only}
