@@ -473,8 +473,16 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 
 eco: $(BUILD_DIR)/5_2_eco.odb
 
+# Each pass but the last is extracted in a session of its own.
 $(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco.sha
-	$(call run_pnr,$(ECO_SCRIPT),$(LOGS)/5_2_eco.log)
+	@for pass in $$(seq 1 $(ECO_PASSES)); do \
+	    name=$$(if [ $$pass = $(ECO_PASSES) ]; then echo 5_2_eco; else echo 5_2_eco_$$pass; fi); \
+	    echo "ECO pass $$pass"; \
+	    ECO_PASS=$$pass $(call run_pnr,$(ECO_SCRIPT),$(LOGS)/$$name.log); \
+	    if [ $$pass != $(ECO_PASSES) ]; then \
+	        ECO_PASS=$$pass ECO_EXTRACT=1 $(call run_pnr,$(ECO_SCRIPT),$(LOGS)/$${name}_extract.log); \
+	    fi; \
+	done
 
 fill: $(BUILD_DIR)/5_3_fill.odb
 

@@ -22,6 +22,12 @@ write_sdc -no_timestamp $build/$stage_name.sdc
 
 extract_corner_parasitics $build/$stage_name.spef
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints choose as they are read: read again on the extraction,
+# they time the ports as sign-off does.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 check_timing_setup
 
 # -----------------------------------------------------------------------------

@@ -145,9 +145,14 @@ ROUTE_ITERATIONS  ?= 3
 ROUTE_ROUNDS      ?= 6
 ROUTE_ROUND_GAIN  ?= 0.03
 
-# Rounds of the ECO stage (flow/rxfe/eco.tcl), each of which takes up every
-# net left in a violation and routes it again
+# Passes of the ECO stage (flow/rxfe/eco.tcl), each a repair on the last
+# extraction, and the rounds of each pass, which take up every net left in a
+# violation and route it again
+ECO_PASSES        ?= 2
 ECO_ROUNDS        ?= 5
+# Setup margin in ns of the last pass, whose rerouted nets are extracted only
+# by the final stage: aimed at 0, such a pass ended at -0.018 ns
+ECO_SETUP_MARGIN  ?= 0.03
 
 # -----------------------------------------------------------------------------
 # Floorplan check
