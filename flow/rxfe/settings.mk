@@ -130,6 +130,9 @@ LAYER_ADJUSTMENTS ?= Metal2:0.05 Metal3:0.05 Metal4:0.05 Metal5:0.05
 # last 3.6 um of a bank row's pin edge
 PARTITION_EDGE_STRIP      ?= 10.8
 PARTITION_EDGE_ADJUSTMENT ?= 0.9
+# Depth of the partitions' pin row, above which Metal5 over the strip stays
+# open for the pins' vias
+PARTITION_PIN_ROW         ?= 1.26
 PIN_EDGE_STRIP            ?= 3.6
 PIN_EDGE_ADJUSTMENT       ?= 0.5
 ANTENNA_MARGIN    ?= 30
