@@ -71,10 +71,11 @@ if {[file exists flow/$level/partition_clocks.tcl]} {
 # -----------------------------------------------------------------------------
 
 # Every clock net above the leaf buffers is routed at twice the minimum width
-# and spacing for the lifetime rating. A leaf net reaches a sink (a register,
-# macro or block clock pin) and keeps the default rule. The nets above the
-# leaves drive only buffers, inverters and clock gates of the tree.
-create_ndr -name clock_double -width *2 -spacing *2
+# for the lifetime rating, and a level may double the spacing as well. A leaf
+# net reaches a sink (a register, macro or block clock pin) and keeps the
+# default rule. The nets above the leaves drive only buffers, inverters and
+# clock gates of the tree.
+create_ndr -name clock_double -width *2 -spacing $::env(CLOCK_SPACING)
 
 proc drives_only_tree_cells {net} {
     foreach iterm [$net getITerms] {

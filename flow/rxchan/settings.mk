@@ -37,6 +37,7 @@ PLACE_DENSITY ?= 0.66
 CTS_CLUSTER_SIZE     ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_MAX_SKEW         ?= 0.10
+CLOCK_SPACING        ?= *2
 HOLD_MARGIN          ?= 0.05
 
 # -----------------------------------------------------------------------------
