@@ -37,7 +37,7 @@ fences), ``pins.tcl``, ``pdn.tcl`` and ``cut_budget.py``, with their
 settings in ``flow/rxfe/settings.mk``. Every size below is computed by these
 scripts from the netlist and the macro views. The floorplan figures in this
 document come from the floorplan stage at commit 89354c2, and the routing
-figures of section 8 from commit eb52506. In that netlist the collars of
+figures of section 8 from commit 9874e91. In that netlist the collars of
 banks 0 to 7 select their own lane, the lanes of banks 8 to 15 are selected
 in the corridors, and each partition carries a quarter of the pass-through
 bus with its second stage. The read returns of banks 8 to 15 are chained
@@ -703,16 +703,17 @@ Global routing holds back 90% of Metal5 over the last 10.8 um of each
 partition at its north edge, where the pads of the partition's rail via
 stacks cut the tracks and its north pins are reached, and 50% of Metal5
 over the last 3.6 um of each upright bank's pin edge
-(``flow/rxfe/pin_edges.tcl``).
+(``flow/rxfe/pin_edges.tcl``). The detailed router did not keep to that
+share and left its Metal5 shorts on these tracks, so they are also blocked:
+each partition's strip below its 1.26 um pin row (``PARTITION_PIN_ROW``)
+and each upright bank's 3.6 um pin edge. The partitions' pins keep their
+vias in the pin row, and the banks' pins are reached on Metal4 from the
+bands.
 
-Routing of the top does not close yet. At commit eb52506 and placer seed 3
-the total of the router's final congestion report after the clock tree is
-188 tracks. The detailed route of that layout leaves 146 violations. Of
-these, 72 are TopMetal1 faults where the top's straps lie on the
-partitions' own supply pins, which are shapes of one net. Another 73 are
-Metal5 shorts, most of them where the north pins of ``u_chan2`` meet the
-collar of bank 13 and the east corridor (x = 2,216 to 2,453 um), which the
-router reports as more nets than tracks. An ECO stage
-(``flow/rxfe/eco.tcl``) routes the nets left in violations again. The
-figures of the other layouts tried are in ``runs/rxfe_route_5.rst`` and
-``runs/rxfe_route_6.rst``.
+The top's detailed route at commit 9874e91 leaves 74 violations. Of these,
+72 are TopMetal1 faults where the top's straps lie on the partitions' own
+supply pins, which are shapes of one net, and the ECO stage
+(``flow/rxfe/eco.tcl``) leaves no other. The global router's final report
+after the clock tree totals 657 tracks, since it counts the blocked strips
+as full. The figures of the layouts tried are in ``runs/rxfe_route_5.rst``
+to ``runs/rxfe_route_7.rst``.

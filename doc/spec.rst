@@ -977,7 +977,10 @@ whose shapes hold it, since those shapes lead only to their own devices.
 
 Clock nets above the leaf buffers are routed at twice the minimum width
 for the same lifetime rating. The leaf nets to the flops and bank clock
-pins use the default width.
+pins use the default width. The partition's rule doubles the spacing as
+well. The top's rule keeps the default spacing, because with doubled
+spacing the router left default-width wire on clock nets among the crowded
+bands.
 
 9 Verification
 ==============

@@ -169,6 +169,10 @@ rxfe_route_6         1a3e1d0  detailed route    -1.486     -35.480     -0.020   
 rxfe_route_6         1a3e1d0  ECO stage, final  -0.095     -0.245      +0.101     -         104      615,419
 rxchan_signoff_11    1a3e1d0  sign-off          +0.350     0.000       +0.027     -         0        364,680
 rxfe_release_3       1a3e1d0  sign-off          -0.004     -           +0.099     -         0        615,419
+rxfe_route_7         9874e91  global route,     -0.032     -0.032      +0.100     657       -        603,139
+                              seed 1
+rxfe_route_7         9874e91  detailed route    -0.922     -30.143     -0.000     -         74       -
+rxfe_route_7         9874e91  ECO stage, final  +0.029     0.000       +0.099     -         72       605,536
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -212,7 +216,11 @@ partitions' north strips held back, those at 1a3e1d0 seed 1 on the
 partition views extracted as sign-off extracts, with the ECO stage.
 rxfe_release_3 is the whole ``make signoff`` run on a clean clone of
 1a3e1d0, whose layouts equal those of rxfe_route_6 at that commit, and
-rxchan_signoff_11 its partition part.
+rxchan_signoff_11 its partition part. The top's routing run 7 blocks
+Metal5 over the partitions' north strips and the banks' pin edges, runs
+the ECO stage in two passes and keeps the default spacing on the top's
+clock rule; its rows at 9874e91 are the main line's layout, whose global
+overflow counts the blocked strips as full.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the
@@ -270,6 +278,7 @@ Record                     Decision
 ``rxfe_release_3.rst``     release run of the turned banks with the ECO stage
 ``rxfe_power_3.rst``       power integrity table of the third release run
 ``rxfe_mbist_3.rst``       memory BIST with the routed delays of release 3
+``rxfe_route_7.rst``       Metal5 blockages at pin edges, ECO stage in passes
 =========================  ==================================================
 
 3 Stage run times
