@@ -363,12 +363,11 @@ the worst setup and hold slack. It does not read the GDS or the LEF
 abstract, and it does not compare the timing models with the netlist.
 
 The following table gives its result on the set that the release run
-collected from the layouts of commit 1a3e1d0 (run rxfe_release_3). The
-router left no rule or antenna violation in the partition. The top's
-route keeps 32 Metal5 shorts, so the rxfe figures, which time the
-partitions through their Liberty models on that route, are estimates.
-Every SPEF of the set is scaled to its corner as sign-off scales it, and
-the partition's timing views come from the same extraction.
+collected from the layouts of commit 9874e91 (run rxfe_release_4). Sign-off
+found no routing fault in either level. The rxfe figures time the
+partitions through their Liberty models. Every SPEF of the set is scaled to
+its corner as sign-off scales it, and the partition's timing views come
+from the same extraction.
 
 =======  =======  ======  ===========  ==========
 Level    Mode     Corner  Setup (ns)   Hold (ns)
@@ -377,12 +376,12 @@ rxchan   func     slow    +0.285       +0.226
 rxchan   func     fast    +2.174       +0.024
 rxchan   shift    slow    +22.315      +0.226
 rxchan   shift    fast    +23.225      +0.024
-rxfe     func     slow    -0.091       +0.294
-rxfe     func     fast    +2.192       +0.102
-rxfe     mbist    slow    -0.091       +0.294
-rxfe     mbist    fast    +2.192       +0.102
-rxfe     shift    slow    +11.479      +0.294
-rxfe     shift    fast    +11.724      +0.102
+rxfe     func     slow    +0.030       +0.230
+rxfe     func     fast    +2.229       +0.099
+rxfe     mbist    slow    +0.030       +0.230
+rxfe     mbist    fast    +2.229       +0.099
+rxfe     shift    slow    +11.337      +0.231
+rxfe     shift    fast    +11.626      +0.099
 =======  =======  ======  ===========  ==========
 
 The typical corner lies between the two in every row and also passed the
@@ -433,7 +432,7 @@ pins.
 The chip must feed all twelve taps from its grid outside the north and
 south edges. The block's static drop is counted from the taps, and
 the chip's drop up to them comes on top. At the workload's 189.3 mW
-(run rxfe_release_3, commit 1a3e1d0) the block draws 157.7 mA, which is
+(run rxfe_release_4, commit 9874e91) the block draws 157.7 mA, which is
 197.2 mA at 1.25 times peak. The taps do not share it evenly: the south
 taps carry 20.6 to 37.8 mA each at peak and the north taps 16.0 to
 37.2 mA, the most at the middle taps. The following table gives each
@@ -450,7 +449,7 @@ VSS    south   492.76, 1,528.28, 2,563.80  20.6, 33.3, 25.5
 VSS    north   492.76, 1,528.28, 2,563.80  19.1, 37.2, 22.2
 =====  ======  ==========================  ==========================
 
-The block's own static drop from its taps is 6.37 mV on VDD and 8.07 mV
+The block's own static drop from its taps is 7.66 mV on VDD and 8.29 mV
 on VSS at peak, and the partitions add 0.70 and 0.83 mV inside them.
 
 6 Scan
@@ -462,7 +461,7 @@ chains enter on ``scan_in`` and leave on ``scan_out``, both on the west
 edge.
 
 The following table gives the chains and their lengths in the routed
-netlists of commit 1a3e1d0 (run rxfe_release_3, ``make check-scan-top``).
+netlists of commit 9874e91 (run rxfe_release_4, ``make check-scan-top``).
 
 ============  ========  ============================  ===================================
 Bits          Clock     Flops                         Content
@@ -549,15 +548,16 @@ not affected by ``dl_rst_n``, ``trst_n`` or acquisition.
 The design is not signed off. The Closed and open section of the project README
 gives its state and the implementation runs behind each figure.
 
-In the release run rxfe_release_3 (commit 1a3e1d0) the partition gives
-SIGNOFF PASS. The block's sign-off is open on its routing: its detailed
-route and ECO stage leave 32 Metal5 shorts where ``u_chan2``'s north pins
-meet bank 13's collar, which sign-off's LVS finds as 4 shorts. The kit's
-DRC and the antenna rules pass. Its timing, setup -0.004 ns on one
-endpoint, hold +0.099 ns and recovery met, is read on that route and is an
-estimate, as are the rxfe figures of section 4.4. Its static drop, 0.69%
-of the supply at peak, its supply EM and the skew of its port registers
-pass.
+In the release run rxfe_release_4 (commit 9874e91) the partition gives
+SIGNOFF PASS. The block's sign-off is open on its electrical check alone:
+180 ports meet a partition pin with no buffer between, and 14 slew and 13
+load faults at the slow corner lie on ``u_chan2``'s result outputs into
+the result queue. Its routing, DRC, LVS and antenna rules pass, and its
+timing, setup +0.054 ns and hold +0.056 ns with recovery and removal met,
+passes in every mode and corner. Its static drop, 0.69% of the supply at
+peak, and its supply EM pass. The skew of its port registers passes in
+func and mbist, and in shift mode at the slow corner 41 of bank 15's collar
+registers stand up to 0.890 ns from the mean against the 0.800 ns bound.
 
 The hand-off set does not carry the sign-off extraction at maximum and
 minimum RC, and its timing models cover the functional clocks only.

@@ -173,6 +173,8 @@ rxfe_route_7         9874e91  global route,     -0.032     -0.032      +0.100   
                               seed 1
 rxfe_route_7         9874e91  detailed route    -0.922     -30.143     -0.000     -         74       -
 rxfe_route_7         9874e91  ECO stage, final  +0.029     0.000       +0.099     -         72       605,536
+rxchan_signoff_12    9874e91  sign-off          +0.350     0.000       +0.027     -         0        364,676
+rxfe_release_4       9874e91  sign-off          +0.054     -           +0.056     -         0        605,614
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -220,7 +222,9 @@ rxchan_signoff_11 its partition part. The top's routing run 7 blocks
 Metal5 over the partitions' north strips and the banks' pin edges, runs
 the ECO stage in two passes and keeps the default spacing on the top's
 clock rule; its rows at 9874e91 are the main line's layout, whose global
-overflow counts the blocked strips as full.
+overflow counts the blocked strips as full. rxfe_release_4 is the whole
+``make signoff`` run on a clean clone of e5b2a94, whose layouts are those
+of 9874e91, and rxchan_signoff_12 its partition part.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the
@@ -279,6 +283,9 @@ Record                     Decision
 ``rxfe_power_3.rst``       power integrity table of the third release run
 ``rxfe_mbist_3.rst``       memory BIST with the routed delays of release 3
 ``rxfe_route_7.rst``       Metal5 blockages at pin edges, ECO stage in passes
+``rxfe_release_4.rst``     release run with the blocked pin edges and the ECO passes
+``rxfe_power_4.rst``       power integrity table of the fourth release run
+``rxfe_mbist_4.rst``       memory BIST with the routed delays of release 4
 =========================  ==================================================
 
 3 Stage run times

@@ -103,7 +103,7 @@ M      L and the banks' pin edges blocked          657     79 (7)     see       
 N      M with the ECO stage of section 2.2         657     79 (7)     72 (0)     +0.009/+0.100  17
 P      N with the default clock spacing at the     657     74 (2)     72 (0)     +0.029/+0.099  6
        top (commit 9874e91)
-Q      M with 20% of each slew and load limit      -       104 (32)   over 1,500 -              -
+Q      M with 20% of each slew and load limit      -       104 (32)   1,571      -              -
        kept in hand at global route                                   (stopped)
 =====  ==========================================  ======  =========  =========  =============  ======
 
@@ -112,7 +112,7 @@ tree from 301 to 657 tracks, since it now sees the strips as full, and yet
 the detailed route leaves 7 violations outside the TopMetal1 faults instead
 of 61. Run Q's repair at global route with slew and load margins added
 buffers that the ECO stage's setup repair then followed with 1,314 more,
-and its first pass left over 1,500 violations; it was stopped.
+and its first pass left 1,571 violations; it was stopped.
 
 4 ECO variants
 ==============
@@ -121,25 +121,25 @@ The following table gives the variants of the ECO stage that were run, on
 the routed database of the layout named. "Signal" counts the violations
 outside the TopMetal1 faults that the stage kept.
 
-=======  ======  =================================================  ======  ============  ======
-Variant  Layout  ECO stage                                          Signal  Final setup   Clock
-                                                                            / hold (ns)   nets
-=======  ======  =================================================  ======  ============  ======
-a        6       a second repair with slew and load in the same     187     +0.006/+0.102  -
+=======  ======  =================================================  ======  ==============  ======
+Variant  Layout  ECO stage                                          Signal  Final setup /   Clock
+                                                                            hold (ns)       nets
+=======  ======  =================================================  ======  ==============  ======
+a        6       a second repair with slew and load in the same     187     +0.006/+0.102   -
                  session, one detailed route, no rounds                     (before fill)
-b        6       two passes, the second with slew and load repair   15      +0.009/-0.019  -
+b        6       two passes, the second with slew and load repair   15      +0.009/-0.019   -
                  and hold only under the margin, clocks rerouted
-c        6       three passes, clocks kept, hold repaired under     48      -0.402/+0.114  26
+c        6       three passes, clocks kept, hold repaired under     48      -0.402/+0.114   26
                  the margin with padding (955 buffers in pass 3)
-d        M       two passes, slew and load repaired in the second   4       -0.138/+0.093  42
-e        M       two passes without slew and load repair            0       +0.004/+0.094  23
-f        M       e with no cell moves and no hold padding, the      0       +0.000/+0.100  17
+d        M       two passes, slew and load repaired in the second   4       -0.138/+0.093   42
+e        M       two passes without slew and load repair            0       +0.004/+0.094   23
+f        M       e with no cell moves and no hold padding, the      0       +0.000/+0.100   17
                  constraints read again on the extraction
-g        M       f with slew and load repair in the first pass      0       -0.018/+0.100  23
-g2       M       g with 0.03 ns of setup margin in the last pass    5       +0.012/+0.100  -
-h        M       f with 0.03 ns of setup margin in the last pass    0       +0.009/+0.100  17
+g        M       f with slew and load repair in the first pass      0       -0.018/+0.100   23
+g2       M       g with 0.03 ns of setup margin in the last pass    5       +0.012/+0.100   -
+h        M       f with 0.03 ns of setup margin in the last pass    0       +0.009/+0.100   17
                  (run N)
-=======  ======  =================================================  ======  ============  ======
+=======  ======  =================================================  ======  ==============  ======
 
 Variant e was taken to a partial sign-off (``--only
 routing,antenna,slack,electrical,lvs``). Its routing check found no fault,
@@ -158,7 +158,19 @@ routing faults or setup misses, so it was not taken.
 ========
 
 Run P is the main line at commit 9874e91. Its sign-off is recorded in
-``runs/rxfe_release_4.rst``.
+``runs/rxfe_release_4.rst``. Its route keeps 6 clock nets with
+default-width wire beyond a taper. Two further ECO variants route the
+nets that the clock width check names again alone, on run P's routed
+database, and were not taken into the main line:
+
+- in the last pass, after its repair: no clock net is left with such wire,
+  the rounds end with no violation on signal nets, but hold falls to
+  -0.068 ns at the fast corner, since the new clock wires come after the
+  last repair;
+- in the first pass, so that the second repairs on their extraction: the
+  second pass's reroute leaves one such net (clknet_3_3__f_clk, 15.96 um
+  of Metal4), with setup +0.002 ns and hold +0.100 ns and no violation on
+  signal nets.
 
 6 Not kept
 ==========

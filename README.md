@@ -16,72 +16,67 @@ TAP and the MBIST controller.
 
 ![rxfe routed: partitions on the south edge, six banks turned in the gap between them, two at its foot, eight in rows over the pairs, the top's Metal5 wiring in orange](doc/images/rxfe_routed.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 builds the layouts of commit 1a3e1d0. Its release run,
-rxfe_release_3 (`make signoff` on a clean clone of 1a3e1d0 with 7 layout
-threads and 8 sign-off threads, recorded in
-[runs/rxfe_release_3.rst](runs/rxfe_release_3.rst)), gives the figures
-below. The commits after 1a3e1d0, up to the one of this README, change
-the EM check, the power table, the pending rows and documents only; the
-EM check and the power table were run again with them on the run's
-sign-off folders. The verdicts are:
+Release 1.3 builds the layouts of commit 9874e91. Its release run,
+rxfe_release_4 (`make signoff` on a clean clone of e5b2a94, which after
+9874e91 changes the pending list alone, with 7 layout threads and 8
+sign-off threads, recorded in [runs/rxfe_release_4.rst](runs/rxfe_release_4.rst)),
+gives the figures below. The commits after e5b2a94, up to the one of this
+README, change records and documents only. The verdicts are:
 
 - `rxchan`: **SIGNOFF PASS** (28 checks, among them the lock) in the
   modes func and shift at the slow, typical and fast corners.
-- `rxfe`: **SIGNOFF FAIL** in the run, only because the pending rows of
-  antenna and drc still stood in the clone while nothing failed under
-  them; with those rows removed, as on the main line, the same results
-  are **SIGNOFF OPEN**. 24 checks pass, among them lock, bench,
-  equivalence, crossings, macros, grid, power, static IR, DRC and antenna;
-  routing, lvs, slack and electrical stay open in signoff/pending.
+- `rxfe`: **SIGNOFF OPEN**. Every check passes but the electrical one,
+  among them lock, bench, equivalence, crossings, macros, grid, power,
+  static IR, routing, antenna, DRC, LVS and slack in every mode and
+  corner; electrical stays open in signoff/pending.
 - the project's own checks: check-reset, check-scan, check-scan-top,
-  check-mbist, check-ir, check-skew and check-handoff pass; check-em and
-  power-table pass with the checks of d64debb (the run's own failed on
-  segments inside the turned banks' via pads, held at minimum width);
-  check-flat-timing (setup -0.006 ns) and check-clock-width (11 of the
-  top's 700 clock nets) fail and stand in signoff/pending.
-  check-mbist-corners, run on the working build of 1a3e1d0 whose layouts
-  equal the release run's, passes at the fast and the slow corner
-  ([runs/rxfe_mbist_3.rst](runs/rxfe_mbist_3.rst)).
+  check-mbist, check-em, check-ir, check-flat-timing, check-handoff and
+  power-table pass. check-clock-width (6 of the top's 700 clock nets) and
+  check-skew (41 of bank 15's collar registers in shift mode at the slow
+  corner) fail and stand in signoff/pending, as does the cut budget.
+  check-mbist-corners, run on the working build of 9874e91 whose top layout
+  equals the release run's, is recorded in
+  [runs/rxfe_mbist_4.rst](runs/rxfe_mbist_4.rst).
 
-**The design as a whole is not signed off.** The top's route keeps 32
-Metal5 shorts where `u_chan2`'s north pins meet bank 13's collar and the
-east corridor, and the classes that follow from them stay open in
-[signoff/pending](signoff/pending) with their figures: 4 LVS shorts, setup
--0.004 ns on one endpoint, and the electrical items. The release bars
-(`signoff run --release`) were not run, since not every level gives
-SIGNOFF PASS. Every figure below comes from the release run unless its row
-names another run (its partition part is recorded as rxchan_signoff_11);
-[runs/README.rst](runs/README.rst) gives each run with its commit.
+**The design as a whole is not signed off.** The top's electrical check
+fails on 180 ports without a port buffer and on slew and load faults of
+partition outputs into the result queues, and the top's clock rule, its
+shift-mode port register skew and the cut budget stay open in
+[signoff/pending](signoff/pending) with their figures. The release bars (`signoff run --release`) were not run, since
+not every level gives SIGNOFF PASS. Every figure below comes from the
+release run unless its row names another run (its partition part is
+recorded as rxchan_signoff_12); [runs/README.rst](runs/README.rst) gives
+each run with its commit.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.350 ns, hold +0.027 ns (its ADC input against its 0.15 ns margin) | rxfe_release_3 |
-| Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | setup -0.004 ns on one endpoint, hold +0.099 ns, recovery met (on a route with 32 shorts; open) | rxfe_release_3 |
-| Paths across the partition boundary, flat | met | setup -0.006 ns inside the top (+0.069 ns across the boundary), hold +0.063 ns (open) | rxfe_release_3, `make check-flat-timing` |
-| Routing of the top | no overflow, no violation | 291 tracks over after the clock tree; 104 router violations after the ECO stage, 72 of them on the partitions' supply pins alone; 32 Metal5 shorts at sign-off (open) | rxfe_release_3 |
-| Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | rxfe_release_3 (bench) |
-| Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_release_3 (bench) |
-| Frames checked | at least 3 | 4 | rxfe_release_3 (bench) |
-| Partition cells | about 16,000 (filter of 12 taps) | 16,214 | rxfe_release_3 |
-| Top cells | about 13,000 | 18,836 (17,231 without buffers and ties) | rxfe_release_3 |
-| Partition utilization | 58% | 58.0% at floorplan, 63.4% routed | rxfe_release_3 |
-| Top utilization | 53% | 53.0% at floorplan, 64.1% routed | rxfe_release_3 |
-| Outline | 2:1 die, channels at most 30 um | 3,106.56 x 1,551.06 um (2.003:1); the partitions of a pair abut | rxfe_release_3 |
-| Die area (goal) | rxfe at most 4,901,000 um2, rxchan at most 594,700 um2 | rxfe 4,818,461 um2, rxchan 587,935 um2 | rxfe_release_3 |
-| Static IR drop at peak, per level | 0.8% | rxchan 0.069%, rxfe 0.689% (VSS; VDD 0.636%) | rxfe_release_3 |
-| IR at 1.25 x peak, both levels | 2% | VSS 11.4 mV, 47.4% of the limit (VDD 10.4 mV) | rxfe_release_3, `make check-ir` |
-| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.7% (Metal1 rails); rxfe TopMetal2 65.0%, Metal1 cell pin segments 62.7% (each held to its cells' own current), Metal1 rails 61.9%, Metal4 via pads over the turned banks 61.1% | rxfe_release_3, `make check-em` at d64debb |
-| Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 689 of 700, while 11 carry 7.98 to 30.30 um of default-width wire where the router could not keep the rule's spacing (open) | rxfe_release_3, `make check-clock-width` |
-| Port register skew | within 2% of the period or 300 ps of the mean | every port register within its bound; clk port registers within 0.215 ns of the mean at the slow corner, 0.169 ns at the typical and 0.151 ns at the fast one | rxfe_release_3, `make check-skew` |
+| Core clock, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.350 ns, hold +0.027 ns (its ADC input against its 0.15 ns margin) | rxfe_release_4 |
+| Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | setup +0.054 ns, hold +0.056 ns, recovery and removal met, in func, mbist and shift | rxfe_release_4 |
+| Paths across the partition boundary, flat | met | setup +0.055 ns (+0.096 ns across the boundary), hold +0.019 ns at the fast corner (+0.066 ns across the boundary) | rxfe_release_4, `make check-flat-timing` |
+| Routing of the top | no overflow, no violation | no routing, DRC or LVS fault at sign-off; the router reports 72 violations, all TopMetal1 faults on the partitions' supply pins alone, and the global route after the clock tree 657 tracks over, counting the blocked Metal5 strips as full | rxfe_release_4, rxfe_route_7 |
+| Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | rxfe_release_4 (bench) |
+| Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_release_4 (bench) |
+| Frames checked | at least 3 | 4 | rxfe_release_4 (bench) |
+| Partition cells | about 16,000 (filter of 12 taps) | 16,214 | rxfe_release_4 |
+| Top cells | about 13,000 | 18,836 (17,231 without buffers and ties) | rxfe_release_4 |
+| Partition utilization | 58% | 58.0% at floorplan, 63.4% routed | rxfe_release_4 |
+| Top utilization | 53% | 53.0% at floorplan, 63.1% routed | rxfe_release_4 |
+| Outline | 2:1 die, channels at most 30 um | 3,106.56 x 1,551.06 um (2.003:1); the partitions of a pair abut | rxfe_release_4 |
+| Die area (goal) | rxfe at most 4,901,000 um2, rxchan at most 594,700 um2 | rxfe 4,818,461 um2, rxchan 587,935 um2 | rxfe_release_4 |
+| Static IR drop at peak, per level | 0.8% | rxchan 0.069%, rxfe 0.691% (VSS; VDD 0.638%) | rxfe_release_4 |
+| IR at 1.25 x peak, both levels | 2% | VSS 11.4 mV, 47.5% of the limit (VDD 10.4 mV) | rxfe_release_4, `make check-ir` |
+| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.7% (Metal1 rails); rxfe Metal1 cell pin segments 91.9% (a clock buffer's pin in band A, held to its cells' own current), TopMetal2 65.0%, Metal4 via pads over the turned banks 61.1%, Metal1 rails 60.5% | rxfe_release_4, `make check-em` |
+| Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 694 of 700, while 6 carry 7.47 to 14.53 um of default-width wire (open) | rxfe_release_4, `make check-clock-width` |
+| Port register skew | within 2% of the period or 300 ps of the mean | func and mbist: every port register within its bound, clk port registers within 0.257 ns of the mean at the slow corner, 0.205 ns at the typical and 0.180 ns at the fast one; shift at the slow corner: 41 of bank 15's collar registers over the 0.800 ns bound, worst 0.890 ns (open) | rxfe_release_4, `make check-skew` |
 | Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with timing check violations only at synchronizer first stages | rxfe_release_3, rxfe_mbist_3 |
-| Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (956 or 957), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_3, `make check-scan-top` |
-| Power at the workload | - | 189.3 mW (the four partitions 161.6 mW, the banks 1.9 mW) | rxfe_release_3 |
-| Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_3 |
-| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches; rxchan 97.2%, 95.8% | rxfe_release_3 |
+| Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (956 or 957), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_4, `make check-scan-top` |
+| Power at the workload | - | 189.2 mW (the partitions and banks 163.5 mW) | rxfe_release_4 |
+| Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_4 |
+| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches; rxchan 97.2%, 95.8% | rxfe_release_4 |
 
 The filter length is 12 taps, the value within 8 to 16 that brings the
 partition nearest its planned size (12,136 cells at 8 taps, 19,337 at 16).
@@ -97,15 +92,15 @@ segment and via of each layer at 1.25 times peak current, and the current
 of each tap. Figures marked A rest on the partition's abstract (rxfe draws
 each partition's power at the supply pins of its LEF abstract), and those
 marked S on the banks' typical view alone. The full table of the release
-run, made with the checks of d64debb, is in
-[runs/rxfe_power_3.rst](runs/rxfe_power_3.rst).
+run is in
+[runs/rxfe_power_4.rst](runs/rxfe_power_4.rst).
 
 Static drop per rail (A: partition abstract, S: typical bank view):
 
 | Rail | rxfe at peak | rxchan at peak | Both at 1.25 x peak | Limit at 1.25 x peak |
 |---|---|---|---|---|
-| VDD | 7.64 mV, 0.64% (A S) | 0.70 mV, 0.06% | 10.42 mV, 43.4% | 24.0 mV |
-| VSS | 8.27 mV, 0.69% (A S) | 0.83 mV, 0.07% | 11.37 mV, 47.4% | 24.0 mV |
+| VDD | 7.66 mV, 0.64% (A S) | 0.70 mV, 0.06% | 10.45 mV, 43.5% | 24.0 mV |
+| VSS | 8.29 mV, 0.69% (A S) | 0.83 mV, 0.07% | 11.39 mV, 47.5% | 24.0 mV |
 
 Worst supply wire or via of each layer at 1.25 x peak current, in % of 80%
 of half the LEF DC limit. A cell pin segment carries at most its cells'
@@ -115,12 +110,12 @@ and a segment inside a via's own pad is measured across the pad:
 
 | Layer | rxfe VDD | rxfe VSS | rxchan VDD | rxchan VSS |
 |---|---|---|---|---|
-| Metal1 rails | 58.9 | 61.9 | 48.1 | 48.7 |
-| Metal1 cell pin segments | 62.7 | 42.1 | 29.4 | 22.1 |
-| Via1 to Via3 | 33.4 | 34.2 | 5.6 | 5.5 |
+| Metal1 rails | 59.2 | 60.5 | 48.1 | 48.7 |
+| Metal1 cell pin segments | 91.9 | 42.6 | 29.4 | 22.1 |
+| Via1 to Via3 | 33.1 | 34.3 | 5.6 | 5.5 |
 | Metal4, bank pins | 36.2 (S) | 42.8 (S) | - | - |
 | Metal4, via pads over turned banks | 23.5 (S) | 61.1 (S) | - | - |
-| Via4 | 33.4 | 43.2 (S) | 5.6 | 5.5 |
+| Via4 | 33.1 | 43.2 (S) | 5.6 | 5.5 |
 | Metal5 | 53.0 (S) | 54.0 (S) | no current | no current |
 | Metal5, via pads over turned banks | 4.4 (S) | 11.2 (S) | - | - |
 | TopVia1 | 32.1 (S) | 47.8 (S) | 4.0 | 3.9 |
@@ -144,8 +139,8 @@ Closed:
   (SIGNOFF PASS in the release run), with its EM and its share of IR.
 - Function: the bench of both levels with its figures, coverage, mutants,
   the reset and scan shift checks on the final netlists, the memory BIST
-  on the final netlists at zero delay and with the fast corner's routed
-  delays, and the equivalence of each level's netlists to its RTL.
+  on the final netlists at zero delay, and the equivalence of each
+  level's netlists to its RTL.
 - Hand-off: `make all` collects each level's GDS, LEF abstract, Liberty at
   three corners, scan-inserted netlist, SPEF at three corners (scaled by
   corner as sign-off scales them) and a stand-alone SDC for every mode
@@ -155,36 +150,18 @@ Closed:
   [rxfe Integration Notes](doc/integration.rst).
 - Static IR drop of each level and of both together, and supply EM of
   both levels at 1.25 times peak, with the turned banks' grid.
-- The top's DRC (the kit's deck finds no fault), antenna rules, hold,
-  recovery and removal at every corner, port register skew
-  (`make check-skew`), and the memory BIST with the routed delays at the
-  slow and the fast corner (`make check-mbist-corners`).
+- Routing of the top: sign-off finds no routing fault, no DRC fault and no
+  LVS short, and the antenna rules pass. Metal5 is blocked over the
+  partitions' north strips below their pin row and over the upright banks'
+  pin edges, where the pads of via stacks cut the tracks and the router
+  had left its shorts, and the ECO stage runs in two passes, each
+  repairing on its own extraction ([runs/rxfe_route_7.rst](runs/rxfe_route_7.rst)).
+- Timing of the top: setup +0.054 ns and hold +0.056 ns at sign-off, with
+  recovery and removal met, in func, mbist and shift at every corner, and
+  flat timing across the partition boundary (`make check-flat-timing`).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
-- Routing of the top. The bank arrangement changed: six banks stand turned
-  in three facing pairs in the gap between the partition pairs, two at its
-  foot, the hub in the head of the gap, and the drain's read OR is fenced
-  beside the drain ([rxfe Floorplan](doc/floorplan.rst), section 3). The
-  global route after the clock tree overflows 291 tracks (1,381 with the
-  three bank columns), and the detailed route with an ECO stage that
-  reroutes the nets left in violations ends with 104 router violations, 72
-  of them the TopMetal1 faults where the top's straps lie on the
-  partitions' own supply pins. Sign-off finds 32 Metal5 shorts (12,500
-  re-checked faults before), all where `u_chan2`'s north pins meet bank
-  13's collar and the east corridor, which the router reports as more
-  nets than tracks. The attempts on the main line are in
-  [runs/rxfe_route_6.rst](runs/rxfe_route_6.rst): Metal5 held back along
-  the partitions' north strips took the router's Metal5 shorts from 113 to
-  73 before the ECO stage; a slew target, buffers on the partition pins and
-  a setup margin at global route were tried and not kept. The cut budget
-  of the turned arrangement finds 29 of 44 cuts over 70% of their tracks,
-  the collar channels at up to 184% (rxfe Floorplan, section 4.3).
-- Following from those shorts: LVS (4 shorts), slack (setup -0.004 ns on
-  one endpoint at the slow corner, a result queue's count into its head
-  register), flat timing (setup -0.006 ns on the same path inside the top,
-  +0.069 ns across the boundary) and the electrical check's 2 slew faults
-  at bank 4's data inputs and 11 load faults at the slow corner.
 - Port buffers of the top: sign-off's electrical check fails on 180 ports,
   the 52 ADC inputs and the 128 bus outputs, that meet a partition pin with
   no buffer between (rxfe Design Review, row B6). A row under the
@@ -192,9 +169,25 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
   the row grid, and at 7.56 um the row found no supply strap to join its
   VDD rail, since the top's straps stop at the partitions
   ([runs/rxfe_route_6.rst](runs/rxfe_route_6.rst)).
-- Clock net width of the top: 11 of the 700 clock nets above the leaves
-  carry 7.98 to 30.30 um of default-width wire where the router could not
-  keep the double rule's spacing (`make check-clock-width`).
+- Slew and load of the top: the same check finds 14 slew and 13 load
+  faults at the slow corner on `u_chan2`'s result outputs into the result
+  queue (worst 448.5 fF against 300 fF), which the blocked strips
+  lengthened. Slew and load repair in the ECO stage left 142 routing
+  violations on signal nets, so it was not kept.
+- Clock net width of the top: 6 of the 700 clock nets above the leaves
+  carry 7.47 to 14.53 um of default-width wire (`make check-clock-width`).
+  Routed again alone in the ECO stage's last pass, they all kept the rule,
+  but hold then failed by 0.068 ns; in the first pass instead, all but one
+  kept it. Neither was taken into the main line
+  ([runs/rxfe_route_7.rst](runs/rxfe_route_7.rst), section 5).
+- Port register skew of the top in shift mode at the slow corner: 41 of
+  bank 15's collar registers stand up to 0.890 ns from the mean against
+  0.800 ns (`make check-skew`). Func and mbist are within their bound.
+- The cut budget of the turned arrangement finds 29 of 44 cuts over 70%
+  of their tracks, the collar channels at up to 184% (rxfe Floorplan,
+  section 4.3).
+- The memory BIST with the routed delays of release 1.3 is recorded in
+  [runs/rxfe_mbist_4.rst](runs/rxfe_mbist_4.rst).
 
 The design is not signed off.
 
@@ -245,14 +238,18 @@ and `rxchan` was signed off again on the new RTL.
 - Placement and global routing estimate wires with the platform's via
   resistance, a tenth of the technology LEF's, because with the LEF's the
   top's overflow after the clock tree rose from 188 to 412 to 746 tracks.
-  Their setup reads up to 1.5 ns better than the route's extraction; the
-  ECO stage's repair on that extraction takes it back, and the flow's final
-  timing (-0.095 ns) lies within 0.1 ns of sign-off's (-0.004 ns).
+  Their setup reads up to 1 ns better than the route's extraction; the
+  ECO stage's repair on that extraction takes it back. The flow's final
+  setup (+0.029 ns) lies 0.025 ns under sign-off's (+0.054 ns), and its
+  hold (+0.099 ns) 0.043 ns over sign-off's (+0.056 ns).
 - The top's routing is thin in margin: 7% of the die asks more than
-  detailed routing can fill, and a change of the partition's timing views
-  alone moved the overflow of one placer seed from 188 to 468 tracks. The
-  ECO stage's rounds reroute the same nets in the same crowded place and
-  do not converge there.
+  detailed routing can fill, and the global router counts the blocked
+  Metal5 strips as overflow (657 tracks). The ECO stage's result moved
+  from layout to layout among the variants tried
+  ([runs/rxfe_route_7.rst](runs/rxfe_route_7.rst)), so a small change of
+  netlist or placement can bring routing faults or a setup miss back.
+- The worst supply EM figure of the top, 91.9% on a clock buffer's Metal1
+  pin segment in band A, came with this layout; release 1.2 had 62.7%.
 - The cut budget's model and the global router disagree at the head of
   the gap (the model 129% and 154%, the router nearly free) and in band C
   (the model counts about 35% fewer nets); its open figures are checked to
