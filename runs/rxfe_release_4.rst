@@ -122,8 +122,9 @@ lies in band C, and the default spacing of the clock rule.
 
 check-mbist-corners ran on the working build of commit 9874e91, whose top
 layout equals the release run's (section 1), with the routed delays of
-both levels from the scaled SPEF of each corner
-(``runs/rxfe_mbist_4.rst``).
+both levels from the scaled SPEF of each corner. It passes at the fast
+and the slow corner, with one timing check violation, at a synchronizer's
+first stage at the slow corner (``runs/rxfe_mbist_4.rst``).
 
 5 Not run
 =========

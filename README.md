@@ -37,8 +37,8 @@ README, change records and documents only. The verdicts are:
   check-skew (41 of bank 15's collar registers in shift mode at the slow
   corner) fail and stand in signoff/pending, as does the cut budget.
   check-mbist-corners, run on the working build of 9874e91 whose top layout
-  equals the release run's, is recorded in
-  [runs/rxfe_mbist_4.rst](runs/rxfe_mbist_4.rst).
+  equals the release run's, passes at the fast and the slow corner
+  ([runs/rxfe_mbist_4.rst](runs/rxfe_mbist_4.rst)).
 
 **The design as a whole is not signed off.** The top's electrical check
 fails on 180 ports without a port buffer and on slew and load faults of
@@ -72,7 +72,7 @@ each run with its commit.
 | Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.7% (Metal1 rails); rxfe Metal1 cell pin segments 91.9% (a clock buffer's pin in band A, held to its cells' own current), TopMetal2 65.0%, Metal4 via pads over the turned banks 61.1%, Metal1 rails 60.5% | rxfe_release_4, `make check-em` |
 | Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 694 of 700, while 6 carry 7.47 to 14.53 um of default-width wire (open) | rxfe_release_4, `make check-clock-width` |
 | Port register skew | within 2% of the period or 300 ps of the mean | func and mbist: every port register within its bound, clk port registers within 0.257 ns of the mean at the slow corner, 0.205 ns at the typical and 0.180 ns at the fast one; shift at the slow corner: 41 of bank 15's collar registers over the 0.800 ns bound, worst 0.890 ns (open) | rxfe_release_4, `make check-skew` |
-| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with timing check violations only at synchronizer first stages | rxfe_release_3, rxfe_mbist_3 |
+| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with one timing check violation, at a synchronizer first stage | rxfe_release_4, rxfe_mbist_4 |
 | Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (956 or 957), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_4, `make check-scan-top` |
 | Power at the workload | - | 189.2 mW (the partitions and banks 163.5 mW) | rxfe_release_4 |
 | Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_4 |
@@ -139,7 +139,8 @@ Closed:
   (SIGNOFF PASS in the release run), with its EM and its share of IR.
 - Function: the bench of both levels with its figures, coverage, mutants,
   the reset and scan shift checks on the final netlists, the memory BIST
-  on the final netlists at zero delay, and the equivalence of each
+  on the final netlists at zero delay and with the routed delays of both
+  levels at the slow and the fast corner, and the equivalence of each
   level's netlists to its RTL.
 - Hand-off: `make all` collects each level's GDS, LEF abstract, Liberty at
   three corners, scan-inserted netlist, SPEF at three corners (scaled by
@@ -186,8 +187,6 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 - The cut budget of the turned arrangement finds 29 of 44 cuts over 70%
   of their tracks, the collar channels at up to 184% (rxfe Floorplan,
   section 4.3).
-- The memory BIST with the routed delays of release 1.3 is recorded in
-  [runs/rxfe_mbist_4.rst](runs/rxfe_mbist_4.rst).
 
 The design is not signed off.
 
@@ -221,7 +220,7 @@ and `rxchan` was signed off again on the new RTL.
   points on 20,000 random cycles, not on a proof.
 - The `tdo` register is a falling-edge flop and stays off the scan chains,
   because JTAG needs `tdo` to change on the falling edge of `tck`.
-- `check-mbist-corners` passes on the layouts of release 1.2, but on those
+- `check-mbist-corners` passes on the layouts of releases 1.2 and 1.3, but on those
   of the release runs rxfe_release_1 and rxfe_release_2 bank 8's core clock
   took two rising edges at the slow corner in the cycle where `A_BIST_EN`
   falls after each run. In the
@@ -230,7 +229,7 @@ and `rxchan` was signed off again on the new RTL.
   Liberty checks against the clocks, and the negative timing checks shift
   the two copies apart, so other delays can bring it back. No memory
   enable is active then, and every result was right (runs/rxfe_mbist_1.rst
-  to runs/rxfe_mbist_3.rst). The cure would be an RTL change after freeze
+  to runs/rxfe_mbist_4.rst). The cure would be an RTL change after freeze
   and was not made.
 - The EM check holds a segment on cell pin shapes to the cells' own
   power in sign-off's power table, so a fault in that table would hide
