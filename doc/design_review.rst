@@ -500,9 +500,11 @@ rows B1 to B6.
      - The placer would have put a port buffer on each ``txp_out`` port,
        up to 1 mm from the partition pin that drives it.
      - minor
-     - The ``txp_out`` nets are kept without port buffers, like the ADC
-       nets.
-     - floorplan of the top (180 nets kept)
+     - The ``txp_out`` nets were kept without port buffers, like the ADC
+       nets, until the south band under the partitions took the port
+       buffers of all 180 ports, placed beside their pins (rxfe
+       Floorplan, section 6).
+     - floorplan of the top; sign-off's port buffer item
 
 1.8 Read return of 32 bits a hop
 --------------------------------

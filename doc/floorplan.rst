@@ -10,7 +10,8 @@ rxfe Floorplan
 ===========
 
 The die of rxfe is a 2:1 rectangle sized from the measured cell areas. The
-four channel partitions stand on the south edge in two abutting pairs,
+four channel partitions stand over a south band of port buffers in two
+abutting pairs,
 ``u_chan0`` and ``u_chan1`` at the west end and ``u_chan2`` and ``u_chan3``
 at the east end. Six banks stand turned in the gap between the pairs, in
 three facing pairs with a collar channel between the pin edges of each
@@ -62,10 +63,13 @@ that replaces it right after the floorplan, as the partition flow does.
 The partition outline includes the partition's own 3.78 um core margin.
 
 The core height is a whole number of rows and the core width takes up the
-rounding, so the die stays within 0.2% of 2:1. The die adds one row
+rounding, so the sized core stays within 0.2% of 2:1. The die adds one row
 (3.78 um) at the south edge and 1.26 um at the north edge, which keep the
 edge rails and their via stacks inside the outline. The core starts on the
-row grid of the die.
+row grid of the die. The south band under the partitions (three rows,
+11.34 um, section 6) is added to the core's height after sizing, so the
+die is 1.988:1 and the top's cells fill 53.0% of the core less the macros
+and the band, and 51.1% with the band counted.
 
 2.2 Areas and outline
 ---------------------
@@ -86,9 +90,12 @@ Bank outlines (16)                    1,490,889 um2    1,490,889 um2
 Core area                             4.863 mm2        4.803 mm2
 Core                                  3,118.6 x        3,106.56 x
                                       1,559.3 um       1,546.02 um
+South band                            -                3,106.56 x
+                                                       11.34 um
 Die                                   -                3,106.56 x
-                                                       1,551.06 um
-Top utilization                       53.0%            53.0%
+                                                       1,562.40 um
+Top utilization                       53.0%            53.0% (51.1%
+                                                       with the band)
 ====================================  ===============  ===============
 
 The measured partition is 17% smaller than the estimate and the measured top
@@ -192,10 +199,14 @@ for streets, channels, corridors and gaps.
 =======================  =====================  ==================================
 Region                   Size (um)              Content
 =======================  =====================  ==================================
-South margin             3.78, below the core   ADC wires from the pins to the
-                                                partitions
-Partitions               543.84 x 1,081.08      ``u_chan0`` to ``u_chan3`` on the
-                                                core's south edge, abutting in
+South margin             3.78, below the core   ADC and bus output wires from
+                                                the pins, the VDD strip under
+                                                the partitions
+South band               11.34, under the       port buffers of the ADC inputs
+                         partitions             and bus outputs in two rows,
+                                                and the partitions' halo
+Partitions               543.84 x 1,081.08      ``u_chan0`` to ``u_chan3`` over
+                                                the south band, abutting in
                                                 pairs, each carrying a quarter
                                                 of the bus
 Edge band                34.02                  collar of bank 0, between the
@@ -208,7 +219,7 @@ Turned banks             313.74 to 1,098.22     banks 2 to 7 in three facing
                                                 pairs
 Band A                   56.70                  result queues, partition pins,
                                                 collars of banks 12 and 13
-Head of the gap          166.48, over the       queue heads, arbiters, crossbar,
+Head of the gap          177.82, over the       queue heads, arbiters, crossbar,
                          centre column's        drain and its read OR, between
                          width                  the turned banks and bank 8
 North rows 1 and 2       241.92                 banks 12 and 13 (row 1) and 10,
@@ -408,7 +419,8 @@ and no cell is left without a group.
 4.3 Result
 ----------
 
-The following table gives the budget of the floorplan at commit 8166dcb.
+The following table gives the budget of the floorplan with the south band
+under the partitions (section 6).
 The edge band's cut runs from the die's south edge, so it includes the
 south margin.
 
@@ -416,46 +428,46 @@ south margin.
 Cut                                     Span      Tracks  Nets   Use
                                         (um)
 ======================================  ========  ======  =====  ======
-west foot street                           72.96     175    129   73.7%
-east foot street                           73.76     177    141   79.7%
-Metal5 over the foot banks                118.78     204      9    4.4%
-edge band                                  37.80     108    191  176.9%
-foot band                                  34.60      99    178  180.1%
-channel of banks 2 and 3                   67.80     163    282  173.3%
+west foot street                           72.96     175    136   77.7%
+east foot street                           73.76     177    134   75.7%
+Metal5 over the foot banks                118.78     204      5    2.5%
+edge band                                  37.80     108    192  177.8%
+foot band                                  34.60      99    168  169.9%
+channel of banks 2 and 3                   67.80     163    289  177.6%
 channel of banks 4 and 5                   67.80     163    299  183.8%
-channel of banks 6 and 7                   67.80     163    296  181.9%
-Metal5 over bank 2                        784.48     814    146   17.9%
-Metal5 over bank 3                        784.48     814    611   75.0%
-Metal5 over bank 4                        784.48     814    570   70.0%
-Metal5 over bank 5                        784.48     814    545   66.9%
-Metal5 over bank 6                        784.48     814    516   63.4%
-Metal5 over bank 7                        784.48     814    186   22.8%
-head of the gap west mouth                166.48     476    612  128.7%
-head of the gap east mouth                166.48     476    734  154.3%
-west edge gap                              60.00     144    147  102.1%
-west corridor                             316.16     759    524   69.1%
-east corridor                             316.96     761    638   83.9%
-east edge gap                              60.00     144    165  114.6%
-band A at the west column                  56.70     162    183  113.0%
-band A at the pair boundary west           56.70     162    184  113.6%
-band A at the west corridor                56.70     162    141   87.0%
-band A at the west edge of the gap         56.70     162    145   89.5%
-band A at the east edge of the gap         56.70     162    174  107.4%
-band A at the east corridor                56.70     162    148   91.4%
-band A at the pair boundary east           56.70     162    191  117.9%
-band A at the east column                  56.70     162    173  106.8%
+channel of banks 6 and 7                   67.80     163    273  167.8%
+Metal5 over bank 2                        784.48     814    166   20.4%
+Metal5 over bank 3                        784.48     814    596   73.2%
+Metal5 over bank 4                        784.48     814    567   69.6%
+Metal5 over bank 5                        784.48     814    566   69.5%
+Metal5 over bank 6                        784.48     814    535   65.7%
+Metal5 over bank 7                        784.48     814    201   24.7%
+head of the gap west mouth                177.82     508    622  122.4%
+head of the gap east mouth                177.82     508    752  148.0%
+west edge gap                              60.00     144    148  102.8%
+west corridor                             316.16     759    540   71.2%
+east corridor                             316.96     761    705   92.7%
+east edge gap                              60.00     144    164  113.9%
+band A at the west column                  56.70     162    184  113.6%
+band A at the pair boundary west           56.70     162    183  113.0%
+band A at the west corridor                56.70     162    140   86.4%
+band A at the west edge of the gap         56.70     162    154   95.1%
+band A at the east edge of the gap         56.70     162    189  116.7%
+band A at the east corridor                56.70     162    147   90.7%
+band A at the pair boundary east           56.70     162    190  117.3%
+band A at the east column                  56.70     162    174  107.4%
 band C at the west column                  45.36     130    113   87.2%
 band C at the centre column west           45.36     130    109   84.1%
-band C at the centre column east           45.36     130    118   91.0%
-band C at the east column                  45.36     130    108   83.3%
-Metal5 over the west column in row 1      118.78     204    147   72.1%
-Metal5 over the east column in row 1      118.78     204    142   69.6%
-Metal5 over the west column in row 2      118.78     204     61   29.9%
-Metal5 over the centre column in row 2    118.78     204    209  102.5%
-Metal5 over the east column in row 2      118.78     204     96   47.1%
-Metal5 over the west column in row 3      118.78     204     73   35.8%
-Metal5 over the centre column in row 3    118.78     204    212  103.9%
-Metal5 over the east column in row 3      118.78     204     70   34.3%
+band C at the centre column east           45.36     130    107   82.6%
+band C at the east column                  45.36     130    110   84.9%
+Metal5 over the west column in row 1      118.78     204    133   65.2%
+Metal5 over the east column in row 1      118.78     204    141   69.1%
+Metal5 over the west column in row 2      118.78     204     83   40.7%
+Metal5 over the centre column in row 2    118.78     204    198   97.1%
+Metal5 over the east column in row 2      118.78     204    101   49.5%
+Metal5 over the west column in row 3      118.78     204     61   29.9%
+Metal5 over the centre column in row 3    118.78     204    203   99.5%
+Metal5 over the east column in row 3      118.78     204     76   37.3%
 Metal5 over u_chan0                      1081.08    2072      0    0.0%
 Metal5 over u_chan1                      1081.08    2072      0    0.0%
 Metal5 over u_chan2                      1081.08    2072      0    0.0%
@@ -465,11 +477,16 @@ Metal5 over u_chan3                      1081.08    2072      0    0.0%
 Every cut may take 70% of its tracks (``CUT_LIMIT``). The floorplan stops
 with an error where a cut exceeds that, unless the cut is listed in
 ``CUT_BUDGET_OPEN`` with its measured use, and it stops where a listed cut
-grows past its figure. The 29 cuts over 70% all stand open at the figures
-of this table. The fullest are the three collar channels, at 173% to 184%,
-and the edge and foot bands, at 177% and 180%. Each channel is reached only
+grows past its figure. The 28 cuts over 70% all stand open at the figures
+of this table. The fullest are the three collar channels, at 168% to 184%,
+and the edge and foot bands, at 178% and 170%. Each channel is reached only
 from the head and the foot of the gap, and the two bands only from the foot
-streets. The head's mouths follow, at 154% (east) and 129% (west).
+streets. The head's mouths follow, at 148% (east) and 122% (west).
+Against the floorplan without the south band, whose groups are the same,
+the counts moved by up to 14% on cuts of over 100 nets (Metal5 over bank
+2, 146 to 166 nets; the east corridor, 638 to 705) and by 36% on Metal5
+over the west column in row 2 (61 to 83). The cause of the moves was not
+traced.
 
 The model was compared with the global route of an earlier layout on the
 same floorplan, while it still closed Metal5 over a turned bank at all 200
@@ -501,7 +518,7 @@ Band                   Height    Collars  Collars at 53%     Rest of the band
 Edge band              34.02     1        25.85              none (fenced)
 Foot band              34.60     1        25.85              none (fenced)
 Channels (width)       67.80     2        51.70              none (fenced)
-Head of the gap        166.48    0        -                  queue heads, arbiters,
+Head of the gap        177.82    0        -                  queue heads, arbiters,
                                                              crossbar, drain, read OR
 Band A                 56.70     1        25.85              queues, partition pins
 Band C                 45.36     2        51.70              none
@@ -517,7 +534,7 @@ fill 71% of its rows there. Row 3 stands at the core's north edge, row 2
 under band C and row 1 at least one bank gap under row 2, on the row grid.
 Band A takes the rest of the height over the partitions, 56.70 um, and the
 head of the gap the rest of the centre column between the turned banks and
-bank 8, 166.48 um.
+bank 8, 177.82 um.
 
 6 Pins
 ======
@@ -543,14 +560,20 @@ West   scan_out                                       band C
 
 Below the partition top both side edges are partition walls, so side pins
 stand at the heights of band A and band C, in the gaps beside the north
-columns. Every port but the ADC inputs and the bus outputs gets a buffer
-of its own at placement. An ADC port feeds one partition pin 3.78 um above
-it, and a bus output is driven by one 3.78 um above it. No row lies under
-the partitions, and in the three columns an ADC port's buffer stood in a
-street foot up to 700 um away. The 180 ADC and bus output nets are
-therefore kept without port buffers. A row under the partitions for these
-buffers was tried, but the grid could not join that row's rails. Vertical
-pins are on Metal2 and Metal4 and horizontal pins on Metal3.
+columns. Every port gets a buffer of its own at placement. An ADC port
+feeds one partition pin 15.12 um above it, and a bus output is driven by
+one, across the south margin and the south band. The band's lower two rows
+hold the port buffers of these 180 ports, 45 under each partition
+(``port_buffers.tcl``): each is a two-times buffer, placed in the band's
+rows in the order of its port as near the middle between port and pin as
+the buffer before it allows, fixed, and kept from repair with its two nets.
+Left to legalization and repair, the 32 bus output buffers of a partition,
+whose pins stand within 30 um, were sized up to eight times and spread over
+150 um of a single row, and some stood in the street feet. Placed so, the
+farthest stands 22.5 um from its port, counted along x and y. The band's third row lies in the
+partitions' 1 um halo and is left empty, and a soft blockage keeps the
+global placer's cells out of the band under the partitions. Vertical pins
+are on Metal2 and Metal4 and horizontal pins on Metal3.
 
 7 Power Grid
 ============
@@ -573,6 +596,10 @@ TopMetal1   north-     2.0       -          in a foot street that the
             south                           pattern leaves without a supply
 TopMetal1   north-     10.0      30.0       on each TopMetal1 supply pin of
             south                           a partition, as long as the pin
+TopMetal1   north-     10.0      30.0       stubs in the south band under
+            south                           the partitions' supply pins
+TopMetal1   east-      2.4       -          VDD strip along the south margin
+            west                            under each pair of partitions
 TopMetal2   east-west  10.0      60.0       everywhere, over the partitions
                                             too
 ==========  =========  ========  =========  ==================================
@@ -587,6 +614,27 @@ every Metal4 supply pin they cross. The long VDD! pins in the middle of the
 bank and the VDDARRAY! stretch are each wider than the strap pitch, so
 every supply is reached. Each partition gets a grid with TopVia2 only, from
 the top's TopMetal2 straps to its TopMetal1 supply pins.
+
+The rows of the south band under the partitions are made by ``pdn.tcl``,
+since the halo cut leaves none there and the top's straps stop at the
+partitions. The partition's abstract obstructs TopMetal1 over its whole
+outline, and its supply pins start 3.15 um (VSS) and 3.56 um (VDD) inside
+its south edge, so nothing of the top's can reach them from the band. The
+band gets its supply as follows:
+
+- VSS: the top's lowest TopMetal2 strap (6.78 to 16.78 um) runs through the
+  band. Under each VSS pin of a partition a TopMetal1 stub stands in the
+  band, 10 um wide and ending 2 um short of the partition, with a TopVia2
+  array of three rows onto that strap (34 arrays; two stubs lie where the
+  strap is cut round a VDD tap).
+- VDD: a TopMetal1 strip 2.4 um wide runs along the south margin under each
+  pair of partitions and takes a TopVia2 array from the VDD tap on
+  TopMetal2 that crosses it (one tap a pair). Under each VDD pin a stub
+  rises from the strip.
+- The band's first row is flipped, so that its Metal1 rails are VDD, VSS
+  and VDD from the south, and each supply's stubs reach their rails
+  without crossing the strip. Each stub takes a copy of the grid builder's
+  own rail via stack onto every rail of its supply (108 stacks).
 
 Where a TopMetal1 strap stands over a bank's edge, the grid builder puts a
 rail's via stack beside the bank's own Metal5 to TopMetal1 array, and their
@@ -685,7 +733,7 @@ Figure                 Size (um)   Minimum     Margin
 Band A                 56.70       30          26.70
 Foot streets           72.96       58          14.96
 (narrower)
-Head of the gap        166.48      68          98.48
+Head of the gap        177.82      68          109.82
 Channels               67.80       58.70       9.10
 =====================  ==========  ==========  ==========
 

@@ -14,7 +14,7 @@ in IHP SG13G2 that runs its core clock at 136 MHz. It contains the four
 channel partitions (``u_chan0`` to ``u_chan3``, hardened once as
 ``rxchan``) and the 16 SRAM banks of the frame store, and all of them are
 merged into its GDS. The chip places rxfe as one macro of 3,106.56 x
-1,551.06 um with one supply pair, VDD at 1.2 V and VSS. The ports, the
+1,562.40 um with one supply pair, VDD at 1.2 V and VSS. The ports, the
 registers and the packet format are defined in the rxfe Interface
 Specification, and these notes add what the chip needs around the block.
 
@@ -85,10 +85,10 @@ the places of the four partitions in the block.
 =========  ===================  ===========
 Instance   Origin (um)          Orientation
 =========  ===================  ===========
-u_chan0    0, 3.78              MY
-u_chan1    543.84, 3.78         R0
-u_chan2    2,018.88, 3.78       MY
-u_chan3    2,562.72, 3.78       R0
+u_chan0    0, 15.12             MY
+u_chan1    543.84, 15.12        R0
+u_chan2    2,018.88, 15.12      MY
+u_chan3    2,562.72, 15.12      R0
 =========  ===================  ===========
 
 The following table gives the pins of rxchan in its own frame of 543.84 x
@@ -319,16 +319,18 @@ txp_out                                   3.7               3.7                -
 
 Every partition port but ``txp_out`` is a wire between a register of the
 top and a register of the partition, and the outside gets 40% of the
-period each way. ``txp_out`` drives the top's own port through a few
-microns of wire, so it takes that port's budget of 3.7 ns. The top times
+period each way. ``txp_out`` drives the top's own port through its port
+buffer in the south band, about 15 um away, so it takes that port's
+budget of 3.7 ns. The top times
 that port from the mean clock arrival of its own port registers, which
 is a partition's insertion delay later than the partition's clock pin,
-and no cell stands between the two pins. The partition therefore holds
+and only the port buffer stands between the two pins. The partition
+therefore holds
 each bus word until 0.6 ns after its own clock arrival. With a minimum
 of 0 ns the top's ports missed hold by up to 0.44 ns at the fast corner.
 
-The ADC inputs are wires from the top's ports with no cell between, and
-no row lies under the partitions for a hold buffer. The top clocks each
+The ADC inputs pass only their port buffers in the south band, which are
+kept from repair, so no hold buffer stands on them. The top clocks each
 partition's registers in balance with its own, so the partition keeps
 0.15 ns of hold margin on its ADC inputs. With a minimum of 0 ns the
 top's ADC ports missed hold by up to 0.02 ns at the fast corner.

@@ -12,6 +12,9 @@ check_constraints_matched $sdc_messages
 # Every switching port gets a buffer of its own, so the partition's pins see
 # one known load and drive.
 buffer_ports
+if {[file exists flow/$level/port_buffers.tcl]} {
+    source flow/$level/port_buffers.tcl
+}
 
 if {[info exists ::env(TIE_FANOUT)]} {
     source flow/common/ties.tcl

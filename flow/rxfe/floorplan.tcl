@@ -61,6 +61,13 @@ set core_area    [expr {$partition_area + $bank_area + $cell_area / $::env(TOP_U
 set die_height   [expr {($margins * 2.0 + sqrt(4.0 * $margins * $margins + 8.0 * $core_area)) / 4.0}]
 set core_height  [expr {round(($die_height - $margins) / $row_height) * $row_height}]
 set core_width   [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# The south band under the partitions holds the port buffers of the ADC
+# inputs and bus outputs. It is added to the core's height after sizing, so
+# that the bands and streets keep their heights and the top's cells their
+# 53% over the core less the macros and the band.
+set south_band   $::env(SOUTH_BAND)
+set core_height  [expr {$core_height + $south_band}]
 set die_height   [expr {$core_height + $margins}]
 
 initialize_floorplan -site CoreSite \
@@ -68,5 +75,7 @@ initialize_floorplan -site CoreSite \
     -core_area [list 0 $south_margin $core_width [expr {$south_margin + $core_height}]]
 
 set free_area [expr {$core_width * $core_height - $partition_area - $bank_area}]
-puts [format "floorplan: partitions %.0f um2, banks %.0f um2, cells %.0f um2, die %.2f x %.2f um, top utilization %.1f%%" \
-    $partition_area $bank_area $cell_area $core_width $die_height [expr {100.0 * $cell_area / $free_area}]]
+set band_area [expr {$core_width * $south_band}]
+puts [format "floorplan: partitions %.0f um2, banks %.0f um2, cells %.0f um2, die %.2f x %.2f um, top utilization %.1f%% without the south band, %.1f%% with it" \
+    $partition_area $bank_area $cell_area $core_width $die_height \
+    [expr {100.0 * $cell_area / ($free_area - $band_area)}] [expr {100.0 * $cell_area / $free_area}]]

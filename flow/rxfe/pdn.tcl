@@ -422,3 +422,258 @@ foreach edge {south north} {
     }
     puts "grid: taps on the $edge edge, [lindex $outer 0] outermost"
 }
+
+# -----------------------------------------------------------------------------
+# South band under the partitions
+# -----------------------------------------------------------------------------
+
+# The band's lower rows hold the port buffers of the ADC inputs and bus
+# outputs; its top row lies in the partition halo. The halo cut leaves no
+# row under the partitions and the top's straps stop at them, so the rows
+# and their supply are made here. The partitions obstruct TopMetal1 over
+# their whole outline, so nothing of the top's reaches their supply pins
+# from below:
+# - VSS: the top's lowest TopMetal2 strap runs through the band. Under each
+#   VSS pin of a partition a TopMetal1 stub stands in the band, with a
+#   TopVia2 array of three rows onto that strap.
+# - VDD: a TopMetal1 strip along the die's south edge under the partitions
+#   meets the TopMetal2 taps of VDD there, and under each VDD pin a stub
+#   rises from the strip.
+# Each stub takes a via stack down to every Metal1 rail of its supply. The
+# band's first row is flipped, so that its rails are VDD, VSS and VDD from
+# the south, and each supply's stubs reach its rails without crossing the
+# strip. The stacks are copies of the grid builder's own stack from a rail
+# to a TopMetal1 strap of the same width.
+set core_box   [$block getCoreArea]
+set band_south [$core_box yMin]
+set row_site   [[lindex [$block getRows] 0] getSite]
+set site_dbu   [$row_site getWidth]
+set row_dbu    [$row_site getHeight]
+set tech       [[ord::get_db] getTech]
+set metal1     [$tech findLayer Metal1]
+set rail_half  [ord::microns_to_dbu 0.22]
+set halo_dbu   [ord::microns_to_dbu $partition_halo]
+set strip_low  [ord::microns_to_dbu 0.4]
+set strip_high [ord::microns_to_dbu 2.8]
+set stub_gap   [ord::microns_to_dbu 2.0]
+set vss_low    [expr {$strip_high + [ord::microns_to_dbu 1.8]}]
+
+# The grid builder's stack from a rail to a pattern strap: every via under
+# TopMetal1 and every fill shape centred on one rail via of the first layer
+proc rail_stack {net_name} {
+    set swire [lindex [[[ord::get_db_block] findNet $net_name] getSWires] 0]
+    set centres {}
+    foreach wire [$swire getWires] {
+        if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} continue
+        if {[[[$wire getBlockVia] getBottomLayer] getName] ne "Metal1"} continue
+        lappend centres [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+    }
+    foreach centre $centres {
+        lassign $centre cx cy
+        set parts {}
+        set top 0
+        foreach wire [$swire getWires] {
+            if {([$wire xMin] + [$wire xMax]) / 2 != $cx || ([$wire yMin] + [$wire yMax]) / 2 != $cy} continue
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} continue
+                set top_layer [[$via getTopLayer] getName]
+                if {$top_layer eq "TopMetal2"} continue
+                if {$top_layer eq "TopMetal1" && [$wire getDX] == [ord::microns_to_dbu $::strap_width]} {
+                    set top 1
+                }
+                lappend parts [list via $via]
+            } elseif {[$wire getWireShapeType] eq "DRCFILL"} {
+                lappend parts [list fill [$wire getTechLayer] [expr {[$wire xMin] - $cx}] [expr {[$wire yMin] - $cy}] \
+                    [expr {[$wire xMax] - $cx}] [expr {[$wire yMax] - $cy}]]
+            }
+        }
+        if {$top && [llength $parts] >= 5} {
+            return $parts
+        }
+    }
+    error "no rail via stack onto a $::strap_width um TopMetal1 strap of $net_name to copy"
+}
+
+proc place_stack {net_name parts x y} {
+    set swire [lindex [[[ord::get_db_block] findNet $net_name] getSWires] 0]
+    foreach part $parts {
+        if {[lindex $part 0] eq "via"} {
+            odb::dbSBox_create $swire [lindex $part 1] $x $y STRIPE
+        } else {
+            lassign $part - layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] DRCFILL
+        }
+    }
+}
+
+# TopVia2 arrays of the grid builder's cut, spacing and enclosures, with
+# the given rows and columns
+proc top_via {rows columns} {
+    set block [ord::get_db_block]
+    set name "band_via6_7_${rows}x${columns}"
+    set via [$block findVia $name]
+    if {$via ne "NULL"} {
+        return $via
+    }
+    set source ""
+    foreach candidate [$block getVias] {
+        if {[string match {via6_7_*} [$candidate getName]] && [$candidate hasParams]} {
+            set source $candidate
+            break
+        }
+    }
+    if {$source eq ""} {
+        error "no TopVia2 array of the grid builder to copy"
+    }
+    set params [$source getViaParams]
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    set via [odb::dbVia_create $block $name]
+    $via setViaParams $params
+    return $via
+}
+
+proc box_of {via layer} {
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    error "via [$via getName] has no $layer shape"
+}
+
+# TopMetal2 shapes of a supply as {x_low y_low x_high y_high}
+proc top_shapes {net_name} {
+    set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+    set shapes {}
+    foreach wire [[lindex [[[ord::get_db_block] findNet $net_name] getSWires] 0] getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+        lappend shapes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+    return $shapes
+}
+
+set stacks     [dict create VSS [rail_stack VSS] VDD [rail_stack VDD]]
+set strap_via  [top_via 3 5]
+set tap_via    [top_via 1 10]
+lassign [box_of $strap_via TopMetal1] - strap_via_m1_low - strap_via_m1_high
+lassign [box_of $strap_via TopMetal2] - strap_via_m2_low - strap_via_m2_high
+lassign [box_of $tap_via TopMetal1] tap_via_west tap_via_m1_low tap_via_east tap_via_m1_high
+lassign [box_of $tap_via TopMetal2] - tap_via_m2_low - tap_via_m2_high
+set vss_shapes [top_shapes VSS]
+set vdd_shapes [top_shapes VDD]
+
+set band_rows    0
+set band_stacks  0
+set strap_vias   0
+set tap_vias     0
+set vdd_swire    [lindex [[$block findNet VDD] getSWires] 0]
+set strips       {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxchan"} continue
+    set box [$inst getBBox]
+    set count [expr {([$box yMin] - $halo_dbu - $band_south) / $row_dbu}]
+    if {$count < 1} {
+        error "the south band under [$inst getName] holds no row outside its halo"
+    }
+    set stub_high [expr {[$box yMin] - $stub_gap}]
+    set sites [expr {([$box xMax] - [$box xMin]) / $site_dbu}]
+    for {set row 0} {$row < $count} {incr row} {
+        set y [expr {$band_south + $row * $row_dbu}]
+        odb::dbRow_create $block BAND_[$inst getName]_$row $row_site [$box xMin] $y \
+            [expr {$row % 2 ? "R0" : "MX"}] HORIZONTAL $sites $site_dbu
+        incr band_rows
+    }
+    set rails {}
+    for {set rail 0} {$rail <= $count} {incr rail} {
+        set y [expr {$band_south + $rail * $row_dbu}]
+        set net_name [expr {$rail % 2 ? "VSS" : "VDD"}]
+        odb::dbSBox_create [lindex [[$block findNet $net_name] getSWires] 0] $metal1 \
+            [$box xMin] [expr {$y - $rail_half}] [$box xMax] [expr {$y + $rail_half}] FOLLOWPIN
+        lappend rails [list $net_name $y]
+    }
+
+    # VDD strip
+    odb::dbSBox_create $vdd_swire $top_metal1 [$box xMin] $strip_low [$box xMax] $strip_high STRIPE
+    lappend strips [list [$box xMin] [$box xMax]]
+
+    set joined [dict create VSS 0 VDD 0]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+        set net_name [$net getName]
+        set swire [lindex [$net getSWires] 0]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {$layer ne $top_metal1} continue
+            set middle [expr {([$rect xMin] + [$rect xMax]) / 2}]
+            set stub_low [expr {$net_name eq "VDD" ? $strip_low : $vss_low}]
+            odb::dbSBox_create $swire $top_metal1 [expr {$middle - $half_strap}] $stub_low \
+                [expr {$middle + $half_strap}] $stub_high STRIPE
+            foreach rail $rails {
+                lassign $rail rail_net y
+                if {$rail_net ne $net_name} continue
+                place_stack $net_name [dict get $stacks $net_name] $middle $y
+                incr band_stacks
+            }
+            if {$net_name eq "VDD"} {
+                dict incr joined VDD
+                continue
+            }
+            # the VSS strap's pieces that span the stub, with the array in
+            # the middle of their overlap
+            foreach shape $vss_shapes {
+                lassign $shape sx0 sy0 sx1 sy1
+                if {$sx0 > $middle - $half_strap || $sx1 < $middle + $half_strap} continue
+                set low  [expr {max($stub_low, $sy0)}]
+                set high [expr {min($stub_high, $sy1)}]
+                set y [expr {($low + $high) / 2}]
+                if {$y + $strap_via_m1_low < $stub_low || $y + $strap_via_m1_high > $stub_high} continue
+                if {$y + $strap_via_m2_low < $sy0 || $y + $strap_via_m2_high > $sy1} continue
+                odb::dbSBox_create $swire $strap_via $middle $y STRIPE
+                dict incr joined VSS
+                incr strap_vias
+            }
+        }
+    }
+    dict for {net_name count} $joined {
+        if {$count == 0} {
+            error "the south band under [$inst getName] has no $net_name stub joined"
+        }
+    }
+}
+# The strips of a pair abut and are one shape. Each VDD tap that crosses a
+# pair's strip gets a TopVia2 array onto it.
+set pairs {}
+foreach strip [lsort -integer -index 0 $strips] {
+    lassign $strip west east
+    if {[llength $pairs] && [lindex $pairs end 1] == $west} {
+        lset pairs end 1 $east
+    } else {
+        lappend pairs [list $west $east]
+    }
+}
+foreach pair $pairs {
+    lassign $pair west east
+    set found 0
+    foreach shape $vdd_shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        set middle [expr {($sx0 + $sx1) / 2}]
+        set y [expr {($strip_low + $strip_high) / 2}]
+        if {$middle + $tap_via_west < max($west, $sx0) || $middle + $tap_via_east > min($east, $sx1)} continue
+        if {$y + $tap_via_m2_low < $sy0 || $y + $tap_via_m2_high > $sy1} continue
+        if {$y + $tap_via_m1_low < $strip_low || $y + $tap_via_m1_high > $strip_high} continue
+        odb::dbSBox_create $vdd_swire $tap_via $middle $y STRIPE
+        incr tap_vias
+        incr found
+    }
+    if {$found == 0} {
+        error [format "no VDD tap meets the south band's strip from %.2f to %.2f um" \
+            [ord::dbu_to_microns $west] [ord::dbu_to_microns $east]]
+    }
+}
+if {$tap_vias < 2} {
+    error "the south band's VDD strips meet $tap_vias VDD taps, not one a pair of partitions"
+}
+puts "grid: $band_rows south band rows under the partitions, $band_stacks rail stacks, $strap_vias VSS strap arrays, $tap_vias VDD tap arrays"

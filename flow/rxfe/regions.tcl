@@ -308,20 +308,31 @@ puts [format "regions: %d cells of the drain's read OR in %.2f um at the east en
 # ADC inputs and bus outputs
 # -----------------------------------------------------------------------------
 
-# An ADC port feeds one partition pin 3.78 um above it, and no row lies under
-# the partitions, so its port buffer stood in a street foot up to 700 um
-# away, with both of its wires along the south margin and their antenna
-# diodes beside it. The nets are kept as they are, so that each port drives
-# its partition pin directly. A txp_out port is driven in the same way by
-# the partition pin 3.78 um above it.
-set kept 0
-foreach bterm [$block getBTerms] {
-    if {[string match {adc*} [$bterm getName]] || [string match {txp_out*} [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 1
-        incr kept
+# Each ADC port feeds one partition pin, and each bus output is driven by
+# one, straight above it across the south band. The band's lower rows hold
+# their port buffers; its top row lies in the partition halo. The global
+# placer keeps its cells out of the band under the partitions (a soft
+# blockage), and legalization then puts each port buffer in the rows right
+# between its port and its partition pin. The grid script gives the band
+# its rows and their supply.
+set band_south [[$block getCoreArea] yMin]
+set band_north [expr {$band_south + [ord::microns_to_dbu $::env(SOUTH_BAND)]}]
+if {$band_north <= $band_south} {
+    error "the south band holds no row for the ADC and bus output port buffers"
+}
+set band_blockages 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxchan"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $band_north} {
+        error "[$inst getName] stands in the south band"
     }
+    set blockage [odb::dbBlockage_create $block [$box xMin] $band_south [$box xMax] $band_north]
+    $blockage setSoft
+    incr band_blockages
 }
-if {$kept != 180} {
-    error "found $kept ADC and bus output ports, not 180"
+if {$band_blockages != 4} {
+    error "found $band_blockages partitions over the south band, not 4"
 }
-puts "regions: $kept ADC and bus output nets kept without port buffers"
+puts [format "regions: south band of %.2f um under the 4 partitions kept for port buffers" \
+    $::env(SOUTH_BAND)]

@@ -25,8 +25,11 @@ SIGNAL_LAYERS     ?= Metal2-Metal5
 # the partitions. A foot street keeps the 58 um that a street of the lower
 # column needed. The north columns stand 60 um inside the die edges, since
 # the edge gaps carry a quarter of the bus and its first stage. The head of
-# the gap keeps at least the centre band's old minimum.
-SOUTH_BAND        ?= 0
+# the gap keeps at least the centre band's old minimum. The south band
+# under the partitions is three rows: the lower two hold the port buffers of
+# the ADC inputs and bus outputs, 45 a partition, whose pins stand within
+# 30 um, and the third lies in the partitions' halo.
+SOUTH_BAND        ?= 11.34
 PARTITION_CHANNEL ?= 0
 STREET_MIN        ?= 58
 BAND_C            ?= 45.36
@@ -43,37 +46,36 @@ BANK_GAP          ?= 3.78
 # Every cut may take 70% of its usable tracks. A cut that the arrangement
 # cannot bring under that stands here with its measured use in percent, and
 # the floorplan stops if it grows or another cut goes over. The figures are
-# those of the floorplan at commit 78a4c1b.
+# those of the floorplan with the south band under the partitions.
 CUT_LIMIT         ?= 0.70
-CUT_BUDGET_OPEN   ?= west foot street=73.7; \
-                     east foot street=79.7; \
-                     edge band=176.9; \
-                     foot band=180.1; \
-                     channel of banks 2 and 3=173.3; \
+CUT_BUDGET_OPEN   ?= west foot street=77.7; \
+                     east foot street=75.7; \
+                     edge band=177.8; \
+                     foot band=169.9; \
+                     channel of banks 2 and 3=177.6; \
                      channel of banks 4 and 5=183.8; \
-                     channel of banks 6 and 7=181.9; \
-                     Metal5 over bank 3=75.0; \
-                     Metal5 over bank 4=70.0; \
-                     head of the gap west mouth=128.7; \
-                     head of the gap east mouth=154.3; \
-                     west edge gap=102.1; \
-                     east corridor=83.9; \
-                     east edge gap=114.6; \
-                     band A at the west column=113.0; \
-                     band A at the pair boundary west=113.6; \
-                     band A at the west corridor=87.0; \
-                     band A at the west edge of the gap=89.5; \
-                     band A at the east edge of the gap=107.4; \
-                     band A at the east corridor=91.4; \
-                     band A at the pair boundary east=117.9; \
-                     band A at the east column=106.8; \
+                     channel of banks 6 and 7=167.8; \
+                     Metal5 over bank 3=73.2; \
+                     head of the gap west mouth=122.4; \
+                     head of the gap east mouth=148.0; \
+                     west edge gap=102.8; \
+                     west corridor=71.2; \
+                     east corridor=92.7; \
+                     east edge gap=113.9; \
+                     band A at the west column=113.6; \
+                     band A at the pair boundary west=113.0; \
+                     band A at the west corridor=86.4; \
+                     band A at the west edge of the gap=95.1; \
+                     band A at the east edge of the gap=116.7; \
+                     band A at the east corridor=90.7; \
+                     band A at the pair boundary east=117.3; \
+                     band A at the east column=107.4; \
                      band C at the west column=87.2; \
                      band C at the centre column west=84.1; \
-                     band C at the centre column east=91.0; \
-                     band C at the east column=83.3; \
-                     Metal5 over the west column in row 1=72.1; \
-                     Metal5 over the centre column in row 2=102.5; \
-                     Metal5 over the centre column in row 3=103.9;
+                     band C at the centre column east=82.6; \
+                     band C at the east column=84.9; \
+                     Metal5 over the centre column in row 2=97.1; \
+                     Metal5 over the centre column in row 3=99.5;
 
 # -----------------------------------------------------------------------------
 # Scan
