@@ -49,6 +49,13 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+# Timing repair removes and moves buffers, and left slew and load faults
+# that the first repair had mended or not yet seen. A level may repair slew
+# and load once more after it, with a margin in percent for the growth of
+# its wires from the global to the detailed route.
+if {[info exists ::env(LOAD_REPAIR_MARGIN)] && $::env(LOAD_REPAIR_MARGIN) ne ""} {
+    repair_design -slew_margin $::env(LOAD_REPAIR_MARGIN) -cap_margin $::env(LOAD_REPAIR_MARGIN)
+}
 detailed_placement
 global_route -end_incremental
 

@@ -122,6 +122,12 @@ HOLD_ADVANCE_LEVELS  ?= 2
 # Latest that a partition's registers may run behind the top's, in ns
 PARTITION_CLOCK_LATE ?= 0.02
 
+# Slew and load repair after the timing repair at global route, with this
+# margin in percent. The extraction after detailed routing read the
+# partitions' result outputs into result queue 2 up to 50% over their
+# estimate (0.46 against 0.37 pF at u_chan2/res_data[25]).
+LOAD_REPAIR_MARGIN   ?= 15
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
