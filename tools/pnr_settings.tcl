@@ -14,9 +14,13 @@ if {[info exists ::env(CTS_MAX_SKEW)]} {
 }
 
 # Repair on the routed top moves no cells and leaves the clock tree alone,
-# so that only the nets of new and resized cells lose their wires. Hold is
+# so that only the nets of new and resized cells lose their wires. Its
+# setup repair keeps to the steps that change a few cells at a time: its
+# buffering step, kept where the sizing steps left the top 0.1 ns short,
+# put 1,169 buffers into the crowded bands at once, and the rounds of the
+# stage could not route them clean (599 violations left). Hold is
 # repaired to the margin without the repair's own padding for coupling
 # beyond it, which sign-off does not time: that padding put up to 1,928
 # buffers into the crowded bands at each repair.
-set eco_setup_options {-skip_cell_moves}
+set eco_setup_options {-skip_cell_moves -few_cells}
 set eco_hold_options  {-skip_cell_moves -hold_missed_only}
