@@ -41,19 +41,44 @@ if {$extract_only} {
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 set report $reports/5_2_eco_drc.rpt
 
-# Rerouted nets can break the antenna rule again, so diodes follow each call.
+proc report_violations {} {
+    set file [open $::report]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $violations
+}
+
+proc route_call {} {
+    detailed_route \
+        -bottom_routing_layer $::bottom_layer \
+        -top_routing_layer $::top_layer \
+        -output_drc $::report \
+        -verbose 1 \
+        -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
+
+# The router goes on from the wires it left, in further calls as in the
+# route stage, while a call removes at least ROUTE_ROUND_GAIN of the
+# violations. A repair of 166 nets in the crowded band A over u_chan2 left
+# 536 violations after one call, which the rounds below, ripping those
+# nets up, only raised. Rerouted nets can break the antenna rule again, so
+# diodes follow.
 proc route_changed {} {
-    foreach step {route diodes} {
-        if {$step eq "diodes"} {
-            if {[check_antennas] == 0} break
-            repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+    route_call
+    set left [report_violations]
+    for {set call 2} {$call <= $::env(ROUTE_ROUNDS) && $left > 0} {incr call} {
+        route_call
+        set violations [report_violations]
+        puts "eco: router call $call leaves $violations violations"
+        if {$left - $violations < $::env(ROUTE_ROUND_GAIN) * $left} {
+            set left $violations
+            break
         }
-        detailed_route \
-            -bottom_routing_layer $::bottom_layer \
-            -top_routing_layer $::top_layer \
-            -output_drc $::report \
-            -verbose 1 \
-            -droute_end_iter $::env(ROUTE_ITERATIONS)
+        set left $violations
+    }
+    if {[check_antennas] > 0} {
+        repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+        route_call
     }
 }
 
@@ -72,10 +97,11 @@ foreach inst [$block getInsts] {
 
 # Estimates keep the platform's via figures, so the route's extraction read
 # setup up to 1.5 ns worse than the global route's estimate that the last
-# repair saw. Each pass repairs setup and hold on the last extraction, and
-# slew and load are left to the layout before it. Repaired in the first
-# pass, they left hold at -0.078 ns and 54 violations on signal nets, and in
-# the second their buffers on long nets left 142 violations on signal nets.
+# repair saw. Each pass repairs setup and hold on the last extraction. Slew
+# and load were repaired here before the global route's second repair
+# existed: with the faults that that left, repaired in the first pass they
+# left hold at -0.078 ns and 54 violations on signal nets, and in the second
+# their buffers on long nets left 142 violations on signal nets.
 read_corner_parasitics $reports/[expr {$pass == 1 ? "5_2_route" : "5_2_eco_[expr {$pass - 1}]"}].spef
 
 # Port budgets count from the register nearest the mean clock arrival, which
@@ -95,6 +121,46 @@ foreach name {eco_setup_options eco_hold_options} {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin [expr {$pass == $last ? $::env(ECO_SETUP_MARGIN) : 0}] {*}$eco_setup_options
+
+# Setup repair that changes a few cells at a time cannot mend a path whose
+# cell has no larger size and drives a long net: an a22oi_1 of the queue 0
+# head gate's enable drove 0.145 pF at a slew of 1.88 ns and left that
+# enable 0.053 ns short. On each path still short, every such output that
+# drives over ECO_SLOW_SLEW ns gets a buffer beside its cell for all its
+# loads.
+set slow_drivers {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[get_property $pin slew_max] > $::env(ECO_SLOW_SLEW)} {
+            dict set slow_drivers [get_full_name $pin] $inst
+        }
+    }
+}
+set slow_buffers 0
+dict for {pin_name inst} $slow_drivers {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr slow_buffers
+}
+puts "eco: pass $pass buffered $slow_buffers slow outputs on paths still short"
+
+# With slew and load repaired once more after the timing repair at global
+# route, the extraction finds only a few nets over their limits, most of
+# them rebuffered by this stage's own setup repair (up to 0.33 pF against
+# 0.30 pF). A level may repair those here, ahead of hold. This repair does
+# not weigh timing: with a margin of 10% its buffers took setup to -0.338 ns
+# (every pass) and -0.272 ns (the last), so it keeps to the limits.
+if {[info exists ::env(ECO_LOAD_REPAIR)] && $::env(ECO_LOAD_REPAIR)} {
+    repair_design
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$eco_hold_options
 
 # Cells that repair left as they were stay locked while the new and resized

@@ -168,6 +168,11 @@ ECO_ROUNDS        ?= 5
 # Setup margin in ns of the last pass, whose rerouted nets are extracted only
 # by the final stage: aimed at 0, such a pass ended at -0.018 ns
 ECO_SETUP_MARGIN  ?= 0.03
+# Slew and load repair after the setup repair of each pass (eco.tcl)
+ECO_LOAD_REPAIR   ?= 1
+# Slew in ns above which an output on a path still short after setup repair
+# gets a buffer for all its loads (eco.tcl)
+ECO_SLOW_SLEW     ?= 1.0
 
 # -----------------------------------------------------------------------------
 # Floorplan check
