@@ -175,6 +175,10 @@ rxfe_route_7         9874e91  detailed route    -0.922     -30.143     -0.000   
 rxfe_route_7         9874e91  ECO stage, final  +0.029     0.000       +0.099     -         72       605,536
 rxchan_signoff_12    9874e91  sign-off          +0.350     0.000       +0.027     -         0        364,676
 rxfe_release_4       9874e91  sign-off          +0.054     -           +0.056     -         0        605,614
+rxfe_route_8         5623f77  global route,     +0.167     0.000       +0.100     316       -        612,391
+                              seed 1
+rxfe_route_8         5623f77  detailed route    -1.330     -42.473     -0.081     -         123      -
+rxfe_route_8         5623f77  ECO stage, final  -0.008     -0.009      +0.099     -         72       615,900
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -224,7 +228,11 @@ the ECO stage in two passes and keeps the default spacing on the top's
 clock rule; its rows at 9874e91 are the main line's layout, whose global
 overflow counts the blocked strips as full. rxfe_release_4 is the whole
 ``make signoff`` run on a clean clone of e5b2a94, whose layouts are those
-of 9874e91, and rxchan_signoff_12 its partition part.
+of 9874e91, and rxchan_signoff_12 its partition part. The top's routing
+run 8 stands the partitions over a south band of port buffers, repairs
+slew and load again after timing at global route and in the ECO stage, and
+lets the ECO stage's router go on in further calls; its rows at 5623f77
+are the main line's layout, and its die is 11.34 um taller.
 The areas of 44206fd and 01aca72 follow from the utilization that the
 floorplan check reports. The top's run 5 lists the placer's seed 1, and its
 record gives seeds 2 and 3, since the overflow of one seed differs from the
@@ -286,6 +294,7 @@ Record                     Decision
 ``rxfe_release_4.rst``     release run with the blocked pin edges and the ECO passes
 ``rxfe_power_4.rst``       power integrity table of the fourth release run
 ``rxfe_mbist_4.rst``       memory BIST with the routed delays of release 4
+``rxfe_route_8.rst``       south band of port buffers, slew and load repair, ECO router calls
 =========================  ==================================================
 
 3 Stage run times
