@@ -643,6 +643,65 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Standing over the band, the partitions no longer reach the lowest VSS
+# strap, which fed their VSS pins from the south taps: the top's static drop
+# on VSS rose from 0.69% to 0.95% at u_chan0's centre, against 0.8%. Over
+# each partition that strap's pieces are widened northward until they lap
+# its VSS pins by 6.5 um, and each VSS pin takes a TopVia2 array there.
+set lap [ord::microns_to_dbu 6.5]
+set wide_spacing [ord::microns_to_dbu 5.0]
+set pin_vias 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxchan"} continue
+    set box [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "VSS"} continue
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {$layer ne $top_metal1} continue
+            lappend pins [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [$rect yMin]]
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "[$inst getName] has no VSS pin on TopMetal1"
+    }
+    set pin_low [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+    set lap_high [expr {$pin_low + $lap}]
+    foreach shape $vdd_shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx1 <= [$box xMin] || $sx0 >= [$box xMax] || $sy1 <= $pin_low} continue
+        if {$sy0 < $lap_high + $wide_spacing && $sy0 > $pin_low} {
+            error "the VSS strap widened under [$inst getName] comes within 5 um of a VDD strap"
+        }
+    }
+    set pieces {}
+    foreach shape $vss_shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sy1 >= $pin_low || $sy1 < [$box yMin] - $lap} continue
+        set west [expr {max($sx0, [$box xMin])}]
+        set east [expr {min($sx1, [$box xMax])}]
+        if {$east <= $west} continue
+        odb::dbSBox_create [lindex [[$block findNet VSS] getSWires] 0] $top_metal2 $west $sy0 $east $lap_high STRIPE
+        lappend pieces [list $west $east]
+    }
+    if {[llength $pieces] == 0} {
+        error "no VSS strap passes under [$inst getName]"
+    }
+    set y [expr {$pin_low + $lap / 2}]
+    foreach pin $pins {
+        set middle [lindex $pin 0]
+        foreach piece $pieces {
+            lassign $piece west east
+            if {$middle - $half_strap < $west || $middle + $half_strap > $east} continue
+            odb::dbSBox_create [lindex [[$block findNet VSS] getSWires] 0] $strap_via $middle $y STRIPE
+            incr pin_vias
+        }
+    }
+}
+puts "grid: the lowest VSS strap widened over the partitions' VSS pins, $pin_vias TopVia2 arrays onto them"
+
 # The strips of a pair abut and are one shape. Each VDD tap that crosses a
 # pair's strip gets a TopVia2 array onto it.
 set pairs {}
