@@ -635,6 +635,12 @@ band gets its supply as follows:
   and VDD from the south, and each supply's stubs reach their rails
   without crossing the strip. Each stub takes a copy of the grid builder's
   own rail via stack onto every rail of its supply (108 stacks).
+- The lowest VSS strap had fed the partitions' VSS pins straight from the
+  south taps before they stood over the band, and the top's static drop on
+  VSS rose from 0.69% to 0.95% without it (rxfe_release_5). Over each
+  partition that strap's pieces reach 6.5 um past the foot of its VSS
+  pins, and each VSS pin takes a TopVia2 array of three rows there (34
+  arrays).
 
 Where a TopMetal1 strap stands over a bank's edge, the grid builder puts a
 rail's via stack beside the bank's own Metal5 to TopMetal1 array, and their
