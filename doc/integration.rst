@@ -416,8 +416,8 @@ VSS    south  6.78 to 16.78         0 to 16.78            477.76 to 507.76,
 VDD    south  36.78 to 46.78        0 to 46.78            527.76 to 557.76,
                                                           1,563.28 to 1,593.28,
                                                           2,598.80 to 2,628.80
-VDD    north  1,536.78 to 1,546.78  1,536.78 to 1,551.06  as VDD south
-VSS    north  1,506.78 to 1,516.78  1,506.78 to 1,551.06  as VSS south
+VDD    north  1,536.78 to 1,546.78  1,536.78 to 1,562.40  as VDD south
+VSS    north  1,506.78 to 1,516.78  1,506.78 to 1,562.40  as VSS south
 =====  =====  ====================  ====================  ========================
 
 5.2 Grid over the block
