@@ -23,6 +23,7 @@ BIN = 20.0
 # Cell supply pins overhang the cell outline by half a rail (0.22 um), and the
 # solver puts nodes on that overhang.
 PIN_REACH = 0.25
+VIA_REACH = 0.25
 
 
 class CheckError(Exception):
@@ -512,8 +513,13 @@ def analyse(run, def_path, tech_lef, lefs, volts):
                 fail(f"{current_file} joins {low} and {high}, which are not adjacent metals")
             cut = order[order.index(low) + 1]
             # The solver may put one end of a via on the nearest node of its
-            # layer, off the via, so one end inside the via is enough.
-            hit = next(placed[(low, high)].holding([start]), None) or next(placed[(low, high)].holding([end]), None)
+            # layer, off the via, so one end inside the via is enough. Where
+            # a via fills the width of a narrow wire, it may put both ends on
+            # that wire's edge, 0.12 um off the top's TopVia2 arrays on the
+            # VDD strip under the partitions, so a via holds the points
+            # within VIA_REACH of it.
+            hit = (next(placed[(low, high)].holding([start], VIA_REACH), None)
+                   or next(placed[(low, high)].holding([end], VIA_REACH), None))
             if hit:
                 via_index, cuts = hit[1]
                 sharing[via_index] += 1
