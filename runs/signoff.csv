@@ -28,16 +28,16 @@ rxfe,bench_output_lag_first,3
 rxfe,bench_row_map_latency_cycles,6
 rxfe,bench_steady_end_ns,167775
 rxfe,bench_steady_start_ns,47360
-rxfe,cell_area_um2,605614
-rxfe,core_area_um2,4.8028e+06
-rxfe,die_area_um2,4.81846e+06
+rxfe,cell_area_um2,615900
+rxfe,core_area_um2,4.83803e+06
+rxfe,die_area_um2,4.85369e+06
 rxfe,excepted_endpoints,12852
 rxfe,exceptions,20
-rxfe,hold_slack_ns,0.055709
+rxfe,hold_slack_ns,0.033963
 rxfe,max_delays_ns,117.35
 rxfe,period_ns,7.35
-rxfe,power_mw,189.179
-rxfe,setup_slack_ns,0.053862
+rxfe,power_mw,190.078
+rxfe,setup_slack_ns,0.033122
 rxfe,synth_cells,18836
 rxfe,timed_endpoints,66728
-rxfe,wire_length_um,3.90471e+06
+rxfe,wire_length_um,3.94347e+06
