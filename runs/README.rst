@@ -179,6 +179,9 @@ rxfe_route_8         5623f77  global route,     +0.167     0.000       +0.100   
                               seed 1
 rxfe_route_8         5623f77  detailed route    -1.330     -42.473     -0.081     -         123      -
 rxfe_route_8         5623f77  ECO stage, final  -0.008     -0.009      +0.099     -         72       615,900
+rxchan_signoff_13    5623f77  sign-off          +0.350     0.000       +0.027     -         0        364,676
+rxfe_release_5       5623f77  sign-off          +0.033     -           +0.034     -         0        615,900
+rxfe_signoff_6       4be6ead  sign-off          +0.119     -           +0.025     -         0        618,329
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -295,6 +298,9 @@ Record                     Decision
 ``rxfe_power_4.rst``       power integrity table of the fourth release run
 ``rxfe_mbist_4.rst``       memory BIST with the routed delays of release 4
 ``rxfe_route_8.rst``       south band of port buffers, slew and load repair, ECO router calls
+``rxfe_release_5.rst``     release run with the south band of port buffers
+``rxfe_mbist_5.rst``       memory BIST with the routed delays of release 5
+``rxfe_signoff_6.rst``     the top's sign-off with the widened VSS strap
 =========================  ==================================================
 
 3 Stage run times
