@@ -14,69 +14,73 @@ cells, hardened once and placed four times) and the top `rxfe`, which holds
 the banks, the crossbar, the frame controller, the drain, the downlink, the
 TAP and the MBIST controller.
 
-![rxfe routed: partitions on the south edge, six banks turned in the gap between them, two at its foot, eight in rows over the pairs, the top's Metal5 wiring in orange](doc/images/rxfe_routed.png)
+![rxfe routed: partitions over a south band of port buffers, six banks turned in the gap between them, two at its foot, eight in rows over the pairs, the top's Metal5 wiring in orange](doc/images/rxfe_routed.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 builds the layouts of commit 9874e91. Its release run,
-rxfe_release_4 (`make signoff` on a clean clone of e5b2a94, which after
-9874e91 changes the pending list alone, with 7 layout threads and 8
-sign-off threads, recorded in [runs/rxfe_release_4.rst](runs/rxfe_release_4.rst)),
-gives the figures below. The commits after e5b2a94, up to the one of this
-README, change records and documents only. The verdicts are:
+Release 1.4's run, rxfe_release_5 (`make signoff` on a clean clone of
+5623f77 with 7 layout threads and 8 sign-off threads, recorded in
+[runs/rxfe_release_5.rst](runs/rxfe_release_5.rst)), gives:
 
 - `rxchan`: **SIGNOFF PASS** (28 checks, among them the lock) in the
-  modes func and shift at the slow, typical and fast corners.
-- `rxfe`: **SIGNOFF OPEN**. Every check passes but the electrical one,
-  among them lock, bench, equivalence, crossings, macros, grid, power,
-  static IR, routing, antenna, DRC, LVS and slack in every mode and
-  corner; electrical stays open in signoff/pending.
-- the project's own checks: check-reset, check-scan, check-scan-top,
-  check-mbist, check-em, check-ir, check-flat-timing, check-handoff and
-  power-table pass. check-clock-width (6 of the top's 700 clock nets) and
-  check-skew (41 of bank 15's collar registers in shift mode at the slow
-  corner) fail and stand in signoff/pending, as does the cut budget.
-  check-mbist-corners, run on the working build of 9874e91 whose top layout
-  equals the release run's, passes at the fast and the slow corner
-  ([runs/rxfe_mbist_4.rst](runs/rxfe_mbist_4.rst)).
+  modes func and shift at the slow, typical and fast corners; its layout
+  is that of release 1.3.
+- `rxfe`: **SIGNOFF FAIL** on the top's static VSS drop (0.951% against
+  0.8%), with electrical open on one load pin. The partitions now stand
+  over a south band that holds the port buffers of all 180 ADC inputs and
+  bus outputs, and no longer reached the lowest VSS strap.
 
-**The design as a whole is not signed off.** The top's electrical check
-fails on 180 ports without a port buffer and on slew and load faults of
-partition outputs into the result queues, and the top's clock rule, its
-shift-mode port register skew and the cut budget stay open in
-[signoff/pending](signoff/pending) with their figures. The release bars (`signoff run --release`) were not run, since
-not every level gives SIGNOFF PASS. Every figure below comes from the
-release run unless its row names another run (its partition part is
-recorded as rxchan_signoff_12); [runs/README.rst](runs/README.rst) gives
-each run with its commit.
+Commit 4be6ead after it widens that strap over the partitions' VSS pins.
+Its layout was built in a working build and the top's whole sign-off ran
+on it with the release run's partition verdict, rxfe_signoff_6
+([runs/rxfe_signoff_6.rst](runs/rxfe_signoff_6.rst)): **SIGNOFF OPEN**,
+29 checks pass, among them ir, routing, DRC, LVS, antenna and slack, and
+electrical keeps two slew pins (u_chan3/test_mode 3.049 ns and
+_11353_/S 2.721 ns against 2.507 ns at the slow corner). No clean-clone
+release run of 4be6ead was made; the commits after it change documents,
+records and the EM check's via matching (59ff5a3) only.
+
+Project checks on the layout of 4be6ead: check-em, check-ir,
+check-flat-timing and power-table pass; check-clock-width (21 of 789
+nets) and check-skew (32 of the bus's first-stage registers in func, up
+to 0.470 ns against 0.300 ns) fail and stand in signoff/pending, as does
+the cut budget (28 of 44 cuts). check-reset, check-scan, check-scan-top,
+check-mbist and check-handoff pass in rxfe_release_5 and were not run on
+4be6ead; check-mbist-corners passes on the release layout at both corners
+([runs/rxfe_mbist_5.rst](runs/rxfe_mbist_5.rst)) and was not run on
+4be6ead.
+
+**The design as a whole is not signed off.** Each row below names the run
+that gave its figure; [runs/README.rst](runs/README.rst) gives each run
+with its commit.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.350 ns, hold +0.027 ns (its ADC input against its 0.15 ns margin) | rxfe_release_4 |
-| Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | setup +0.054 ns, hold +0.056 ns, recovery and removal met, in func, mbist and shift | rxfe_release_4 |
-| Paths across the partition boundary, flat | met | setup +0.055 ns (+0.096 ns across the boundary), hold +0.019 ns at the fast corner (+0.066 ns across the boundary) | rxfe_release_4, `make check-flat-timing` |
-| Routing of the top | no overflow, no violation | no routing, DRC or LVS fault at sign-off; the router reports 72 violations, all TopMetal1 faults on the partitions' supply pins alone, and the global route after the clock tree 657 tracks over, counting the blocked Metal5 strips as full | rxfe_release_4, rxfe_route_7 |
-| Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | rxfe_release_4 (bench) |
-| Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_release_4 (bench) |
-| Frames checked | at least 3 | 4 | rxfe_release_4 (bench) |
-| Partition cells | about 16,000 (filter of 12 taps) | 16,214 | rxfe_release_4 |
-| Top cells | about 13,000 | 18,836 (17,231 without buffers and ties) | rxfe_release_4 |
-| Partition utilization | 58% | 58.0% at floorplan, 63.4% routed | rxfe_release_4 |
-| Top utilization | 53% | 53.0% at floorplan, 63.1% routed | rxfe_release_4 |
-| Outline | 2:1 die, channels at most 30 um | 3,106.56 x 1,551.06 um (2.003:1); the partitions of a pair abut | rxfe_release_4 |
-| Die area (goal) | rxfe at most 4,901,000 um2, rxchan at most 594,700 um2 | rxfe 4,818,461 um2, rxchan 587,935 um2 | rxfe_release_4 |
-| Static IR drop at peak, per level | 0.8% | rxchan 0.069%, rxfe 0.691% (VSS; VDD 0.638%) | rxfe_release_4 |
-| IR at 1.25 x peak, both levels | 2% | VSS 11.4 mV, 47.5% of the limit (VDD 10.4 mV) | rxfe_release_4, `make check-ir` |
-| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.7% (Metal1 rails); rxfe Metal1 cell pin segments 91.9% (a clock buffer's pin in band A, held to its cells' own current), TopMetal2 65.0%, Metal4 via pads over the turned banks 61.1%, Metal1 rails 60.5% | rxfe_release_4, `make check-em` |
-| Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 694 of 700, while 6 carry 7.47 to 14.53 um of default-width wire (open) | rxfe_release_4, `make check-clock-width` |
-| Port register skew | within 2% of the period or 300 ps of the mean | func and mbist: every port register within its bound, clk port registers within 0.257 ns of the mean at the slow corner, 0.205 ns at the typical and 0.180 ns at the fast one; shift at the slow corner: 41 of bank 15's collar registers over the 0.800 ns bound, worst 0.890 ns (open) | rxfe_release_4, `make check-skew` |
-| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with one timing check violation, at a synchronizer first stage | rxfe_release_4, rxfe_mbist_4 |
-| Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (956 or 957), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_4, `make check-scan-top` |
-| Power at the workload | - | 189.2 mW (the partitions and banks 163.5 mW) | rxfe_release_4 |
-| Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_4 |
-| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches; rxchan 97.2%, 95.8% | rxfe_release_4 |
+| Core clock, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.350 ns, hold +0.027 ns (its ADC input against its 0.15 ns margin) | rxfe_release_5 |
+| Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | setup +0.119 ns, hold +0.025 ns, recovery and removal met, in func, mbist and shift | rxfe_signoff_6 |
+| Paths across the partition boundary, flat | met | setup +0.071 ns (+0.071 ns across the boundary), hold +0.024 ns at the fast corner (+0.099 ns across the boundary) | rxfe_signoff_6, `make check-flat-timing` |
+| Routing of the top | no overflow, no violation | no routing, DRC or LVS fault at sign-off; the router reports 72 violations, all TopMetal1 faults on the partitions' supply pins alone, and the global route after the clock tree 316 tracks over (rxfe_route_8, seed 1), counting the blocked Metal5 strips as full | rxfe_signoff_6, rxfe_route_8 |
+| Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | rxfe_release_5 (bench) |
+| Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_release_5 (bench) |
+| Frames checked | at least 3 | 4 | rxfe_release_5 (bench) |
+| Partition cells | about 16,000 (filter of 12 taps) | 16,214 | rxfe_release_5 |
+| Top cells | about 13,000 | 18,836 (17,231 without buffers and ties) | rxfe_release_5 |
+| Partition utilization | 58% | 58.0% at floorplan, 63.4% routed | rxfe_release_5 |
+| Top utilization | 53% | 53.0% at floorplan over the core less the macros and the south band, 51.1% with the band (it holds the 180 port buffers) | rxfe_release_5 |
+| Outline | 2:1 die, channels at most 30 um | 3,106.56 x 1,562.40 um (1.988:1, the south band of 11.34 um added after sizing); the partitions of a pair abut | rxfe_release_5 |
+| Die area (goal) | rxfe at most 4,901,000 um2, rxchan at most 594,700 um2 | rxfe 4,853,689 um2, rxchan 587,935 um2 | rxfe_release_5 |
+| Static IR drop at peak, per level | 0.8% | rxchan 0.069%, rxfe 0.711% (VSS; VDD 0.632%); 0.951% in rxfe_release_5 before the VSS strap was widened | rxfe_signoff_6 |
+| IR at 1.25 x peak, both levels | 2% | VSS 11.7 mV, 48.8% of the limit (VDD 10.4 mV) | rxfe_signoff_6, `make check-ir` |
+| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.7% (Metal1 rails); rxfe Metal1 rails 86.5% (the south band's VSS rail under u_chan3), TopMetal2 62.5% | rxfe_signoff_6, `make check-em` |
+| Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 768 of 789, while 21 carry 7.47 to 21.58 um of default-width wire (open) | rxfe_signoff_6, `make check-clock-width` |
+| Port register skew | within 2% of the period or 300 ps of the mean | shift: within the bound; func and mbist at the slow and typical corners: 32 of the bus's first-stage registers over 0.300 ns, worst 0.470 ns (open) | rxfe_signoff_6, `make check-skew` |
+| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with one timing check violation, at a synchronizer first stage (layout of 5623f77) | rxfe_release_5, rxfe_mbist_5 |
+| Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (956 or 957), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_5, `make check-scan-top` |
+| Power at the workload | - | 190.1 mW (the partitions and banks 163.5 mW) | rxfe_signoff_6 |
+| Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_5 |
+| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches; rxchan 97.2%, 95.8% | rxfe_release_5 |
 
 The filter length is 12 taps, the value within 8 to 16 that brings the
 partition nearest its planned size (12,136 cells at 8 taps, 19,337 at 16).
@@ -91,9 +95,13 @@ workload's peak, the combined drop at 1.25 times peak, the worst supply
 segment and via of each layer at 1.25 times peak current, and the current
 of each tap. Figures marked A rest on the partition's abstract (rxfe draws
 each partition's power at the supply pins of its LEF abstract), and those
-marked S on the banks' typical view alone. The full table of the release
-run is in
-[runs/rxfe_power_4.rst](runs/rxfe_power_4.rst).
+marked S on the banks' typical view alone. The tables below are those of
+release 1.3 (rxfe_release_4, layouts of 9874e91), in full in
+[runs/rxfe_power_4.rst](runs/rxfe_power_4.rst). On the layout of 4be6ead
+`make power-table` passes: the top drops 8.53 mV on VSS and 7.59 mV on
+VDD at peak, both levels 11.70 mV at 1.25 x peak, and the worst supply
+figure is the south band's Metal1 VSS rail under u_chan3 at 86.5%
+([runs/rxfe_signoff_6.rst](runs/rxfe_signoff_6.rst)).
 
 Static drop per rail (A: partition abstract, S: typical bank view):
 
@@ -152,41 +160,34 @@ Closed:
 - Static IR drop of each level and of both together, and supply EM of
   both levels at 1.25 times peak, with the turned banks' grid.
 - Routing of the top: sign-off finds no routing fault, no DRC fault and no
-  LVS short, and the antenna rules pass. Metal5 is blocked over the
-  partitions' north strips below their pin row and over the upright banks'
-  pin edges, where the pads of via stacks cut the tracks and the router
-  had left its shorts, and the ECO stage runs in two passes, each
-  repairing on its own extraction ([runs/rxfe_route_7.rst](runs/rxfe_route_7.rst)).
-- Timing of the top: setup +0.054 ns and hold +0.056 ns at sign-off, with
-  recovery and removal met, in func, mbist and shift at every corner, and
-  flat timing across the partition boundary (`make check-flat-timing`).
+  LVS short, and the antenna rules pass, on the layouts of 5623f77 and
+  4be6ead ([runs/rxfe_route_8.rst](runs/rxfe_route_8.rst)).
+- Timing of the top: setup +0.119 ns and hold +0.025 ns at sign-off in
+  every mode and corner, and flat timing across the partition boundary
+  (rxfe_signoff_6).
+- Port buffers of the top: the 52 ADC inputs and 128 bus outputs have
+  their port buffers in a south band of rows under the partitions (rxfe
+  Floorplan, section 6), and sign-off's port buffer item passes.
+- Static IR of the top: with the lowest VSS strap widened over the
+  partitions' VSS pins, 0.711% on VSS (rxfe_signoff_6).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
-- Port buffers of the top: sign-off's electrical check fails on 180 ports,
-  the 52 ADC inputs and the 128 bus outputs, that meet a partition pin with
-  no buffer between (rxfe Design Review, row B6). A row under the
-  partitions for their buffers was tried: 4.78 um put the partitions off
-  the row grid, and at 7.56 um the row found no supply strap to join its
-  VDD rail, since the top's straps stop at the partitions
-  ([runs/rxfe_route_6.rst](runs/rxfe_route_6.rst)).
-- Slew and load of the top: the same check finds 14 slew and 13 load
-  faults at the slow corner on `u_chan2`'s result outputs into the result
-  queue (worst 448.5 fF against 300 fF), which the blocked strips
-  lengthened. Slew and load repair in the ECO stage left 142 routing
-  violations on signal nets, so it was not kept.
-- Clock net width of the top: 6 of the 700 clock nets above the leaves
-  carry 7.47 to 14.53 um of default-width wire (`make check-clock-width`).
-  Routed again alone in the ECO stage's last pass, they all kept the rule,
-  but hold then failed by 0.068 ns; in the first pass instead, all but one
-  kept it. Neither was taken into the main line
-  ([runs/rxfe_route_7.rst](runs/rxfe_route_7.rst), section 5).
-- Port register skew of the top in shift mode at the slow corner: 41 of
-  bank 15's collar registers stand up to 0.890 ns from the mean against
-  0.800 ns (`make check-skew`). Func and mbist are within their bound.
-- The cut budget of the turned arrangement finds 29 of 44 cuts over 70%
-  of their tracks, the collar channels at up to 184% (rxfe Floorplan,
-  section 4.3).
+- Slew and load of the top: two slew pins at the slow corner on the
+  layout of 4be6ead (worst u_chan3/test_mode 3.049 ns against 2.507 ns),
+  one load pin on that of 5623f77 (319.5 fF against 300 fF). In both the
+  flow's own final report listed none; against release 1.3 (14 slew and
+  13 load faults) the repair of slew and load after timing repair, at
+  global route and in the ECO stage, took the rest.
+- Clock net width of the top: 21 of 789 clock nets above the leaves carry
+  up to 21.58 um of default-width wire (`make check-clock-width`).
+- Port register skew of the top in func and mbist: 32 of the bus's
+  first-stage registers up to 0.470 ns from the mean against 0.300 ns
+  (`make check-skew`); shift passes on this layout.
+- The cut budget finds 28 of 44 cuts over 70% of their tracks, the collar
+  channels at up to 184% (rxfe Floorplan, section 4.3).
+- The clean-clone release run of 4be6ead, and the memory BIST with routed
+  delays on its layout, were not run.
 
 The design is not signed off.
 
@@ -220,7 +221,7 @@ and `rxchan` was signed off again on the new RTL.
   points on 20,000 random cycles, not on a proof.
 - The `tdo` register is a falling-edge flop and stays off the scan chains,
   because JTAG needs `tdo` to change on the falling edge of `tck`.
-- `check-mbist-corners` passes on the layouts of releases 1.2 and 1.3, but on those
+- `check-mbist-corners` passes on the layouts of releases 1.2, 1.3 and 1.4, but on those
   of the release runs rxfe_release_1 and rxfe_release_2 bank 8's core clock
   took two rising edges at the slow corner in the cycle where `A_BIST_EN`
   falls after each run. In the
@@ -229,7 +230,7 @@ and `rxchan` was signed off again on the new RTL.
   Liberty checks against the clocks, and the negative timing checks shift
   the two copies apart, so other delays can bring it back. No memory
   enable is active then, and every result was right (runs/rxfe_mbist_1.rst
-  to runs/rxfe_mbist_4.rst). The cure would be an RTL change after freeze
+  to runs/rxfe_mbist_5.rst). The cure would be an RTL change after freeze
   and was not made.
 - The EM check holds a segment on cell pin shapes to the cells' own
   power in sign-off's power table, so a fault in that table would hide
@@ -243,12 +244,23 @@ and `rxchan` was signed off again on the new RTL.
   hold (+0.099 ns) 0.043 ns over sign-off's (+0.056 ns).
 - The top's routing is thin in margin: 7% of the die asks more than
   detailed routing can fill, and the global router counts the blocked
-  Metal5 strips as overflow (657 tracks). The ECO stage's result moved
+  Metal5 strips as overflow (316 tracks on run 8). The ECO stage's result moved
   from layout to layout among the variants tried
   ([runs/rxfe_route_7.rst](runs/rxfe_route_7.rst)), so a small change of
   netlist or placement can bring routing faults or a setup miss back.
-- The worst supply EM figure of the top, 91.9% on a clock buffer's Metal1
-  pin segment in band A, came with this layout; release 1.2 had 62.7%.
+- The south band's rows take their supply from TopMetal1 stubs, one a
+  partition supply pin, and VDD only through one south VDD tap a pair of
+  partitions; its VSS rail under u_chan3 reaches 86.5% of the EM limit.
+- The top's utilization is 51.1% counted with the south band, against
+  53%: the band is added to the core after sizing so that the bands and
+  streets keep their heights.
+- The flow's final report and sign-off disagree on a few slew and load
+  pins (two on 4be6ead, one on 5623f77), so the flow cannot see the last
+  electrical faults before sign-off.
+- The layout moves far with small changes: the widened VSS strap, which
+  changes no placement or routing layer, changed the clock tree, and the
+  ECO stage failed on three of the five layouts tried before its router
+  calls were changed ([runs/rxfe_route_8.rst](runs/rxfe_route_8.rst)).
 - The cut budget's model and the global router disagree at the head of
   the gap (the model 129% and 154%, the router nearly free) and in band C
   (the model counts about 35% fewer nets); its open figures are checked to
