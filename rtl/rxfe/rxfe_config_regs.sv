@@ -59,12 +59,19 @@ module rxfe_config_regs (
   assign is_coef       = (write_address[7:4] == 4'hA);
   assign is_map_access = is_row_map || is_col_map || is_commit;
 
-  // Hold the FIFO head while BIST owns the banks, and hold map writes and
-  // commits during a check and while a checked commit waits, so the shadow
-  // maps stay stable.
+  // Hold the FIFO head while BIST owns the banks and while a commit is being
+  // checked, so that every write acts after the check's outcome. Map writes
+  // and commits also wait while a checked commit is handed to the frame
+  // controller, which takes it in the cycle after it is raised, so the
+  // shadow maps stay stable until they are copied. A frequency or
+  // coefficient write waits until the last results of a frame that
+  // completes after a STOP are past the partitions' NCO and filter.
   logic checking;
+  logic tuning_wait;
 
-  assign write_ready = !mbist_busy && !(!write_bad && is_map_access && (checking || map_commit));
+  assign write_ready = !mbist_busy && !checking
+                       && !(!write_bad && is_map_access && map_commit)
+                       && !(!write_bad && (is_nco_freq || is_coef) && tuning_wait);
   assign accept      = write_valid && write_ready;
   assign write_event = accept && !write_bad;
 
@@ -213,6 +220,25 @@ module rxfe_config_regs (
   logic       coef_write;
   logic       tuning_blocked;
   logic [1:0] nco_partition;
+  logic [4:0] stop_settle;
+
+  // A STOP takes effect at the partitions' first slot 0 sample at least one
+  // cycle after it, and the result of the last sample before that leaves
+  // RESULT_LATENCY cycles after the sample. A frequency or coefficient write
+  // presented on cfg_ later than that reaches no result of the stopped frame.
+  localparam logic [4:0] STOP_SETTLE = 5'(rxfe_pkg::RESULT_LATENCY + 8);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_settle <= '0;
+    end else if (stop_command) begin
+      stop_settle <= STOP_SETTLE;
+    end else if (stop_settle != 5'd0) begin
+      stop_settle <= stop_settle - 5'd1;
+    end
+  end
+
+  assign tuning_wait = (stop_settle != 5'd0);
 
   assign tuning_blocked = acq_enable;
   assign nco_write      = write_event && is_nco_freq && !tuning_blocked;

@@ -116,9 +116,12 @@ module rxfe_frame_control (
   logic [1:0]   record_opening;
   logic         maps_clk;
 
-  // map_commit stays high until the answer is seen, so answer it once
+  // A checked commit is copied into the active maps at once: a frame takes
+  // its maps into its record when it opens, so the copy reaches the next
+  // frame that opens and no frame already open. map_commit stays high until
+  // the answer is seen, so answer it once.
   assign commit_pending = map_commit && !commit_taken;
-  assign commit_apply   = commit_pending && ((|record_opening) || !acq_enable);
+  assign commit_apply   = commit_pending;
 
   // the sample that opens a frame already uses the committed maps
   always_comb begin
