@@ -187,9 +187,9 @@ to_ns   = "steady_end_ns"
 # these points and VDD 25 um east (flow/rxfe/pdn.tcl). Each tap is a stub
 # 30 um wide from its rail's strap to the die edge, and the chip's supply
 # meets it there, so each source stands on its stub at the die edge. The
-# die is 3,106.56 x 1,551.06 um.
+# die is 3,106.56 x 1,562.40 um.
 [power.sources]
-VDD = [["TopMetal2", 542.76, 5.0], ["TopMetal2", 1578.28, 5.0], ["TopMetal2", 2613.80, 5.0],
-       ["TopMetal2", 542.76, 1546.06], ["TopMetal2", 1578.28, 1546.06], ["TopMetal2", 2613.80, 1546.06]]
-VSS = [["TopMetal2", 492.76, 5.0], ["TopMetal2", 1528.28, 5.0], ["TopMetal2", 2563.80, 5.0],
-       ["TopMetal2", 492.76, 1546.06], ["TopMetal2", 1528.28, 1546.06], ["TopMetal2", 2563.80, 1546.06]]
+VDD = [["TopMetal2", 542.76, 0.0], ["TopMetal2", 1578.28, 0.0], ["TopMetal2", 2613.80, 0.0],
+       ["TopMetal2", 542.76, 1562.40], ["TopMetal2", 1578.28, 1562.40], ["TopMetal2", 2613.80, 1562.40]]
+VSS = [["TopMetal2", 492.76, 0.0], ["TopMetal2", 1528.28, 0.0], ["TopMetal2", 2563.80, 0.0],
+       ["TopMetal2", 492.76, 1562.40], ["TopMetal2", 1528.28, 1562.40], ["TopMetal2", 2563.80, 1562.40]]
