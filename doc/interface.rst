@@ -66,10 +66,12 @@ Reset       Result
 rst_n       Partitions, frame store, drain, configuration registers,
             status and MBIST controller return to their reset values.
             Acquisition is off. ``out_valid`` is low. The downlink FIFO
-            is flushed and ``dl_ready`` is low until both sides are out
-            of reset. A register write in the FIFO is lost. A pending
-            MBIST request is cleared, and a request standing in the TAP
-            is not taken as a new one.
+            is flushed, and ``dl_ready`` is low from the third rising
+            edge of ``dl_clk`` after ``rst_n`` falls (section 7.1) until
+            both sides are out of reset. The packet in progress and a
+            register write in the FIFO are lost. A pending MBIST request
+            is cleared, and a request standing in the TAP is not taken
+            as a new one.
 dl_rst_n    The downlink receiver drops any packet in progress (it is not
             counted as bad). The FIFO is flushed and ``dl_ready`` is low
             until both sides are out of reset. The clk domain keeps its
@@ -174,8 +176,8 @@ cfg_valid     in    1      N     command valid
 cfg_addr      in    6      N     command address
 cfg_data      in    24     N     command data
 sts_sync_err  out   1      N     sticky: a sync arrived out of place
-sts_slot0     out   1      N     high in the cycle after the deframer
-                                 registers a slot 0 sample
+sts_slot0     out   1      N     high exactly 2 cycles after a slot 0
+                                 sample is presented on ``adc_data``
 test_mode     in    1      N     test mode
 scan_en       in    1      N     scan enable
 scan_in       in    4      N     scan chain inputs
@@ -209,29 +211,42 @@ high with ``res_tick`` on the first window after a START.
 
 The deframer registers ``adc_data`` and ``adc_sync`` and counts slots 0
 to 7, one per cycle. After reset the deframer is unlocked and its slot
-counter starts at 0. The first ``adc_sync`` realigns the counter, so the
-sample that carries it is slot 0, and locks the deframer. A later
+counter starts at 0. Until the first ``adc_sync``, the sample on
+``adc_data`` at the second rising edge of ``clk`` after the partition's
+``rst_n`` rises (the fourth after the top's ``rst_n`` rises) counts as
+slot 0, so the first sample that the deframer takes is slot 1. The first
+``adc_sync`` realigns the counter, so the sample that carries it is
+slot 0, and locks the deframer. A later
 ``adc_sync`` on a sample that the counter does not take as slot 0 sets
 the sticky sync error and realigns the counter. Channel ``8p + s`` is
 slot s of partition p.
 
 A realignment while results are being produced stops them until the next
 START, because the per-slot state cannot follow a jump of the slot
-counter. The frame in progress at the top then does not complete, and the
+counter. Results of samples before the realigning sample still come out.
+The frame in progress at the top then does not complete, and the
 host restarts acquisition after reading SYNC_ERR.
 
 4.2 Start and stop
 ------------------
 
 START takes effect at the first slot 0 sample presented on ``adc_data``
-at least one cycle after the command is presented on ``cfg_``. From that sample on, every
-slot's phase accumulator is 0, every partial sum is 0 and the decimation
-phase restarts, so the sample of that period is sample n = 0 of every
-channel of the partition. Results of samples from before the START are
-discarded. The result of the sample that completes window m of slot s
-is presented on ``res_`` exactly 15 cycles after that sample is
-presented on ``adc_data`` (rxfe_pkg::RESULT_LATENCY). STOP takes effect at the same point: no sample from then on
-produces a result. Frequency words and coefficients take effect at once.
+at least one cycle after the command is presented on ``cfg_`` (the
+restart sample). From that sample on, every slot's phase accumulator is
+0, every partial sum is 0 and the decimation phase restarts, so the
+sample of that period is sample n = 0 of every channel of the partition.
+Results presented on ``res_`` up to the cycle after the restart sample
+is presented on ``adc_data`` still come out, and the later results of
+samples from before the START are discarded. The result of the sample
+that completes window m of slot s is presented on ``res_`` exactly 15
+cycles after that sample is presented on ``adc_data``
+(rxfe_pkg::RESULT_LATENCY). STOP takes effect at the same point: no
+sample from then on produces a result. If START and STOP are both
+pending at one slot 0 sample, the later command takes effect.
+
+Frequency words and coefficients take effect at once. A frame that
+completes after a STOP keeps the frequency words and coefficients of its
+START.
 
 5 Channel arithmetic
 ====================
@@ -313,13 +328,15 @@ written is free and does not change the stored frame.
 6.4 Frame control
 -----------------
 
-A frame opens when its first sample enters a queue. It takes the set
-after the last completed frame's set (set 0 after reset or MBIST). If
-that set is being read or holds a frame that has not been drained, the
-frame is dropped whole: none of its samples is stored, the overrun count
-increments, and the next frame tries the same set. A frame completes
-when the step 127 samples of all 32 channels are written; its set is
-then full. A dropped frame marks no set full and causes no swap.
+A frame opens when its first sample enters a queue. While the frame
+before it is open and not dropped (as with skewed partitions, section
+6.1), it takes the other set. Otherwise it takes the set after the last
+completed frame's set (set 0 after reset or MBIST). If the set that it
+takes holds a complete frame whose last word has not yet been read from
+the banks (section 6.5), the frame is dropped whole: none of its samples
+is stored, the overrun count increments, and the next frame tries the
+same set. A frame completes when the step 127 samples of all 32 channels
+are written; its set is then full. A dropped frame marks no set full and causes no swap.
 
 Enabling acquisition discards any partly filled frame and its queued
 samples, and restarts every window count. Complete frames still drain.
@@ -331,8 +348,9 @@ The drain reads full sets in the order they completed. A frame leaves in
 aperture order, a = 0 to 31, and for each a, t = 0 to 127, one word per
 cycle while ``out_ready`` is high. ``out_last`` is high on the word of
 a = 31, t = 127. Once ``out_valid`` is high, it and ``out_data`` hold
-until the word is taken. From reset until the first word, ``out_data`` is 0. A set is free once its last word has been read
-from the banks.
+until the word is taken. From reset until the first word, ``out_data``
+is 0. A set is free from the cycle after the one in which its last word
+is read from the banks.
 
 The first word of a frame is taken within 9 cycles of the cycle in which
 its last sample is presented on a ``res_`` port, when ``out_ready`` is
@@ -348,8 +366,11 @@ cycles from its completion to its first word taken.
 -----------------
 
 A byte is taken on a rising edge of ``dl_clk`` where ``dl_valid`` and
-``dl_ready`` are both high. ``dl_ready`` is low while either domain of
-the FIFO is in reset or flushing, and while the FIFO is full.
+``dl_ready`` are both high. ``dl_ready`` is low while the dl_clk domain
+is in reset, while the FIFO is flushing and while it is full. The FIFO's
+write side learns of ``rst_n`` through the flush request's synchronizer,
+so after ``rst_n`` falls ``dl_ready`` can still take a byte at the next
+two rising edges of ``dl_clk``.
 
 7.2 Packets
 -----------
@@ -361,10 +382,11 @@ initial value 0xFFFF, no reflection, no final XOR) over the address and
 data bytes. Inside a packet, a payload byte 0x7E or 0x7D is sent as 0x7D
 followed by the byte XOR 0x20.
 
-The receiver ignores bytes outside a packet. A start byte inside a packet
-ends that packet as bad and starts a new one. A packet whose CRC does not
-match is bad. Each bad packet is dropped and counts in BAD_PACKETS. A
-good packet writes its register.
+The receiver ignores bytes outside a packet. A start byte inside a packet,
+even right after 0x7D, ends that packet as bad and starts a new one. Any
+other byte after 0x7D is taken as that byte XOR 0x20. A packet whose CRC
+does not match is bad. Each bad packet is dropped and counts in
+BAD_PACKETS. A good packet writes its register.
 
 7.3 Registers
 -------------
@@ -378,16 +400,17 @@ Address        Name      Bits    Function
 =============  ========  ======  ==================================================
 0x00           CTRL      1:0     bit 0 ACQ_EN, bit 1 ORDER (0 row, 1 column)
 0x01           COMMIT    -       apply both shadow maps
-0x02           CLEAR     -       clear sticky flags and counts
+0x02           CLEAR     -       clear the sticky flags, BAD_PACKETS and OVERRUNS
 0x10 .. 0x2F   ROW_MAP   4:0     shadow row map entry for channel 0 .. 31
 0x30 .. 0x4F   COL_MAP   4:0     shadow column map entry for channel 0 .. 31
 0x80 .. 0x9F   NCO_FREQ  23:0    frequency word of channel 0 .. 31
 0xA0 .. 0xAF   COEF      15:0    coefficient h[0] .. h[15], all partitions
 =============  ========  ======  ==================================================
 
-After reset, ACQ_EN and ORDER are 0, both maps are active and shadowed
-as their defaults (row map MAP[c] = c, column map MAP[8p + s] = 4s + p),
-and frequency words and coefficients are 0.
+Register bits that the table does not list are ignored. After reset,
+ACQ_EN and ORDER are 0, both maps are active and shadowed as their
+defaults (row map MAP[c] = c, column map MAP[8p + s] = 4s + p), and
+frequency words and coefficients are 0.
 
 Writing ACQ_EN from 0 to 1 sends START to all four partitions in one
 cycle. Writing it from 1 to 0 sends STOP. A write that leaves ACQ_EN
@@ -400,14 +423,28 @@ opens.
 
 A COMMIT checks each shadow map. If both are permutations of 0 to 31 they
 become active at the next frame that opens, or at once while acquisition
-is off. Otherwise neither is applied and the sticky MAP_REJECT flag is
-set.
+is off, and a frame that is open keeps its maps. Otherwise neither is
+applied and the sticky MAP_REJECT flag is set.
+
+A write acts at the rising edge of ``clk`` at which its register takes
+the new value and its command, if it has one, is launched on the
+partitions' ``cfg_`` ports (START or STOP for a CTRL write that changes
+ACQ_EN). When the write does not wait and no write waits ahead of it
+(rxfe Design Specification, section 4.7), it acts at the latest at the
+10th rising edge of ``clk`` after the rising edge of ``dl_clk`` that
+takes the packet's last byte, at the periods of section 2. A COMMIT's
+maps become active 32 cycles after the COMMIT acts, when its check
+ends.
 
 8 JTAG
 ======
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that
-captures 0b0001. ``tdo`` changes on the falling edge of ``tck``.
+The TAP's state machine, instruction register and data registers follow
+IEEE 1149.1. The block has no boundary-scan register and no EXTEST or
+SAMPLE/PRELOAD instruction, and every code that the table below does not
+list selects BYPASS. The 4-bit instruction register captures 0b0001.
+``tdo`` changes on the falling edge of ``tck`` and is driven in every
+state, low outside Shift-IR and Shift-DR.
 
 The following table lists the instructions.
 
@@ -417,9 +454,12 @@ Code         Instruction   Bits   Data register
 0b0001       IDCODE        32     0x10FE0001, selected after reset
 0b1000       MBIST_CTRL    2      bit 0 START, bit 1 INVERT (self-check)
 0b1001       MBIST_STATUS  18     bit 0 BUSY, bit 1 DONE, 17:2 FAIL of bank
-                                  0 .. 15
+                                  0 .. 15. BUSY is set and DONE cleared
+                                  when a request is taken, before the wait
+                                  for the drain. DONE is set and BUSY
+                                  cleared when the run ends.
 0b1010       STATUS        64     see below
-0b1111       BYPASS        1      all codes not listed
+0b1111       BYPASS        1      bypass bit, captures 0
 ===========  ============  =====  ==============================================
 
 An Update-DR of MBIST_CTRL with START set requests a BIST run. With
@@ -442,7 +482,8 @@ Bits     Field         Meaning
 7        BAD_ADDR      sticky, a write to an unlisted address
 15:8     BAD_PACKETS   count of bad packets, saturating at 255
 23:16    OVERRUNS      count of dropped frames, saturating at 255
-39:24    OUTPUT_LAG    cycles from completion to first word, latest frame
+39:24    OUTPUT_LAG    cycles from completion to first word, latest frame,
+                       saturating at 65,535
 40       ACQ_EN        acquisition enabled
 63:41    -             0
 =======  ============  =====================================================
@@ -456,10 +497,10 @@ until the drain has sent the frame in progress, so no BIST data reaches
 (banks 2j and 2j + 1 together, j = 0 to 7), with all-zero and all-one
 words and every byte enabled: up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; down r0. A bank fails when any read differs from the
-expected word. When the run ends, DONE is set, the frame controller,
-window counts and read-ahead buffer are reset, both sets are free and
-acquisition stays off until ACQ_EN is written again. The frame store
-content is undefined after a run.
+expected word. When the run ends, the frame controller, window counts
+and read-ahead buffer are reset, both sets are free and acquisition
+stays off until ACQ_EN is written again. The frame store content is
+undefined after a run.
 
 10 Pass-through bus
 ===================
