@@ -408,15 +408,17 @@ the map it uses and which partitions have written their last sample. Two
 records are needed because a partition can still be writing step 127 of
 one frame while another has opened the next.
 
-A frame opens when its first sample enters a queue. It is given the set
-after the last completed frame. If that set is still full (being read or
-not yet drained) the record is marked dropped, and every sample of that
-frame is discarded at the queue input (section 6.4 of the interface
-specification). A frame closes when all four partitions have written
-their step 127 slot 7 sample. A sample counts as written in the cycle in
-which its write reaches the bank, two cycles after its grant. A closing
-frame that was not dropped marks its set full in the next cycle, which is
-the swap. A dropped frame marks no set.
+A frame opens when its first sample enters a queue. While the other
+record holds an open frame that is not dropped, the new frame is given
+the other set, and otherwise the set after the last completed frame. If
+that set is full, that is, it holds a complete frame whose last word the
+drain has not yet read from the banks, the record is marked dropped, and
+every sample of that frame is discarded at the queue input (section 6.4
+of the interface specification). A frame closes when all four partitions
+have written their step 127 slot 7 sample. A sample counts as written in
+the cycle in which its write reaches the bank, two cycles after its
+grant. A closing frame that was not dropped marks its set full in the
+next cycle, which is the swap. A dropped frame marks no set.
 
 Enabling acquisition (the START cycle) flushes all four queues,
 discards arriving samples in that cycle and clears the window counts
@@ -426,9 +428,11 @@ closes when its last write lands. The end of a BIST run clears every
 record and also frees both sets.
 
 The active row and column maps live here. A commit that passed the
-permutation check in the configuration registers is applied at the
-first sample of the next frame, which already uses the new map, or at
-once while acquisition is off.
+permutation check in the configuration registers is copied into the
+active maps in the cycle after it is raised, whether acquisition is on
+or off, and a frame that opens in that cycle already takes the new map.
+A frame copies the map of its order into its record when it opens, so a
+commit reaches the next frame that opens and no frame that is open.
 
 4.3 Address map and result queues
 ---------------------------------
@@ -607,12 +611,29 @@ FIFO entry spare for the packet that may end in the next cycle.
 two shadow maps and the commit, sends START and STOP to all four
 partitions in one cycle on a change of ACQ_EN, and forwards frequency
 words (to one partition, by address) and coefficients (to all four) as
-``cfg_`` commands while acquisition is off. A commit checks each shadow
-map for a permutation, since 32 entries that contain every value from 0
-to 31 hold each once. While a checked commit waits for its frame
-boundary, further map writes and commits wait in the FIFO so the
-shadows stay stable. While BIST owns the banks the FIFO head is held,
-and writes wait (``dl_ready`` falls once the FIFO is full).
+``cfg_`` commands while acquisition is off. A commit checks the shadow
+maps one entry a cycle for 32 cycles, since 32 entries that contain
+every value from 0 to 31 hold each once, and a commit that passes is
+handed to the frame controller (section 4.2).
+
+The FIFO head is held in the following cases, and the writes behind it
+wait in the FIFO (``dl_ready`` falls once the FIFO is full):
+
+- Every write waits while a BIST run is busy, from the request to the
+  end of the run.
+- Every write waits while a commit is checked, so that each write acts
+  after the check's outcome. A CLEAR right behind a rejected commit
+  therefore clears MAP_REJECT.
+- Map writes and commits also wait in the two cycles in which a checked
+  commit is handed over, so that the shadow maps stay stable until they
+  are copied.
+- A frequency or coefficient write waits for 23 cycles
+  (RESULT_LATENCY + 8) from the cycle in which a STOP is presented on
+  ``cfg_``, so that it cannot reach the last results of a frame that
+  completes after the STOP.
+
+No write waits for a frame boundary. A bad packet waits only while BIST
+is busy or a commit is checked.
 
 4.8 JTAG and memory BIST
 ------------------------
@@ -707,11 +728,16 @@ read ahead is read from the swap on, which adds those three stages and
 gives 9 cycles.
 
 With both default maps the last window of a frame writes with no
-contention. A permutation map that sends the four samples of one cycle
-to one bank delays the last write by up to 3 cycles, so its latency can
-reach 9. Such maps are allowed, and the delay counts as lag (section
-5.3). The testbench measures 6 cycles with the row and column maps and
-9 with a map whose last slot meets on one bank.
+contention. Other permutation maps are allowed and can make queue heads
+meet on one bank, and a head that waits for its bank holds the samples
+behind it. Section 5.2 bounds the delay. With the partitions in step,
+at least one of the last window's 32 samples is granted at every edge
+from C-6 until all are granted, so the last grant comes at edge C+25 at
+the latest instead of C+1, and the latency can reach 30 cycles. The
+requirement binds the latency only without contention. The testbench
+measures 6 cycles with the row and column maps and 9 with a map whose
+last slot meets on one bank. Section 5.3 gives how the delay shows in
+OUTPUT_LAG.
 
 5.2 Queue depth
 ---------------
@@ -735,9 +761,11 @@ is removed only by a dropped frame or a pause in acquisition. OUTPUT_LAG
 reports, for the latest frame, the cycles from completion to its first
 word taken (rxfe Interface Specification, section 8).
 
-OUTPUT_LAG counts from the edge at which the frame's last write lands
-(edge C+3 in section 5.1), so without stalls or contention it reads 3
-while the latency is 6.
+OUTPUT_LAG counts from the edge at which the frame's last write lands,
+which is edge C+3 of section 5.1 only without contention. Without stalls
+or contention it reads 3 while the latency is 6. A contended last write
+therefore does not raise the OUTPUT_LAG of its own frame, although it
+delays that frame and every word after it.
 
 The stall budget follows from the drop rule. Let C be the cycle in which
 the last sample of frame N + 1 is presented. Frame N + 2 opens 25 cycles
