@@ -65,10 +65,11 @@ scan_out              out   24     per chain   W     Metal3    y 1,389.36 to 1,4
 Each ADC group stands under the ``adc_`` pins of its partition, whose
 input register is the first flop behind the pin, and each quarter of
 ``txp_out`` stands under the ``txp_out`` pins of its partition, which are
-driven by the bus's second stage. These nets have no buffer inside the
-block, so the chip's ADC driver sees the wire to the partition pin
-directly and the chip's load on ``txp_out`` is driven by a flop in the
-partition. Every other port is buffered inside the block.
+driven by the bus's second stage. Between each of these ports and its
+partition pin stands only a port buffer (sg13g2_buf_2) in a band of rows
+under the partitions, so the chip's ADC driver sees the input of that
+buffer and the chip's load on ``txp_out`` is driven by it. Every other
+port is buffered inside the block as well.
 
 The constraints assume that each input is driven by sg13g2_buf_4 and
 each output is loaded with 20 fF. A weaker driver or a larger load must
@@ -154,8 +155,13 @@ the result ports. The pass-through bus waits for the same two cycles and
 carries data from the seventh edge after ``rst_n`` rises (section 8). The
 clocks must run while a reset is asserted.
 
-No port accepts a transfer while the logic behind it is in reset:
-``out_valid`` and ``dl_ready`` are low.
+No port accepts a transfer while the logic behind it is in reset.
+``out_valid`` is low while the clk domain is in reset, and ``dl_ready``
+while the dl_clk domain is in reset or the downlink FIFO is flushed. The
+FIFO's write side learns of ``rst_n`` through the flush request's
+synchronizer, so after ``rst_n`` falls ``dl_ready`` can still take a byte
+at the next two rising edges of ``dl_clk``, and the packet in progress is
+lost.
 
 3.3 Reset of one domain alone
 -----------------------------
@@ -363,31 +369,10 @@ warning (a name that matches nothing, a module read as a black box), a
 driver without parasitics or a finding of ``check_setup``, and prints
 the worst setup and hold slack. It does not read the GDS or the LEF
 abstract, and it does not compare the timing models with the netlist.
-
-The following table gives its result on the set that the release run
-collected from the layouts of commit 9874e91 (run rxfe_release_4). Sign-off
-found no routing fault in either level. The rxfe figures time the
-partitions through their Liberty models. Every SPEF of the set is scaled to
-its corner as sign-off scales it, and the partition's timing views come
-from the same extraction.
-
-=======  =======  ======  ===========  ==========
-Level    Mode     Corner  Setup (ns)   Hold (ns)
-=======  =======  ======  ===========  ==========
-rxchan   func     slow    +0.285       +0.226
-rxchan   func     fast    +2.174       +0.024
-rxchan   shift    slow    +22.315      +0.226
-rxchan   shift    fast    +23.225      +0.024
-rxfe     func     slow    +0.030       +0.230
-rxfe     func     fast    +2.229       +0.099
-rxfe     mbist    slow    +0.030       +0.230
-rxfe     mbist    fast    +2.229       +0.099
-rxfe     shift    slow    +11.337      +0.231
-rxfe     shift    fast    +11.626      +0.099
-=======  =======  ======  ===========  ==========
-
-The typical corner lies between the two in every row and also passed the
-check.
+For rxfe it times the partitions through their Liberty models. Every
+SPEF of the set is scaled to its corner as sign-off scales it, and the
+partition's timing views come from the same extraction. The project
+README gives the result of the check on the set of the latest release.
 
 5 Supply
 ========
@@ -433,26 +418,12 @@ pins.
 
 The chip must feed all twelve taps from its grid outside the north and
 south edges. The block's static drop is counted from the taps, and
-the chip's drop up to them comes on top. At the workload's 189.3 mW
-(run rxfe_release_4, commit 9874e91) the block draws 157.7 mA, which is
-197.2 mA at 1.25 times peak. The taps do not share it evenly: the south
-taps carry 20.6 to 37.8 mA each at peak and the north taps 16.0 to
-37.2 mA, the most at the middle taps. The following table gives each
-tap's current at peak, from west to east. These figures rest on the
-partition's abstract and the banks' typical view. The chip's wires to
-the taps must carry them, times 1.25, within their EM limits.
-
-=====  ======  ==========================  ==========================
-Rail   Edge    Taps at x (um)              Current at peak (mA)
-=====  ======  ==========================  ==========================
-VDD    south   542.76, 1,578.28, 2,613.80  33.0, 37.8, 34.4
-VDD    north   542.76, 1,578.28, 2,613.80  17.7, 18.7, 16.0
-VSS    south   492.76, 1,528.28, 2,563.80  20.6, 33.3, 25.5
-VSS    north   492.76, 1,528.28, 2,563.80  19.1, 37.2, 22.2
-=====  ======  ==========================  ==========================
-
-The block's own static drop from its taps is 7.66 mV on VDD and 8.29 mV
-on VSS at peak, and the partitions add 0.70 and 0.83 mV inside them.
+the chip's drop up to them comes on top. The taps do not share the
+block's current evenly. ``make power-table`` gives each tap's current at
+peak and the static drop of each level from the layouts, and the
+project README gives them for the latest release, with the models that
+they rest on. The chip's wires to the taps must carry these currents,
+times 1.25, within their EM limits.
 
 6 Scan
 ======
@@ -462,18 +433,19 @@ shifting on the rising edge, with at most 1,000 flops a chain. The
 chains enter on ``scan_in`` and leave on ``scan_out``, both on the west
 edge.
 
-The following table gives the chains and their lengths in the routed
-netlists of commit 9874e91 (run rxfe_release_4, ``make check-scan-top``).
+The following table gives the chains. ``make check-scan-top`` prints the
+length of each chain in the routed netlists, and the project README gives
+the lengths of the latest release.
 
-============  ========  ============================  ===================================
-Bits          Clock     Flops                         Content
-============  ========  ============================  ===================================
-4p to 4p+3    clk       824, 828, 823, 819            the four chains of partition p
-                                                      (p = 0 to 3), its bus stage included
-16 to 21      clk       957, 957, 956, 957, 957, 956  the top's clk registers
-22            dl_clk    223                           downlink receiver and FIFO write side
-23            tck       93                            TAP and MBIST request side
-============  ========  ============================  ===================================
+============  ========  =====================================
+Bits          Clock     Content
+============  ========  =====================================
+4p to 4p+3    clk       the four chains of partition p
+                        (p = 0 to 3), its bus stage included
+16 to 21      clk       the top's clk registers
+22            dl_clk    downlink receiver and FIFO write side
+23            tck       TAP and MBIST request side
+============  ========  =====================================
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` high and runs
 ``clk``, ``dl_clk`` and ``tck`` at 25 MHz (40 ns). In test mode every
@@ -547,19 +519,9 @@ not affected by ``dl_rst_n``, ``trst_n`` or acquisition.
 9 Open Items
 ============
 
-The design is not signed off. The Closed and open section of the project README
-gives its state and the implementation runs behind each figure.
-
-In the release run rxfe_release_4 (commit 9874e91) the partition gives
-SIGNOFF PASS. The block's sign-off is open on its electrical check alone:
-180 ports meet a partition pin with no buffer between, and 14 slew and 13
-load faults at the slow corner lie on ``u_chan2``'s result outputs into
-the result queue. Its routing, DRC, LVS and antenna rules pass, and its
-timing, setup +0.054 ns and hold +0.056 ns with recovery and removal met,
-passes in every mode and corner. Its static drop, 0.69% of the supply at
-peak, and its supply EM pass. The skew of its port registers passes in
-func and mbist, and in shift mode at the slow corner 41 of bank 15's collar
-registers stand up to 0.890 ns from the mean against the 0.800 ns bound.
+The design is not signed off. The open items, each with its figure and
+the implementation run behind it, are listed in the Closed and open
+section of the project README.
 
 The hand-off set does not carry the sign-off extraction at maximum and
 minimum RC, and its timing models cover the functional clocks only.
