@@ -62,7 +62,7 @@ with its commit.
 | Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | setup +0.119 ns, hold +0.025 ns, recovery and removal met, in func, mbist and shift | rxfe_signoff_6 |
 | Paths across the partition boundary, flat | met | setup +0.071 ns (+0.071 ns across the boundary), hold +0.024 ns at the fast corner (+0.099 ns across the boundary) | rxfe_signoff_6, `make check-flat-timing` |
 | Routing of the top | no overflow, no violation | no routing, DRC or LVS fault at sign-off; the router reports 72 violations, all TopMetal1 faults on the partitions' supply pins alone, and the global route after the clock tree 316 tracks over (rxfe_route_8, seed 1), counting the blocked Metal5 strips as full | rxfe_signoff_6, rxfe_route_8 |
-| Frame latency | at most 9 cycles | 6 cycles (9 with a contending map) | rxfe_release_5 (bench) |
+| Frame latency | at most 9 cycles without contention | 6 cycles (9 measured with a map whose last slot meets on one bank) | rxfe_release_5 (bench) |
 | Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_release_5 (bench) |
 | Frames checked | at least 3 | 4 | rxfe_release_5 (bench) |
 | Partition cells | about 16,000 (filter of 12 taps) | 16,214 | rxfe_release_5 |
