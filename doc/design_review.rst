@@ -210,9 +210,10 @@ table.
        dropped one was refused, which may hold a complete frame that has
        not been sent, and overwrites it.
      - serious
-     - A frame is dropped if its set is being read or holds an undrained
-       frame. A dropped frame marks no set full and causes no swap, and
-       the next frame tries the same set.
+     - A frame is dropped if its set holds a complete frame whose last
+       word has not yet been read from the banks. A dropped frame marks
+       no set full and causes no swap, and the next frame tries the same
+       set.
      - overrun
    * - S5
      - Disabling and re-enabling acquisition, for example to retune,

@@ -433,8 +433,8 @@ ACQ_EN). When the write does not wait and no write waits ahead of it
 (rxfe Design Specification, section 4.7), it acts at the latest at the
 10th rising edge of ``clk`` after the rising edge of ``dl_clk`` that
 takes the packet's last byte, at the periods of section 2. A COMMIT's
-maps become active 32 cycles after the COMMIT acts, when its check
-ends.
+check ends 32 cycles after the COMMIT acts, and a frame that opens after
+that takes the committed maps.
 
 8 JTAG
 ======
