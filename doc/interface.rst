@@ -488,6 +488,9 @@ Bits     Field         Meaning
 63:41    -             0
 =======  ============  =====================================================
 
+An event that meets a CLEAR in the cycle in which the CLEAR acts on the
+status is kept: its flag stays set, and its count restarts at 1.
+
 9 Memory BIST
 =============
 
