@@ -70,6 +70,19 @@ set south_band   $::env(SOUTH_BAND)
 set core_height  [expr {$core_height + $south_band}]
 set die_height   [expr {$core_height + $margins}]
 
+# A released outline is held, so that a later netlist changes the
+# utilization and not the die that the chip plans around.
+set sized_die [format "%.2f x %.2f" $core_width $die_height]
+if {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+    lassign $::env(DIE_SIZE) core_width die_height
+    set core_height [expr {$die_height - $margins}]
+    if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+        abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+        error "the held die $core_width x $die_height um is off the row and site grid"
+    }
+    puts "floorplan: die held at $core_width x $die_height um, sized from this netlist it would be $sized_die um"
+}
+
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $core_width $die_height] \
     -core_area [list 0 $south_margin $core_width [expr {$south_margin + $core_height}]]

@@ -18,6 +18,10 @@ BLOCK_GDS  ?= $(BUILD)/rxchan/6_final.gds
 # -----------------------------------------------------------------------------
 
 TOP_UTILIZATION   ?= 0.53
+
+# The outline of release 1.4, sized from its netlist at 53%. An empty value
+# sizes the die from the netlist again.
+DIE_SIZE          ?= 3106.56 1562.40
 SIGNAL_LAYERS     ?= Metal2-Metal5
 
 # Distances in um. Band C holds its two collars in 45.36 um once their lanes
@@ -46,36 +50,41 @@ BANK_GAP          ?= 3.78
 # Every cut may take 70% of its usable tracks. A cut that the arrangement
 # cannot bring under that stands here with its measured use in percent, and
 # the floorplan stops if it grows or another cut goes over. The figures are
-# those of the floorplan with the south band under the partitions.
+# those of the floorplan of the held outline.
 CUT_LIMIT         ?= 0.70
-CUT_BUDGET_OPEN   ?= west foot street=77.7; \
-                     east foot street=75.7; \
-                     edge band=177.8; \
-                     foot band=169.9; \
-                     channel of banks 2 and 3=177.6; \
-                     channel of banks 4 and 5=183.8; \
-                     channel of banks 6 and 7=167.8; \
-                     Metal5 over bank 3=73.2; \
-                     head of the gap west mouth=122.4; \
-                     head of the gap east mouth=148.0; \
-                     west edge gap=102.8; \
-                     west corridor=71.2; \
-                     east corridor=92.7; \
-                     east edge gap=113.9; \
-                     band A at the west column=113.6; \
-                     band A at the pair boundary west=113.0; \
-                     band A at the west corridor=86.4; \
-                     band A at the west edge of the gap=95.1; \
-                     band A at the east edge of the gap=116.7; \
-                     band A at the east corridor=90.7; \
-                     band A at the pair boundary east=117.3; \
-                     band A at the east column=107.4; \
-                     band C at the west column=87.2; \
-                     band C at the centre column west=84.1; \
-                     band C at the centre column east=82.6; \
-                     band C at the east column=84.9; \
-                     Metal5 over the centre column in row 2=97.1; \
-                     Metal5 over the centre column in row 3=99.5;
+CUT_BUDGET_OPEN   ?= west foot street=82.8; \
+                     east foot street=70.6; \
+                     edge band=175.0; \
+                     foot band=176.0; \
+                     channel of banks 2 and 3=183.8; \
+                     channel of banks 4 and 5=182.5; \
+                     channel of banks 6 and 7=172.1; \
+                     Metal5 over bank 3=78.5; \
+                     Metal5 over bank 4=77.9; \
+                     Metal5 over bank 5=75.0; \
+                     Metal5 over bank 6=72.3; \
+                     head of the gap west mouth=133.8; \
+                     head of the gap east mouth=153.7; \
+                     west edge gap=94.4; \
+                     west corridor=73.5; \
+                     east corridor=106.0; \
+                     east edge gap=109.7; \
+                     band A at the west column=105.6; \
+                     band A at the pair boundary west=111.7; \
+                     band A at the west corridor=85.2; \
+                     band A at the west edge of the gap=98.8; \
+                     band A at the east edge of the gap=121.0; \
+                     band A at the east corridor=92.0; \
+                     band A at the pair boundary east=113.6; \
+                     band A at the east column=100.0; \
+                     band C at the west column=88.7; \
+                     band C at the centre column west=92.6; \
+                     band C at the centre column east=109.6; \
+                     band C at the east column=92.6; \
+                     Metal5 over the west column in row 1=71.1; \
+                     Metal5 over the east column in row 1=76.5; \
+                     Metal5 over the centre column in row 2=111.3; \
+                     Metal5 over the centre column in row 3=111.8;
 
 # -----------------------------------------------------------------------------
 # Scan
