@@ -68,8 +68,14 @@ rounding, so the sized core stays within 0.2% of 2:1. The die adds one row
 edge rails and their via stacks inside the outline. The core starts on the
 row grid of the die. The south band under the partitions (three rows,
 11.34 um, section 6) is added to the core's height after sizing, so the
-die is 1.988:1 and the top's cells fill 53.0% of the core less the macros
-and the band, and 51.1% with the band counted.
+die is 1.988:1.
+
+The outline of release 1.4, sized so from its netlist, is held
+(``DIE_SIZE``), so a later netlist changes the utilization and not the
+die. The floorplan prints the die that the netlist would give. The
+present netlist would give 3,102.24 x 1,566.18 um, and in the held die
+its cells fill 53.3% of the core less the macros and the band, and 51.4%
+with the band counted.
 
 2.2 Areas and outline
 ---------------------
@@ -83,9 +89,9 @@ Figure                                Plan estimate    Synthesis
 Partition cells                       16,000           16,214
 Partition cell area (scan flops)      400,000 um2      333,723 um2
 Partition outline                     689,655 um2      587,935 um2
-Top cells                             13,000           18,836
-Top cell area (scan flops)            325,000 um2      509,052 um2
-Top free area at 53%                  613,208 um2      960,475 um2
+Top cells                             13,000           19,015
+Top cell area (scan flops)            325,000 um2      511,508 um2
+Top free area at 53%                  613,208 um2      965,109 um2
 Bank outlines (16)                    1,490,889 um2    1,490,889 um2
 Core area                             4.863 mm2        4.803 mm2
 Core                                  3,118.6 x        3,106.56 x
@@ -94,10 +100,11 @@ South band                            -                3,106.56 x
                                                        11.34 um
 Die                                   -                3,106.56 x
                                                        1,562.40 um
-Top utilization                       53.0%            53.0% (51.1%
+Top utilization                       53.0%            53.3% (51.4%
                                                        with the band)
 ====================================  ===============  ===============
 
+The synthesis column's core and die are the held outline (section 2.1).
 The measured partition is 17% smaller than the estimate and the measured top
 57% larger, so the free area beside the macros grows from 12.6% to 20.0% of
 the core. The arrangement in section 3 fits the measured outline and not
@@ -412,15 +419,15 @@ each time the cost of a grid edge rises with its use above 70% and with its
 history, so that wires leave a full band for a longer way round where one
 exists. A cut is a line across a street, a band, a channel or a block. Its
 demand is the number of nets whose routes cross it, and a cut measured at
-several heights or places is reported where it is fullest. At commit
-89354c2 the budget counts 4,476 nets between placement groups over 44 cuts,
-and no cell is left without a group.
+several heights or places is reported where it is fullest. On the held
+outline with the present netlist the budget counts 4,619 nets between
+placement groups over 44 cuts, and no cell is left without a group.
 
 4.3 Result
 ----------
 
-The following table gives the budget of the floorplan with the south band
-under the partitions (section 6).
+The following table gives the budget of the floorplan of the held outline
+with the present netlist.
 The edge band's cut runs from the die's south edge, so it includes the
 south margin.
 
@@ -428,46 +435,46 @@ south margin.
 Cut                                     Span      Tracks  Nets   Use
                                         (um)
 ======================================  ========  ======  =====  ======
-west foot street                           72.96     175    136   77.7%
-east foot street                           73.76     177    134   75.7%
-Metal5 over the foot banks                118.78     204      5    2.5%
-edge band                                  37.80     108    192  177.8%
-foot band                                  34.60      99    168  169.9%
-channel of banks 2 and 3                   67.80     163    289  177.6%
-channel of banks 4 and 5                   67.80     163    299  183.8%
-channel of banks 6 and 7                   67.80     163    273  167.8%
-Metal5 over bank 2                        784.48     814    166   20.4%
-Metal5 over bank 3                        784.48     814    596   73.2%
-Metal5 over bank 4                        784.48     814    567   69.6%
-Metal5 over bank 5                        784.48     814    566   69.5%
-Metal5 over bank 6                        784.48     814    535   65.7%
-Metal5 over bank 7                        784.48     814    201   24.7%
-head of the gap west mouth                177.82     508    622  122.4%
-head of the gap east mouth                177.82     508    752  148.0%
-west edge gap                              60.00     144    148  102.8%
-west corridor                             316.16     759    540   71.2%
-east corridor                             316.96     761    705   92.7%
-east edge gap                              60.00     144    164  113.9%
-band A at the west column                  56.70     162    184  113.6%
-band A at the pair boundary west           56.70     162    183  113.0%
-band A at the west corridor                56.70     162    140   86.4%
-band A at the west edge of the gap         56.70     162    154   95.1%
-band A at the east edge of the gap         56.70     162    189  116.7%
-band A at the east corridor                56.70     162    147   90.7%
-band A at the pair boundary east           56.70     162    190  117.3%
-band A at the east column                  56.70     162    174  107.4%
-band C at the west column                  45.36     130    113   87.2%
-band C at the centre column west           45.36     130    109   84.1%
-band C at the centre column east           45.36     130    107   82.6%
-band C at the east column                  45.36     130    110   84.9%
-Metal5 over the west column in row 1      118.78     204    133   65.2%
-Metal5 over the east column in row 1      118.78     204    141   69.1%
-Metal5 over the west column in row 2      118.78     204     83   40.7%
-Metal5 over the centre column in row 2    118.78     204    198   97.1%
-Metal5 over the east column in row 2      118.78     204    101   49.5%
-Metal5 over the west column in row 3      118.78     204     61   29.9%
-Metal5 over the centre column in row 3    118.78     204    203   99.5%
-Metal5 over the east column in row 3      118.78     204     76   37.3%
+west foot street                           72.96     175    145   82.8%
+east foot street                           73.76     177    125   70.6%
+Metal5 over the foot banks                118.78     204     23   11.3%
+edge band                                  37.80     108    189  175.0%
+foot band                                  34.60      99    174  176.0%
+channel of banks 2 and 3                   67.80     163    299  183.8%
+channel of banks 4 and 5                   67.80     163    297  182.5%
+channel of banks 6 and 7                   67.80     163    280  172.1%
+Metal5 over bank 2                        784.48     814    123   15.1%
+Metal5 over bank 3                        784.48     814    639   78.5%
+Metal5 over bank 4                        784.48     814    634   77.9%
+Metal5 over bank 5                        784.48     814    611   75.0%
+Metal5 over bank 6                        784.48     814    589   72.3%
+Metal5 over bank 7                        784.48     814    163   20.0%
+head of the gap west mouth                177.82     508    680  133.8%
+head of the gap east mouth                177.82     508    781  153.7%
+west edge gap                              60.00     144    136   94.4%
+west corridor                             316.16     759    558   73.5%
+east corridor                             316.96     761    806  106.0%
+east edge gap                              60.00     144    158  109.7%
+band A at the west column                  56.70     162    171  105.6%
+band A at the pair boundary west           56.70     162    181  111.7%
+band A at the west corridor                56.70     162    138   85.2%
+band A at the west edge of the gap         56.70     162    160   98.8%
+band A at the east edge of the gap         56.70     162    196  121.0%
+band A at the east corridor                56.70     162    149   92.0%
+band A at the pair boundary east           56.70     162    184  113.6%
+band A at the east column                  56.70     162    162  100.0%
+band C at the west column                  45.36     130    115   88.7%
+band C at the centre column west           45.36     130    120   92.6%
+band C at the centre column east           45.36     130    142  109.6%
+band C at the east column                  45.36     130    120   92.6%
+Metal5 over the west column in row 1      118.78     204    145   71.1%
+Metal5 over the east column in row 1      118.78     204    156   76.5%
+Metal5 over the west column in row 2      118.78     204     67   32.8%
+Metal5 over the centre column in row 2    118.78     204    227  111.3%
+Metal5 over the east column in row 2      118.78     204     75   36.8%
+Metal5 over the west column in row 3      118.78     204     56   27.5%
+Metal5 over the centre column in row 3    118.78     204    228  111.8%
+Metal5 over the east column in row 3      118.78     204     73   35.8%
 Metal5 over u_chan0                      1081.08    2072      0    0.0%
 Metal5 over u_chan1                      1081.08    2072      0    0.0%
 Metal5 over u_chan2                      1081.08    2072      0    0.0%
@@ -477,16 +484,15 @@ Metal5 over u_chan3                      1081.08    2072      0    0.0%
 Every cut may take 70% of its tracks (``CUT_LIMIT``). The floorplan stops
 with an error where a cut exceeds that, unless the cut is listed in
 ``CUT_BUDGET_OPEN`` with its measured use, and it stops where a listed cut
-grows past its figure. The 28 cuts over 70% all stand open at the figures
-of this table. The fullest are the three collar channels, at 168% to 184%,
-and the edge and foot bands, at 178% and 170%. Each channel is reached only
+grows past its figure. The 33 cuts over 70% all stand open at the figures
+of this table. The fullest are the three collar channels, at 172% to 184%,
+and the edge and foot bands, at 175% and 176%. Each channel is reached only
 from the head and the foot of the gap, and the two bands only from the foot
-streets. The head's mouths follow, at 148% (east) and 122% (west).
-Against the floorplan without the south band, whose groups are the same,
-the counts moved by up to 14% on cuts of over 100 nets (Metal5 over bank
-2, 146 to 166 nets; the east corridor, 638 to 705) and by 36% on Metal5
-over the west column in row 2 (61 to 83). The cause of the moves was not
-traced.
+streets. The head's mouths follow, at 154% (east) and 134% (west).
+Against the netlist of release 1.4 on the same outline, 144 more nets
+join placement groups, and the counts moved by up to 14% on cuts of over
+100 nets (the east corridor, 705 to 806 nets). The cause of the moves was
+not traced.
 
 The model was compared with the global route of an earlier layout on the
 same floorplan, while it still closed Metal5 over a turned bank at all 200

@@ -881,12 +881,13 @@ there are redone from each synthesis. This chapter summarizes it.
 The die is a 2:1 rectangle. Its size follows from the measured cell
 areas, counted with scan flops, at 58% utilization in the partitions and
 53% at the top, where top utilization is the top's standard-cell area
-over the core less the partition and bank outlines. The present
-synthesis gives a core of 3,106.56 x 1,546.02 um at 53%, and a south
+over the core less the partition and bank outlines. The synthesis of
+release 1.4 gave a core of 3,106.56 x 1,546.02 um at 53%, and a south
 band of 11.34 um under the partitions for the port buffers of the ADC
 inputs and bus outputs is added to it, which makes the die 3,106.56 x
-1,562.40 um (1.988:1) and the top's utilization 51.1% with the band
-counted (rxfe Floorplan, section 2.2). The bank arrangement is chosen so that this outline holds
+1,562.40 um (1.988:1). That outline is held for later netlists, whose
+cells then fill 53.3% (51.4% with the band counted, rxfe Floorplan,
+section 2.2). The bank arrangement is chosen so that this outline holds
 it, and the outline is never widened to fit the banks.
 
 8.2 Arrangement and edges
