@@ -680,13 +680,16 @@ module rxfe_tb;
     read_status(status);
     expect_status("CLEAR", status, board.last_latency - 3, board.last_latency, 0, 1'b1, 1'b1);
 
+    // The power window closes here, while every channel still runs at full
+    // rate and the banks swap.
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+
     // Every sync moves while frame 4 fills. The partitions stop producing
     // results, so frame 3 is the last one sent.
     shift_syncs(3);
     board.stop_epoch(cycle);
     wait_frames(1);
     expect_quiet = 1'b1;
-    $display("FIGURE steady_end_ns %0d", longint'($realtime));
     if (board.last_latency > board.max_latency)
       board.max_latency = board.last_latency;
     if (board.last_drain > board.max_drain)
