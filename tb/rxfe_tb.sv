@@ -253,7 +253,14 @@ module rxfe_tb;
   // Monitor on dl_clk
   // ===========================================================================
 
+  // A byte refused for longer than a frame takes means that the downlink
+  // has stopped for good, which no write may cause while BIST is idle. The
+  // run ends there, because every later step waits on the downlink.
+  localparam int REFUSAL_LIMIT = 2000;
+
   int core_reset_age = 0;
+  int refused_cycles = 0;
+  bit bist_requested = 1'b0;
 
   always @(posedge dl_clk) begin
     if (!rst_n)
@@ -261,6 +268,15 @@ module rxfe_tb;
     else
       core_reset_age = 0;
     if (checks_on) begin
+      if (dl_valid && dl_ready !== 1'b1 && rst_n && dl_rst_n && !bist_requested)
+        refused_cycles++;
+      else
+        refused_cycles = 0;
+      if (refused_cycles == REFUSAL_LIMIT) begin
+        fail($sformatf("dl_ready has been low for %0d dl_clk cycles with a byte offered", REFUSAL_LIMIT));
+        $display("BENCH FAIL");
+        $finish;
+      end
       if (!dl_rst_n && dl_ready !== 1'b0)
         fail("dl_ready is high while dl_rst_n is asserted");
       // the flush request needs its synchronizer before dl_ready can fall
@@ -391,6 +407,7 @@ module rxfe_tb;
 
   task automatic mbist_start(input bit invert);
     logic [63:0] ignored;
+    bist_requested = 1'b1;
     jtag_ir(IR_MBIST_CTRL);
     jtag_dr(2, {62'b0, invert, 1'b1}, ignored);
   endtask
@@ -407,6 +424,7 @@ module rxfe_tb;
       fail($sformatf("MBIST did not finish, status %05h", value));
     if (value[0] !== 1'b0)
       fail("MBIST reports DONE while BUSY");
+    bist_requested = 1'b0;
   endtask
 
   // Every read of an inverted run fails, so the fail flags rise a bank pair
@@ -437,6 +455,7 @@ module rxfe_tb;
     end while ((value[1] !== 1'b1 || value[0] !== 1'b0) && polls < 400);
     if (value[1] !== 1'b1)
       fail($sformatf("MBIST did not finish, status %05h", value));
+    bist_requested = 1'b0;
     if (steps < 5)
       fail($sformatf("only %0d steps of the pair order were seen in %0d reads", steps, polls));
     $display("NOTE inverted MBIST: %0d reads, %0d pair steps seen", polls, steps);
@@ -1171,6 +1190,100 @@ module rxfe_tb;
     // unlisted instructions select BYPASS
     check_bypass(4'b1111);
     check_bypass(4'b0110);
+
+    // queued map writes around an ADC resync
+    restart_after_resync(0);
+    restart_after_resync(1);
+    restart_after_resync(2);
+  endtask
+
+  // Row shadow map MAP[c] = (step c + offset) mod 32, a permutation for an
+  // odd step
+  task automatic write_row_shadow(input int step, input int offset);
+    logic [7:0]  addresses [$];
+    logic [31:0] values [$];
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_ROW_MAP + 8'(c));
+      values.push_back(32'((step * c + offset) % CHANNELS));
+    end
+    dl_write_burst(addresses, values);
+  endtask
+
+  // Waits until lead cycles before the last sample of a frame of the
+  // running acquisition is presented on a res_ port, and gives that frame.
+  task automatic wait_before_frame_end(input longint lead, output int frame);
+    int epoch;
+    epoch = board.epoch_count - 1;
+    if (!board.epoch_resolved[epoch])
+      fail("the restart of the running acquisition is not known");
+    frame = 0;
+    while (board.last_result_cycle(epoch, frame) - lead < cycle + 2)
+      frame++;
+    while (cycle < board.last_result_cycle(epoch, frame) - lead)
+      @(posedge clk);
+  endtask
+
+  // A commit and a map write behind it, queued around an ADC resync, must
+  // not stop the downlink. Variant 0 sends them before a resync of every
+  // partition, 1 after it, and 2 after a resync of partition 1 alone. The
+  // host then restarts acquisition, and the frames use the committed map.
+  task automatic restart_after_resync(input int variant);
+    status_t     status;
+    int          epoch;
+    int          frame;
+    longint      resync_cycle;
+    logic [3:0]  moved;
+    string       label;
+    logic [7:0]  addresses [$];
+    logic [31:0] values [$];
+
+    label = $sformatf("resync variant %0d", variant);
+    epoch = board.epoch_count - 1;
+    write_row_shadow(2 * variant + 5, 7 * variant + 3);
+    wait_before_frame_end(1500, frame);
+    if (variant == 0) begin
+      dl_write_burst('{REG_COMMIT, REG_ROW_MAP}, '{32'h0, 32'(board.row_shadow[0])});
+      repeat (150 + $urandom_range(150)) @(posedge clk);
+    end
+
+    // resync in the middle of the frame
+    if (variant == 2) begin
+      moved           = 4'b0010;
+      misplace_target = 1;
+    end else begin
+      moved     = 4'b1111;
+      shift_all = 1 + $urandom_range(6);
+    end
+    repeat (2) @(posedge clk);
+    resync_cycle = cycle;
+    board.stop_epoch(resync_cycle);
+    $display("NOTE %s: syncs %04b moved in frame %0d at cycle %0d", label, moved, frame, resync_cycle);
+    if (variant != 0) begin
+      repeat (150 + $urandom_range(150)) @(posedge clk);
+      dl_write_burst('{REG_COMMIT, REG_ROW_MAP}, '{32'h0, 32'(board.row_shadow[0])});
+    end
+    read_status(status);
+    if (status.sync_err !== moved)
+      fail($sformatf("%s: SYNC_ERR is %04b after the resync, expected %04b", label, status.sync_err, moved));
+
+    // Restart. Rows 0 and 1 are then swapped in the shadow map without a
+    // commit, and a frequency write while acquiring is ignored.
+    while (cycle < resync_cycle + 5000)
+      @(posedge clk);
+    dl_write_burst('{REG_CTRL, REG_CTRL}, '{32'h0, 32'h1});
+    addresses = '{REG_ROW_MAP, REG_ROW_MAP + 8'd1, REG_NCO_FREQ + 8'd9, REG_CLEAR};
+    values    = '{32'(board.row_shadow[1]), 32'(board.row_shadow[0]), 32'h00abcdef, 32'h0};
+    dl_write_burst(addresses, values);
+    wait_landed();
+    read_status(status);
+    expect_status(label, status, 0, -1, 0, 1'b1, variant != 2);
+    if (status.sync_err !== 4'b0000)
+      fail($sformatf("%s: SYNC_ERR is %04b after CLEAR", label, status.sync_err));
+
+    wait_frames(1);
+    if (board.last_epoch != epoch + 1 || board.last_frame != 0)
+      fail($sformatf("%s: frame %0d of epoch %0d was sent, expected frame 0 of epoch %0d", label, board.last_frame,
+                     board.last_epoch, epoch + 1));
   endtask
 
   task automatic check_bypass(input logic [3:0] code);
