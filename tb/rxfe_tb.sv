@@ -1123,6 +1123,7 @@ module rxfe_tb;
     logic [31:0] values [$];
 
     start_bench();
+    clear_behind_reject();
 
     // noise outside packets, a packet cut by a start byte, a bad CRC
     stream = '{8'h11, 8'h7d, 8'h22};
@@ -1195,6 +1196,48 @@ module rxfe_tb;
     restart_after_resync(0);
     restart_after_resync(1);
     restart_after_resync(2);
+  endtask
+
+  // Two packets with idle dl_clk cycles between them
+  task automatic dl_send_spaced(input byte_queue_t first, input byte_queue_t second, input int idle);
+    if (idle == 0) begin
+      dl_send({first, second});
+    end else begin
+      dl_send(first);
+      repeat (idle - 1) @(negedge dl_clk);
+      dl_send(second);
+    end
+  endtask
+
+  // A CLEAR acts after the outcome of the commit check ahead of it.
+  task automatic clear_behind_reject();
+    status_t status;
+
+    // a rejected commit alone
+    dl_write(REG_ROW_MAP + 8'd5, 32'd6);
+    dl_write(REG_COMMIT, 32'h0);
+    wait_landed();
+    read_status(status);
+    if (status.map_reject !== 1'b1)
+      fail("MAP_REJECT is not set after a commit of a duplicate entry");
+    dl_write(REG_CLEAR, 32'h0);
+    wait_landed();
+    read_status(status);
+    expect_status("CLEAR after a reject", status, 0, -1, 0, 1'b0, 1'b1);
+
+    // CLEAR close behind the rejected commit
+    for (int idle = 0; idle < 4; idle++) begin
+      dl_send_spaced(make_packet(REG_COMMIT, 32'h0), make_packet(REG_CLEAR, 32'h0), idle);
+      board.apply_write(REG_COMMIT, 32'h0, last_byte_cycle + LANDING_CYCLES);
+      board.apply_write(REG_CLEAR, 32'h0, last_byte_cycle + LANDING_CYCLES);
+      repeat (1000) @(posedge clk);
+      read_status(status);
+      if (status.map_reject !== 1'b0)
+        fail($sformatf("MAP_REJECT is set after a CLEAR sent %0d idle dl_clk cycles behind a rejected commit", idle));
+      expect_status($sformatf("CLEAR %0d idle cycles behind a reject", idle), status, 0, -1, 0, 1'b0, 1'b1);
+    end
+
+    dl_write(REG_ROW_MAP + 8'd5, 32'd5);
   endtask
 
   // Row shadow map MAP[c] = (step c + offset) mod 32, a permutation for an
