@@ -1558,6 +1558,74 @@ module rxfe_tb;
     check_equal_pair();
     wait_frames(1);
     check_equal_pair();
+
+    stop_before_tuning();
+  endtask
+
+  // Cycles from the first commit's last byte to the STOP on cfg_, as timed
+  // on the RTL: the commit is taken about 13 cycles after its last byte, a
+  // write behind a check is taken 33 cycles after the commit, and a commit
+  // behind a checked commit 35 cycles after it. The STOP is aimed 5 cycles
+  // after slot 0 of the frame's last sample period. It must not land before
+  // that slot 0, or the frame is cut, and a new h[0] taken at once reaches
+  // the frame's last window for a STOP up to 13 cycles after it.
+  localparam int COMMITS_AHEAD     = 4;
+  localparam int STOP_AFTER_COMMIT = 13 + 35 * (COMMITS_AHEAD - 1) + 33 + 1;
+  localparam int STOP_OFFSET       = 5;
+
+  // A STOP in the last window of a frame lets the frame complete, with the
+  // frequency words and coefficients of its START. Commits ahead of the STOP
+  // hold the FIFO head for their checks, so that the STOP, a coefficient and
+  // a frequency write queue behind them and leave within a few cycles.
+  task automatic stop_before_tuning();
+    status_t     status;
+    byte_queue_t stream;
+    logic [7:0]  addresses [$];
+    logic [31:0] values [$];
+    int          epoch;
+    int          frame;
+    longint      stop_target;
+    longint      byte_lead;
+
+    epoch = board.epoch_count - 1;
+    for (int i = 0; i < COMMITS_AHEAD; i++) begin
+      addresses.push_back(REG_COMMIT);
+      values.push_back(32'h0);
+    end
+    addresses.push_back(REG_CTRL);
+    values.push_back({30'b0, board.order, 1'b0});
+    addresses.push_back(REG_COEF);
+    values.push_back(32'(16'(board.coef[0] + 16'h2345)));
+    addresses.push_back(REG_NCO_FREQ + 8'd7);
+    values.push_back(32'(24'(board.freq[7] + 24'h135791)));
+    foreach (addresses[i])
+      stream = {stream, make_packet(addresses[i], values[i])};
+
+    // Bytes are taken 20 ns apart, the first 10 ns after the start.
+    byte_lead = longint'((10.0 + 20.0 * (make_packet(REG_COMMIT, 32'h0).size() - 1)) / (2.0 * clk_half_ns));
+    wait_before_frame_end(RESULT_LATENCY + SLOTS - 1 - STOP_OFFSET + STOP_AFTER_COMMIT + byte_lead + 8, frame);
+    stop_target = board.last_result_cycle(epoch, frame) - RESULT_LATENCY - (SLOTS - 1) + STOP_OFFSET;
+    while (cycle + byte_lead + STOP_AFTER_COMMIT < stop_target)
+      @(negedge dl_clk);
+    dl_send(stream);
+    foreach (addresses[i])
+      board.apply_write(addresses[i], values[i], last_byte_cycle + LANDING_CYCLES);
+
+    // the frame of the STOP is the last one of the acquisition
+    board.epoch_limit[epoch] = frame + 1;
+    for (int i = 0; i < 3 * FRAME_CYCLES && !(board.last_epoch == epoch && board.last_frame >= frame); i++)
+      @(posedge clk);
+    if (board.last_epoch != epoch || board.last_frame != frame)
+      fail($sformatf("frame %0d of epoch %0d, in whose last window the STOP fell, was not sent", frame, epoch));
+    read_status(status);
+    expect_status("STOP and tuning", status, 0, -1, 0, 1'b0, 1'b1);
+
+    // the next acquisition uses the new settings
+    dl_write(REG_CTRL, {30'b0, board.order, 1'b1});
+    wait_frames(1);
+    if (board.last_epoch != epoch + 1 || board.last_frame != 0)
+      fail($sformatf("after the tuning writes frame %0d of epoch %0d was sent, expected frame 0 of epoch %0d",
+                     board.last_frame, board.last_epoch, epoch + 1));
   endtask
 
   // The held channels reach both limits on both rails in every frame.
