@@ -253,7 +253,14 @@ module rxfe_tb;
   // Monitor on dl_clk
   // ===========================================================================
 
+  // A byte refused for longer than a frame takes means that the downlink
+  // has stopped for good, which no write may cause while BIST is idle. The
+  // run ends there, because every later step waits on the downlink.
+  localparam int REFUSAL_LIMIT = 2000;
+
   int core_reset_age = 0;
+  int refused_cycles = 0;
+  bit bist_requested = 1'b0;
 
   always @(posedge dl_clk) begin
     if (!rst_n)
@@ -261,6 +268,15 @@ module rxfe_tb;
     else
       core_reset_age = 0;
     if (checks_on) begin
+      if (dl_valid && dl_ready !== 1'b1 && rst_n && dl_rst_n && !bist_requested)
+        refused_cycles++;
+      else
+        refused_cycles = 0;
+      if (refused_cycles == REFUSAL_LIMIT) begin
+        fail($sformatf("dl_ready has been low for %0d dl_clk cycles with a byte offered", REFUSAL_LIMIT));
+        $display("BENCH FAIL");
+        $finish;
+      end
       if (!dl_rst_n && dl_ready !== 1'b0)
         fail("dl_ready is high while dl_rst_n is asserted");
       // the flush request needs its synchronizer before dl_ready can fall
@@ -391,6 +407,7 @@ module rxfe_tb;
 
   task automatic mbist_start(input bit invert);
     logic [63:0] ignored;
+    bist_requested = 1'b1;
     jtag_ir(IR_MBIST_CTRL);
     jtag_dr(2, {62'b0, invert, 1'b1}, ignored);
   endtask
@@ -407,6 +424,7 @@ module rxfe_tb;
       fail($sformatf("MBIST did not finish, status %05h", value));
     if (value[0] !== 1'b0)
       fail("MBIST reports DONE while BUSY");
+    bist_requested = 1'b0;
   endtask
 
   // Every read of an inverted run fails, so the fail flags rise a bank pair
@@ -437,6 +455,7 @@ module rxfe_tb;
     end while ((value[1] !== 1'b1 || value[0] !== 1'b0) && polls < 400);
     if (value[1] !== 1'b1)
       fail($sformatf("MBIST did not finish, status %05h", value));
+    bist_requested = 1'b0;
     if (steps < 5)
       fail($sformatf("only %0d steps of the pair order were seen in %0d reads", steps, polls));
     $display("NOTE inverted MBIST: %0d reads, %0d pair steps seen", polls, steps);
@@ -680,13 +699,16 @@ module rxfe_tb;
     read_status(status);
     expect_status("CLEAR", status, board.last_latency - 3, board.last_latency, 0, 1'b1, 1'b1);
 
+    // The power window closes here, while every channel still runs at full
+    // rate and the banks swap.
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+
     // Every sync moves while frame 4 fills. The partitions stop producing
     // results, so frame 3 is the last one sent.
     shift_syncs(3);
     board.stop_epoch(cycle);
     wait_frames(1);
     expect_quiet = 1'b1;
-    $display("FIGURE steady_end_ns %0d", longint'($realtime));
     if (board.last_latency > board.max_latency)
       board.max_latency = board.last_latency;
     if (board.last_drain > board.max_drain)
@@ -1101,6 +1123,7 @@ module rxfe_tb;
     logic [31:0] values [$];
 
     start_bench();
+    clear_behind_reject();
 
     // noise outside packets, a packet cut by a start byte, a bad CRC
     stream = '{8'h11, 8'h7d, 8'h22};
@@ -1168,6 +1191,142 @@ module rxfe_tb;
     // unlisted instructions select BYPASS
     check_bypass(4'b1111);
     check_bypass(4'b0110);
+
+    // queued map writes around an ADC resync
+    restart_after_resync(0);
+    restart_after_resync(1);
+    restart_after_resync(2);
+  endtask
+
+  // Two packets with idle dl_clk cycles between them
+  task automatic dl_send_spaced(input byte_queue_t first, input byte_queue_t second, input int idle);
+    if (idle == 0) begin
+      dl_send({first, second});
+    end else begin
+      dl_send(first);
+      repeat (idle - 1) @(negedge dl_clk);
+      dl_send(second);
+    end
+  endtask
+
+  // A CLEAR acts after the outcome of the commit check ahead of it.
+  task automatic clear_behind_reject();
+    status_t status;
+
+    // a rejected commit alone
+    dl_write(REG_ROW_MAP + 8'd5, 32'd6);
+    dl_write(REG_COMMIT, 32'h0);
+    wait_landed();
+    read_status(status);
+    if (status.map_reject !== 1'b1)
+      fail("MAP_REJECT is not set after a commit of a duplicate entry");
+    dl_write(REG_CLEAR, 32'h0);
+    wait_landed();
+    read_status(status);
+    expect_status("CLEAR after a reject", status, 0, -1, 0, 1'b0, 1'b1);
+
+    // CLEAR close behind the rejected commit
+    for (int idle = 0; idle < 4; idle++) begin
+      dl_send_spaced(make_packet(REG_COMMIT, 32'h0), make_packet(REG_CLEAR, 32'h0), idle);
+      board.apply_write(REG_COMMIT, 32'h0, last_byte_cycle + LANDING_CYCLES);
+      board.apply_write(REG_CLEAR, 32'h0, last_byte_cycle + LANDING_CYCLES);
+      repeat (1000) @(posedge clk);
+      read_status(status);
+      if (status.map_reject !== 1'b0)
+        fail($sformatf("MAP_REJECT is set after a CLEAR sent %0d idle dl_clk cycles behind a rejected commit", idle));
+      expect_status($sformatf("CLEAR %0d idle cycles behind a reject", idle), status, 0, -1, 0, 1'b0, 1'b1);
+    end
+
+    dl_write(REG_ROW_MAP + 8'd5, 32'd5);
+  endtask
+
+  // Row shadow map MAP[c] = (step c + offset) mod 32, a permutation for an
+  // odd step
+  task automatic write_row_shadow(input int step, input int offset);
+    logic [7:0]  addresses [$];
+    logic [31:0] values [$];
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_ROW_MAP + 8'(c));
+      values.push_back(32'((step * c + offset) % CHANNELS));
+    end
+    dl_write_burst(addresses, values);
+  endtask
+
+  // Waits until lead cycles before the last sample of a frame of the
+  // running acquisition is presented on a res_ port, and gives that frame.
+  task automatic wait_before_frame_end(input longint lead, output int frame);
+    int epoch;
+    epoch = board.epoch_count - 1;
+    if (!board.epoch_resolved[epoch])
+      fail("the restart of the running acquisition is not known");
+    frame = 0;
+    while (board.last_result_cycle(epoch, frame) - lead < cycle + 2)
+      frame++;
+    while (cycle < board.last_result_cycle(epoch, frame) - lead)
+      @(posedge clk);
+  endtask
+
+  // A commit and a map write behind it, queued around an ADC resync, must
+  // not stop the downlink. Variant 0 sends them before a resync of every
+  // partition, 1 after it, and 2 after a resync of partition 1 alone. The
+  // host then restarts acquisition, and the frames use the committed map.
+  task automatic restart_after_resync(input int variant);
+    status_t     status;
+    int          epoch;
+    int          frame;
+    longint      resync_cycle;
+    logic [3:0]  moved;
+    string       label;
+    logic [7:0]  addresses [$];
+    logic [31:0] values [$];
+
+    label = $sformatf("resync variant %0d", variant);
+    epoch = board.epoch_count - 1;
+    write_row_shadow(2 * variant + 5, 7 * variant + 3);
+    wait_before_frame_end(1500, frame);
+    if (variant == 0) begin
+      dl_write_burst('{REG_COMMIT, REG_ROW_MAP}, '{32'h0, 32'(board.row_shadow[0])});
+      repeat (150 + $urandom_range(150)) @(posedge clk);
+    end
+
+    // resync in the middle of the frame
+    if (variant == 2) begin
+      moved           = 4'b0010;
+      misplace_target = 1;
+    end else begin
+      moved     = 4'b1111;
+      shift_all = 1 + $urandom_range(6);
+    end
+    repeat (2) @(posedge clk);
+    resync_cycle = cycle;
+    board.stop_epoch(resync_cycle);
+    $display("NOTE %s: syncs %04b moved in frame %0d at cycle %0d", label, moved, frame, resync_cycle);
+    if (variant != 0) begin
+      repeat (150 + $urandom_range(150)) @(posedge clk);
+      dl_write_burst('{REG_COMMIT, REG_ROW_MAP}, '{32'h0, 32'(board.row_shadow[0])});
+    end
+    read_status(status);
+    if (status.sync_err !== moved)
+      fail($sformatf("%s: SYNC_ERR is %04b after the resync, expected %04b", label, status.sync_err, moved));
+
+    // Restart. Rows 0 and 1 are then swapped in the shadow map without a
+    // commit, and a frequency write while acquiring is ignored.
+    while (cycle < resync_cycle + 5000)
+      @(posedge clk);
+    dl_write_burst('{REG_CTRL, REG_CTRL}, '{32'h0, 32'h1});
+    addresses = '{REG_ROW_MAP, REG_ROW_MAP + 8'd1, REG_NCO_FREQ + 8'd9, REG_CLEAR};
+    values    = '{32'(board.row_shadow[1]), 32'(board.row_shadow[0]), 32'h00abcdef, 32'h0};
+    dl_write_burst(addresses, values);
+    wait_landed();
+    read_status(status);
+    expect_status(label, status, 0, -1, 0, 1'b1, variant != 2);
+    if (status.sync_err !== 4'b0000)
+      fail($sformatf("%s: SYNC_ERR is %04b after CLEAR", label, status.sync_err));
+
+    wait_frames(1);
+    if (board.last_epoch != epoch + 1 || board.last_frame != 0)
+      fail($sformatf("%s: frame %0d of epoch %0d was sent, expected frame 0 of epoch %0d", label, board.last_frame,
+                     board.last_epoch, epoch + 1));
   endtask
 
   task automatic check_bypass(input logic [3:0] code);
@@ -1399,6 +1558,74 @@ module rxfe_tb;
     check_equal_pair();
     wait_frames(1);
     check_equal_pair();
+
+    stop_before_tuning();
+  endtask
+
+  // Cycles from the first commit's last byte to the STOP on cfg_, as timed
+  // on the RTL: the commit is taken about 13 cycles after its last byte, a
+  // write behind a check is taken 33 cycles after the commit, and a commit
+  // behind a checked commit 35 cycles after it. The STOP is aimed 5 cycles
+  // after slot 0 of the frame's last sample period. It must not land before
+  // that slot 0, or the frame is cut, and a new h[0] taken at once reaches
+  // the frame's last window for a STOP up to 13 cycles after it.
+  localparam int COMMITS_AHEAD     = 4;
+  localparam int STOP_AFTER_COMMIT = 13 + 35 * (COMMITS_AHEAD - 1) + 33 + 1;
+  localparam int STOP_OFFSET       = 5;
+
+  // A STOP in the last window of a frame lets the frame complete, with the
+  // frequency words and coefficients of its START. Commits ahead of the STOP
+  // hold the FIFO head for their checks, so that the STOP, a coefficient and
+  // a frequency write queue behind them and leave within a few cycles.
+  task automatic stop_before_tuning();
+    status_t     status;
+    byte_queue_t stream;
+    logic [7:0]  addresses [$];
+    logic [31:0] values [$];
+    int          epoch;
+    int          frame;
+    longint      stop_target;
+    longint      byte_lead;
+
+    epoch = board.epoch_count - 1;
+    for (int i = 0; i < COMMITS_AHEAD; i++) begin
+      addresses.push_back(REG_COMMIT);
+      values.push_back(32'h0);
+    end
+    addresses.push_back(REG_CTRL);
+    values.push_back({30'b0, board.order, 1'b0});
+    addresses.push_back(REG_COEF);
+    values.push_back(32'(16'(board.coef[0] + 16'h2345)));
+    addresses.push_back(REG_NCO_FREQ + 8'd7);
+    values.push_back(32'(24'(board.freq[7] + 24'h135791)));
+    foreach (addresses[i])
+      stream = {stream, make_packet(addresses[i], values[i])};
+
+    // Bytes are taken 20 ns apart, the first 10 ns after the start.
+    byte_lead = longint'((10.0 + 20.0 * (make_packet(REG_COMMIT, 32'h0).size() - 1)) / (2.0 * clk_half_ns));
+    wait_before_frame_end(RESULT_LATENCY + SLOTS - 1 - STOP_OFFSET + STOP_AFTER_COMMIT + byte_lead + 8, frame);
+    stop_target = board.last_result_cycle(epoch, frame) - RESULT_LATENCY - (SLOTS - 1) + STOP_OFFSET;
+    while (cycle + byte_lead + STOP_AFTER_COMMIT < stop_target)
+      @(negedge dl_clk);
+    dl_send(stream);
+    foreach (addresses[i])
+      board.apply_write(addresses[i], values[i], last_byte_cycle + LANDING_CYCLES);
+
+    // the frame of the STOP is the last one of the acquisition
+    board.epoch_limit[epoch] = frame + 1;
+    for (int i = 0; i < 3 * FRAME_CYCLES && !(board.last_epoch == epoch && board.last_frame >= frame); i++)
+      @(posedge clk);
+    if (board.last_epoch != epoch || board.last_frame != frame)
+      fail($sformatf("frame %0d of epoch %0d, in whose last window the STOP fell, was not sent", frame, epoch));
+    read_status(status);
+    expect_status("STOP and tuning", status, 0, -1, 0, 1'b0, 1'b1);
+
+    // the next acquisition uses the new settings
+    dl_write(REG_CTRL, {30'b0, board.order, 1'b1});
+    wait_frames(1);
+    if (board.last_epoch != epoch + 1 || board.last_frame != 0)
+      fail($sformatf("after the tuning writes frame %0d of epoch %0d was sent, expected frame 0 of epoch %0d",
+                     board.last_frame, board.last_epoch, epoch + 1));
   endtask
 
   // The held channels reach both limits on both rails in every frame.
