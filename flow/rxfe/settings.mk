@@ -171,8 +171,11 @@ ROUTE_ROUND_GAIN  ?= 0.03
 
 # Passes of the ECO stage (flow/rxfe/eco.tcl), each a repair on the last
 # extraction, and the rounds of each pass, which take up every net left in a
-# violation and route it again
-ECO_PASSES        ?= 2
+# violation and route it again. The rounds of a pass can reroute a repaired
+# net the long way round a full area: after two passes a NAND2 drove
+# 0.311 pF to a collar's write register (-0.447 ns), so a third pass
+# repairs on the second's extraction.
+ECO_PASSES        ?= 3
 ECO_ROUNDS        ?= 5
 # Setup margin in ns of the last pass, whose rerouted nets are extracted only
 # by the final stage: aimed at 0, such a pass ended at -0.018 ns
