@@ -193,8 +193,8 @@ The design is not signed off.
 
 ## RTL freeze
 
-RTL freeze was declared at commit 9907b41. One RTL change was made after
-it, at commit d14c0a8, for the reason in the top's routing record
+RTL freeze was declared at commit 9907b41. Two RTL changes were made
+after it. The first, at commit d14c0a8, was made for the reason in the top's routing record
 (runs/rxfe_route_4.rst, section 2.1): the pass-through bus is carried
 through the partitions, 32 bits in each, with its second stage inside the
 partition and its first stage in the top behind a reset synchronizer of
@@ -203,7 +203,32 @@ specification before its RTL was written (rxfe Design Review, rows B1 to
 B6); bench, mutants, coverage and the equivalence proofs ran again on it,
 and `rxchan` was signed off again on the new RTL.
 
+The second, at commit b005987, mends two faults of the top's
+register path. A COMMIT that waited for a frame to open held the map
+writes behind it at the downlink FIFO's head, and after an ADC resync no
+frame opens until the START that a CTRL write behind them brings, so the
+downlink stopped for good. A CLEAR right behind a rejected COMMIT acted
+before the reject landed and left MAP_REJECT set. A checked commit now
+enters the active maps at once (a frame copies its maps when it opens, so
+the commit still reaches the next frame that opens), every write waits
+while a commit is checked, and a frequency or coefficient write waits 23
+cycles after a STOP, so that writes released together cannot reach the
+last results of a frame that completes after the STOP (rxfe Design
+Specification, section 4.7). The bench has a case for each fault, and
+both fail on the RTL before the change. Bench, mutants and coverage ran
+again on it, the equivalence proofs in the sign-off runs. `rxchan`'s RTL
+is unchanged, and its sign-off ran again with the new bench. The top's
+outline is held at that of release 1.4 (rxfe Floorplan, section 2.1).
+
 ## Weaknesses and misses
+
+- The bench's case of a STOP followed by tuning writes aims the STOP from
+  the design's measured delays (about 13 cycles from a COMMIT's last byte
+  to its acceptance, 33 to 35 cycles a check). If the register path gets
+  more than about 9 cycles slower, the case stops catching a missing
+  hold after STOP without reporting it. Only its coefficient write can
+  fail it: a sample's phase uses the frequency word of the slot's
+  previous sample.
 
 - Two mutants survive, and neither can be seen at any port. In
   `rxchan_deframer`, `sample_data` without its reset is loaded from the
