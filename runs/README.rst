@@ -182,6 +182,11 @@ rxfe_route_8         5623f77  ECO stage, final  -0.008     -0.009      +0.099   
 rxchan_signoff_13    5623f77  sign-off          +0.350     0.000       +0.027     -         0        364,676
 rxfe_release_5       5623f77  sign-off          +0.033     -           +0.034     -         0        615,900
 rxfe_signoff_6       4be6ead  sign-off          +0.119     -           +0.025     -         0        618,329
+rxfe_route_9         1ab78c6  global route      +0.223     0.000       +0.094     334       -        607,844
+rxfe_route_9         1ab78c6  detailed route    -0.990     -47.642     -0.002     -         305      -
+rxfe_route_9         ade1f41  ECO stage, final  -0.447     -0.645      +0.099     -         72       -
+                              two passes
+rxfe_route_9         1ab78c6  ECO stage, final  +0.044     0.000       +0.100     -         72       610,427
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -301,6 +306,7 @@ Record                     Decision
 ``rxfe_release_5.rst``     release run with the south band of port buffers
 ``rxfe_mbist_5.rst``       memory BIST with the routed delays of release 5
 ``rxfe_signoff_6.rst``     the top's sign-off with the widened VSS strap
+``rxfe_route_9.rst``       the top laid out for the register path's mend, held outline, third ECO pass
 =========================  ==================================================
 
 3 Stage run times
