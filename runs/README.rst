@@ -187,6 +187,8 @@ rxfe_route_9         1ab78c6  detailed route    -0.990     -47.642     -0.002   
 rxfe_route_9         ade1f41  ECO stage, final  -0.447     -0.645      +0.099     -         72       -
                               two passes
 rxfe_route_9         1ab78c6  ECO stage, final  +0.044     0.000       +0.100     -         72       610,427
+rxchan_signoff_14    1ab78c6  sign-off          +0.350     0.000       +0.027     -         0        364,676
+rxfe_release_6       1ab78c6  sign-off          +0.076     -           +0.060     -         0        610,428
 ===================  =======  ================  =========  ==========  =========  ========  =======  ============
 
 Synthesis figures are the synthesis timer's, before placement and port
@@ -307,6 +309,8 @@ Record                     Decision
 ``rxfe_mbist_5.rst``       memory BIST with the routed delays of release 5
 ``rxfe_signoff_6.rst``     the top's sign-off with the widened VSS strap
 ``rxfe_route_9.rst``       the top laid out for the register path's mend, held outline, third ECO pass
+``rxfe_release_6.rst``     release run of the register path's mend, both levels SIGNOFF PASS
+``rxfe_mbist_6.rst``       memory BIST with the routed delays of release 6
 =========================  ==================================================
 
 3 Stage run times

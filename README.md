@@ -16,71 +16,67 @@ TAP and the MBIST controller.
 
 ![rxfe routed: partitions over a south band of port buffers, six banks turned in the gap between them, two at its foot, eight in rows over the pairs, the top's Metal5 wiring in orange](doc/images/rxfe_routed.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4's run, rxfe_release_5 (`make signoff` on a clean clone of
-5623f77 with 7 layout threads and 8 sign-off threads, recorded in
-[runs/rxfe_release_5.rst](runs/rxfe_release_5.rst)), gives:
+Release 1.5's run, rxfe_release_6 (`make signoff` on a clean clone of
+1ab78c6 with 7 layout threads and 8 sign-off threads, its pending list
+that of fd63257, recorded in
+[runs/rxfe_release_6.rst](runs/rxfe_release_6.rst)), gives:
 
 - `rxchan`: **SIGNOFF PASS** (28 checks, among them the lock) in the
   modes func and shift at the slow, typical and fast corners; its layout
   is that of release 1.3.
-- `rxfe`: **SIGNOFF FAIL** on the top's static VSS drop (0.951% against
-  0.8%), with electrical open on one load pin. The partitions now stand
-  over a south band that holds the port buffers of all 180 ADC inputs and
-  bus outputs, and no longer reached the lowest VSS strap.
+- `rxfe`: **SIGNOFF PASS** (30 checks, among them the lock, levels,
+  equiv, slack, electrical, ir, routing, DRC and LVS) in the modes func,
+  mbist and shift at every corner.
 
-Commit 4be6ead after it widens that strap over the partitions' VSS pins.
-Its layout was built in a working build and the top's whole sign-off ran
-on it with the release run's partition verdict, rxfe_signoff_6
-([runs/rxfe_signoff_6.rst](runs/rxfe_signoff_6.rst)): **SIGNOFF OPEN**,
-29 checks pass, among them ir, routing, DRC, LVS, antenna and slack, and
-electrical keeps two slew pins (u_chan3/test_mode 3.049 ns and
-_11353_/S 2.721 ns against 2.507 ns at the slow corner). No clean-clone
-release run of 4be6ead was made; the commits after it change documents,
-records and the EM check's via matching (59ff5a3) only.
+The release carries the register path's mend of commit b005987 (RTL
+freeze, below), the power window that ends before the ADC syncs move,
+the top's supply sources on the taps' stubs at the die edge, the outline
+of release 1.4 held for the new netlist and a third ECO pass
+([runs/rxfe_route_9.rst](runs/rxfe_route_9.rst)).
 
-Project checks on the layout of 4be6ead: check-em, check-ir,
-check-flat-timing and power-table pass; check-clock-width (21 of 789
-nets) and check-skew (32 of the bus's first-stage registers in func, up
-to 0.470 ns against 0.300 ns) fail and stand in signoff/pending, as does
-the cut budget (28 of 44 cuts). check-reset, check-scan, check-scan-top,
-check-mbist and check-handoff pass in rxfe_release_5 and were not run on
-4be6ead; check-mbist-corners passes on the release layout at both corners
-([runs/rxfe_mbist_5.rst](runs/rxfe_mbist_5.rst)) and was not run on
-4be6ead.
+Project checks of the release run: check-reset, check-scan,
+check-scan-top, check-mbist, check-em, check-ir, check-flat-timing,
+check-handoff and power-table pass; check-clock-width (22 of 908 nets)
+and check-skew (the drain's 33 output registers in func and mbist at the
+slow corner, up to 0.334 ns against 0.300 ns) fail and stand in
+signoff/pending, as does the cut budget (33 of 44 cuts).
+check-mbist-corners ran on the working build of the same layout
+([runs/rxfe_mbist_6.rst](runs/rxfe_mbist_6.rst)).
 
-**The design as a whole is not signed off.** Each row below names the run
-that gave its figure; [runs/README.rst](runs/README.rst) gives each run
-with its commit.
+**The design as a whole is not signed off**, because two of the
+project's own checks fail. Each row below names the run that gave its
+figure; [runs/README.rst](runs/README.rst) gives each run with its
+commit.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.350 ns, hold +0.027 ns (its ADC input against its 0.15 ns margin) | rxfe_release_5 |
-| Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | setup +0.119 ns, hold +0.025 ns, recovery and removal met, in func, mbist and shift | rxfe_signoff_6 |
-| Paths across the partition boundary, flat | met | setup +0.071 ns (+0.071 ns across the boundary), hold +0.024 ns at the fast corner (+0.099 ns across the boundary) | rxfe_signoff_6, `make check-flat-timing` |
-| Routing of the top | no overflow, no violation | no routing, DRC or LVS fault at sign-off; the router reports 72 violations, all TopMetal1 faults on the partitions' supply pins alone, and the global route after the clock tree 316 tracks over (rxfe_route_8, seed 1), counting the blocked Metal5 strips as full | rxfe_signoff_6, rxfe_route_8 |
-| Frame latency | at most 9 cycles without contention | 6 cycles (9 measured with a map whose last slot meets on one bank) | rxfe_release_5 (bench) |
-| Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_release_5 (bench) |
-| Frames checked | at least 3 | 4 | rxfe_release_5 (bench) |
-| Partition cells | about 16,000 (filter of 12 taps) | 16,214 | rxfe_release_5 |
-| Top cells | about 13,000 | 18,836 (17,231 without buffers and ties) | rxfe_release_5 |
-| Partition utilization | 58% | 58.0% at floorplan, 63.4% routed | rxfe_release_5 |
-| Top utilization | 53% | 53.0% at floorplan over the core less the macros and the south band, 51.1% with the band (it holds the 180 port buffers) | rxfe_release_5 |
-| Outline | 2:1 die, channels at most 30 um | 3,106.56 x 1,562.40 um (1.988:1, the south band of 11.34 um added after sizing); the partitions of a pair abut | rxfe_release_5 |
-| Die area (goal) | rxfe at most 4,901,000 um2, rxchan at most 594,700 um2 | rxfe 4,853,689 um2, rxchan 587,935 um2 | rxfe_release_5 |
-| Static IR drop at peak, per level | 0.8% | rxchan 0.069%, rxfe 0.711% (VSS; VDD 0.632%); 0.951% in rxfe_release_5 before the VSS strap was widened | rxfe_signoff_6 |
-| IR at 1.25 x peak, both levels | 2% | VSS 11.7 mV, 48.8% of the limit (VDD 10.4 mV) | rxfe_signoff_6, `make check-ir` |
-| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.7% (Metal1 rails); rxfe Metal1 rails 86.5% (the south band's VSS rail under u_chan3), TopMetal2 62.5% | rxfe_signoff_6, `make check-em` |
-| Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 768 of 789, while 21 carry 7.47 to 21.58 um of default-width wire (open) | rxfe_signoff_6, `make check-clock-width` |
-| Port register skew | within 2% of the period or 300 ps of the mean | shift: within the bound; func and mbist at the slow and typical corners: 32 of the bus's first-stage registers over 0.300 ns, worst 0.470 ns (open) | rxfe_signoff_6, `make check-skew` |
+| Core clock, rxchan | 7.35 ns, setup and hold met at sign-off | setup +0.350 ns, hold +0.027 ns (its ADC input against its 0.15 ns margin) | rxfe_release_6 |
+| Core clock, rxfe | 7.35 ns, setup and hold met at sign-off | setup +0.076 ns, hold +0.060 ns, recovery and removal met, in func, mbist and shift | rxfe_release_6 |
+| Paths across the partition boundary, flat | met | setup +0.037 ns (+0.037 ns across the boundary), hold +0.060 ns at the fast corner (+0.089 ns across the boundary) | rxfe_release_6, `make check-flat-timing` |
+| Routing of the top | no overflow, no violation | no routing, DRC or LVS fault at sign-off; the router reports 72 violations, all TopMetal1 faults on the partitions' supply pins alone, and the global route after the clock tree 334 tracks over, counting the blocked Metal5 strips as full | rxfe_release_6, rxfe_route_9 |
+| Frame latency | at most 9 cycles without contention | 6 cycles (9 measured with a map whose last slot meets on one bank) | rxfe_release_6 (bench) |
+| Drain of a frame | at most 4,096 cycles | 4,096 cycles | rxfe_release_6 (bench) |
+| Frames checked | at least 3 | 4 | rxfe_release_6 (bench) |
+| Partition cells | about 16,000 (filter of 12 taps) | 16,214 | rxfe_release_6 |
+| Top cells | about 13,000 | 18,995 (17,339 logic cells) | rxfe_release_6 |
+| Partition utilization | 58% | 58.0% at floorplan, 63.4% routed | rxfe_release_6 |
+| Top utilization | 53% | 53.3% at floorplan over the core less the macros and the south band, 51.4% with the band (it holds the 180 port buffers), in the outline of release 1.4, held for the new netlist | rxfe_release_6 |
+| Outline | 2:1 die, channels at most 30 um | 3,106.56 x 1,562.40 um (1.988:1, the south band of 11.34 um added after sizing); the partitions of a pair abut | rxfe_release_6 |
+| Die area (goal) | rxfe at most 4,901,000 um2, rxchan at most 594,700 um2 | rxfe 4,853,689 um2, rxchan 587,935 um2 | rxfe_release_6 |
+| Static IR drop at peak, per level | 0.8% | rxchan 0.069%, rxfe 0.713% (VSS; VDD 0.602%) | rxfe_release_6 |
+| IR at 1.25 x peak, both levels | 2% | VSS 11.7 mV, 48.9% of the limit (VDD 9.9 mV) | rxfe_release_6, `make check-ir` |
+| Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.8% (Metal1 rails); rxfe Metal1 rails 86.7% (the south band's VSS rail under u_chan3), TopMetal2 62.9% | rxfe_release_6, `make check-em` |
+| Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 886 of 908, while 22 carry 7.88 to 60.17 um of default-width wire (open) | rxfe_release_6, `make check-clock-width` |
+| Port register skew | within 2% of the period or 300 ps of the mean | shift, and func and mbist at the typical and fast corners: within the bound; func and mbist at the slow corner: the drain's 33 output registers over 0.300 ns, worst 0.334 ns (open) | rxfe_release_6, `make check-skew` |
 | Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with one timing check violation, at a synchronizer first stage (layout of 5623f77) | rxfe_release_5, rxfe_mbist_5 |
-| Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (956 or 957), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_5, `make check-scan-top` |
-| Power at the workload | - | 190.1 mW (the partitions and banks 163.5 mW) | rxfe_signoff_6 |
-| Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_5 |
-| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches; rxchan 97.2%, 95.8% | rxfe_release_5 |
+| Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (957 or 958), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_6, `make check-scan-top` |
+| Power at the workload | - | 191.0 mW (the partitions and banks 164.0 mW), over the window from 47,360 to 146,825 ns, in which every channel runs | rxfe_release_6 |
+| Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_6 |
+| Coverage | 90% of lines and branches | rxfe 98.7% lines, 95.4% branches; rxchan 97.2%, 95.8% | rxfe_release_6 |
 
 The filter length is 12 taps, the value within 8 to 16 that brings the
 partition nearest its planned size (12,136 cells at 8 taps, 19,337 at 16).
@@ -96,19 +92,16 @@ segment and via of each layer at 1.25 times peak current, and the current
 of each tap. Figures marked A rest on the partition's abstract (rxfe draws
 each partition's power at the supply pins of its LEF abstract), and those
 marked S on the banks' typical view alone. The tables below are those of
-release 1.3 (rxfe_release_4, layouts of 9874e91), in full in
-[runs/rxfe_power_4.rst](runs/rxfe_power_4.rst). On the layout of 4be6ead
-`make power-table` passes: the top drops 8.53 mV on VSS and 7.59 mV on
-VDD at peak, both levels 11.70 mV at 1.25 x peak, and the worst supply
-figure is the south band's Metal1 VSS rail under u_chan3 at 86.5%
-([runs/rxfe_signoff_6.rst](runs/rxfe_signoff_6.rst)).
+release 1.5 (rxfe_release_6, layouts of 1ab78c6), whose power window ends
+before the ADC syncs move, and whose top is fed at its taps' stubs at the
+die edge.
 
 Static drop per rail (A: partition abstract, S: typical bank view):
 
 | Rail | rxfe at peak | rxchan at peak | Both at 1.25 x peak | Limit at 1.25 x peak |
 |---|---|---|---|---|
-| VDD | 7.66 mV, 0.64% (A S) | 0.70 mV, 0.06% | 10.45 mV, 43.5% | 24.0 mV |
-| VSS | 8.29 mV, 0.69% (A S) | 0.83 mV, 0.07% | 11.39 mV, 47.5% | 24.0 mV |
+| VDD | 7.23 mV, 0.60% (A S) | 0.70 mV, 0.06% | 9.91 mV, 41.3% | 24.0 mV |
+| VSS | 8.56 mV, 0.71% (A S) | 0.83 mV, 0.07% | 11.73 mV, 48.9% | 24.0 mV |
 
 Worst supply wire or via of each layer at 1.25 x peak current, in % of 80%
 of half the LEF DC limit. A cell pin segment carries at most its cells'
@@ -118,38 +111,43 @@ and a segment inside a via's own pad is measured across the pad:
 
 | Layer | rxfe VDD | rxfe VSS | rxchan VDD | rxchan VSS |
 |---|---|---|---|---|
-| Metal1 rails | 59.2 | 60.5 | 48.1 | 48.7 |
-| Metal1 cell pin segments | 91.9 | 42.6 | 29.4 | 22.1 |
-| Via1 to Via3 | 33.1 | 34.3 | 5.6 | 5.5 |
-| Metal4, bank pins | 36.2 (S) | 42.8 (S) | - | - |
-| Metal4, via pads over turned banks | 23.5 (S) | 61.1 (S) | - | - |
-| Via4 | 33.1 | 43.2 (S) | 5.6 | 5.5 |
-| Metal5 | 53.0 (S) | 54.0 (S) | no current | no current |
-| Metal5, via pads over turned banks | 4.4 (S) | 11.2 (S) | - | - |
-| TopVia1 | 32.1 (S) | 47.8 (S) | 4.0 | 3.9 |
-| TopMetal1 | 18.0 (A) | 29.6 (A) | no current | no current |
-| TopVia2 | 28.1 (A) | 32.5 (A) | - | - |
-| TopMetal2 | 39.3 (A) | 65.0 (A) | - | - |
+| Metal1 rails | 56.4 | 86.7 | 48.2 | 48.8 |
+| Metal1 cell pin segments | 38.9 | 50.7 | 29.4 | 22.1 |
+| Via1 to Via3 | 28.1 | 28.1 | 5.6 | 5.5 |
+| Metal4, bank pins | 35.3 (S) | 40.9 (S) | - | - |
+| Metal4, via pads over turned banks | 23.7 (S) | 38.9 (S) | - | - |
+| Via4 | 28.1 | 28.1 | 5.6 | 5.5 |
+| Metal5 | 56.0 (S) | 51.9 (S) | no current | no current |
+| Metal5, via pads over turned banks | 4.5 (S) | 7.1 (S) | - | - |
+| TopVia1 | 18.8 (S) | 22.3 (S) | 4.0 | 3.9 |
+| TopMetal1 | 17.6 (A) | 28.5 (A) | no current | no current |
+| TopVia2 | 27.4 (A) | 31.4 (A) | - | - |
+| TopMetal2 | 38.7 (A) | 62.9 (A) | - | - |
+
+The worst Metal1 rail is the south band's VSS rail under u_chan3.
 
 Current of each tap at peak (A S), west to east; the six taps of each
-rail carry its 157.7 mA within 0.01%:
+rail carry its 159.2 mA within 0.02%:
 
 | Rail | Taps at x (um) | South edge (mA) | North edge (mA) |
 |---|---|---|---|
-| VDD | 542.76, 1,578.28, 2,613.80 | 33.0, 37.8, 34.4 | 17.7, 18.7, 16.0 |
-| VSS | 492.76, 1,528.28, 2,563.80 | 20.6, 33.3, 25.5 | 19.1, 37.2, 22.2 |
+| VDD | 542.76, 1,578.28, 2,613.80 | 33.4, 36.9, 34.7 | 17.9, 19.8, 16.5 |
+| VSS | 492.76, 1,528.28, 2,563.80 | 24.7, 32.2, 30.9 | 16.5, 34.8, 20.1 |
 
 ## Closed and open
 
 Closed:
 
-- `rxchan` is signed off on its RTL after freeze, in every mode and corner
-  (SIGNOFF PASS in the release run), with its EM and its share of IR.
-- Function: the bench of both levels with its figures, coverage, mutants,
-  the reset and scan shift checks on the final netlists, the memory BIST
-  on the final netlists at zero delay and with the routed delays of both
-  levels at the slow and the fast corner, and the equivalence of each
-  level's netlists to its RTL.
+- Sign-off of both levels: `rxchan` and `rxfe` each give SIGNOFF PASS in
+  the release run, in every mode and corner, with the top's static drop,
+  slew and load, routing, DRC, LVS and antenna rules, on the RTL after
+  the register path's mend (rxfe_release_6).
+- Function: the bench of both levels with its figures, among them the
+  cases of the register path's mend, coverage, mutants, the reset and
+  scan shift checks on the final netlists, the memory BIST on the final
+  netlists at zero delay and with the routed delays of both levels at the
+  slow and the fast corner, and the equivalence of each level's netlists
+  to its RTL.
 - Hand-off: `make all` collects each level's GDS, LEF abstract, Liberty at
   three corners, scan-inserted netlist, SPEF at three corners (scaled by
   corner as sign-off scales them) and a stand-alone SDC for every mode
@@ -157,39 +155,31 @@ Closed:
   the timing tool. The chip's integrator finds pins, clocks, resets,
   timing model, supply taps, scan, MBIST and the bus in the
   [rxfe Integration Notes](doc/integration.rst).
-- Static IR drop of each level and of both together, and supply EM of
-  both levels at 1.25 times peak, with the turned banks' grid.
-- Routing of the top: sign-off finds no routing fault, no DRC fault and no
-  LVS short, and the antenna rules pass, on the layouts of 5623f77 and
-  4be6ead ([runs/rxfe_route_8.rst](runs/rxfe_route_8.rst)).
-- Timing of the top: setup +0.119 ns and hold +0.025 ns at sign-off in
-  every mode and corner, and flat timing across the partition boundary
-  (rxfe_signoff_6).
+- Power integrity: static IR drop of each level and of both together, and
+  supply EM of both levels at 1.25 times peak, over the power window in
+  which every channel runs, with the top fed at its taps' stubs at the die
+  edge.
+- Flat timing across the partition boundary in every mode and corner.
 - Port buffers of the top: the 52 ADC inputs and 128 bus outputs have
   their port buffers in a south band of rows under the partitions (rxfe
-  Floorplan, section 6), and sign-off's port buffer item passes.
-- Static IR of the top: with the lowest VSS strap widened over the
-  partitions' VSS pins, 0.711% on VSS (rxfe_signoff_6).
+  Floorplan, section 6).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
-- Slew and load of the top: two slew pins at the slow corner on the
-  layout of 4be6ead (worst u_chan3/test_mode 3.049 ns against 2.507 ns),
-  one load pin on that of 5623f77 (319.5 fF against 300 fF). In both the
-  flow's own final report listed none; against release 1.3 (14 slew and
-  13 load faults) the repair of slew and load after timing repair, at
-  global route and in the ECO stage, took the rest.
-- Clock net width of the top: 21 of 789 clock nets above the leaves carry
-  up to 21.58 um of default-width wire (`make check-clock-width`).
-- Port register skew of the top in func and mbist: 32 of the bus's
-  first-stage registers up to 0.470 ns from the mean against 0.300 ns
-  (`make check-skew`); shift passes on this layout.
-- The cut budget finds 28 of 44 cuts over 70% of their tracks, the collar
+- Clock net width of the top: 22 of 908 clock nets above the leaves carry
+  7.88 to 60.17 um of default-width wire (`make check-clock-width`). The
+  nets that the check names are among the 265 whose double-width rule the
+  global router dropped to relieve congestion.
+- Port register skew of the top in func and mbist at the slow corner: the
+  drain's 33 output registers stand up to 0.334 ns from the mean against
+  0.300 ns (`make check-skew`), behind three levels of buffers under the
+  drain's output clock gate.
+- The cut budget finds 33 of 44 cuts over 70% of their tracks, the collar
   channels at up to 184% (rxfe Floorplan, section 4.3).
-- The clean-clone release run of 4be6ead, and the memory BIST with routed
-  delays on its layout, were not run.
 
-The design is not signed off.
+The design is not signed off, because the two project checks above fail.
+No script or patch of an earlier ECO or metal change stands apart from
+the flow: the ECO stage is part of `make`.
 
 ## RTL freeze
 
@@ -265,29 +255,36 @@ outline is held at that of release 1.4 (rxfe Floorplan, section 2.1).
   top's overflow after the clock tree rose from 188 to 412 to 746 tracks.
   Their setup reads up to 1 ns better than the route's extraction; the
   ECO stage's repair on that extraction takes it back. The flow's final
-  setup (+0.029 ns) lies 0.025 ns under sign-off's (+0.054 ns), and its
-  hold (+0.099 ns) 0.043 ns over sign-off's (+0.056 ns).
+  setup (+0.044 ns) lies 0.032 ns under sign-off's (+0.076 ns), and its
+  hold (+0.100 ns) 0.040 ns over sign-off's (+0.060 ns) on the layout of
+  1ab78c6.
 - The top's routing is thin in margin: 7% of the die asks more than
   detailed routing can fill, and the global router counts the blocked
-  Metal5 strips as overflow (316 tracks on run 8). The ECO stage's result moved
+  Metal5 strips as overflow (334 tracks on run 9). The ECO stage's result moved
   from layout to layout among the variants tried
   ([runs/rxfe_route_7.rst](runs/rxfe_route_7.rst)), so a small change of
   netlist or placement can bring routing faults or a setup miss back.
 - The south band's rows take their supply from TopMetal1 stubs, one a
   partition supply pin, and VDD only through one south VDD tap a pair of
-  partitions; its VSS rail under u_chan3 reaches 86.5% of the EM limit.
-- The top's utilization is 51.1% counted with the south band, against
-  53%: the band is added to the core after sizing so that the bands and
-  streets keep their heights.
+  partitions; its VSS rail under u_chan3 reaches 86.7% of the EM limit.
+- The top's utilization is 53.3% over the core less the macros and the
+  south band, and 51.4% with the band, against 53%: the band is added to
+  the core after sizing so that the bands and streets keep their heights,
+  and the outline of release 1.4 is held for the later netlist.
 - The flow's final report and sign-off disagree on a few slew and load
-  pins (two on 4be6ead, one on 5623f77), so the flow cannot see the last
-  electrical faults before sign-off.
+  pins (two on 4be6ead, one on 5623f77, none on 1ab78c6), so the flow
+  cannot see the last electrical faults before sign-off.
 - The layout moves far with small changes: the widened VSS strap, which
   changes no placement or routing layer, changed the clock tree, and the
   ECO stage failed on three of the five layouts tried before its router
   calls were changed ([runs/rxfe_route_8.rst](runs/rxfe_route_8.rst)).
+- The ECO stage's routing rounds can reroute a net that its repair has
+  just mended the long way round a full area, where only a further pass
+  sees it: with two passes the layout of 1ab78c6 ended at -0.447 ns with
+  two slew and five load faults, and three passes closed it
+  ([runs/rxfe_route_9.rst](runs/rxfe_route_9.rst)).
 - The cut budget's model and the global router disagree at the head of
-  the gap (the model 129% and 154%, the router nearly free) and in band C
+  the gap (the model 134% and 154%, the router nearly free) and in band C
   (the model counts about 35% fewer nets); its open figures are checked to
   0.1%, so any floorplan change needs them measured again.
 - The locked limits write `cells` as a ceiling of twice the plan, while
