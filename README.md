@@ -72,7 +72,7 @@ commit.
 | Supply EM at 1.25 x peak | 80% of half the LEF DC limit | rxchan 48.8% (Metal1 rails); rxfe Metal1 rails 86.7% (the south band's VSS rail under u_chan3), TopMetal2 62.9% | rxfe_release_6, `make check-em` |
 | Clock nets above the leaves | twice minimum width | rxchan: all 134 nets on the double rule; rxfe: 886 of 908, while 22 carry 7.88 to 60.17 um of default-width wire (open) | rxfe_release_6, `make check-clock-width` |
 | Port register skew | within 2% of the period or 300 ps of the mean | shift, and func and mbist at the typical and fast corners: within the bound; func and mbist at the slow corner: the drain's 33 output registers over 0.300 ns, worst 0.334 ns (open) | rxfe_release_6, `make check-skew` |
-| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with one timing check violation, at a synchronizer first stage (layout of 5623f77) | rxfe_release_5, rxfe_mbist_5 |
+| Memory BIST on the final netlist | every bank passes, every bank fails with INVERT | zero delay: passes, and the BIST waits for the frame in progress. With the routed delays of both levels from SDF: passes at the fast and the slow corner, with 3 and 5 timing check violations, all at synchronizer first stages | rxfe_release_6, rxfe_mbist_6 |
 | Scan | chains of one domain, at most 1,000 flops | 24 chains: 16 in the partitions (819 to 828 flops), 6 clk chains of the top (957 or 958), one of dl_clk (223) and one of tck (93); only the tdo flop is off the chains | rxfe_release_6, `make check-scan-top` |
 | Power at the workload | - | 191.0 mW (the partitions and banks 164.0 mW), over the window from 47,360 to 146,825 ns, in which every channel runs | rxfe_release_6 |
 | Mutants caught | 85% of all, 70% in control | rxfe 29 of 30, 19 of 20; rxchan 30 of 30, 20 of 20 | rxfe_release_6 |
@@ -236,7 +236,7 @@ outline is held at that of release 1.4 (rxfe Floorplan, section 2.1).
   points on 20,000 random cycles, not on a proof.
 - The `tdo` register is a falling-edge flop and stays off the scan chains,
   because JTAG needs `tdo` to change on the falling edge of `tck`.
-- `check-mbist-corners` passes on the layouts of releases 1.2, 1.3 and 1.4, but on those
+- `check-mbist-corners` passes on the layouts of releases 1.2 to 1.5, but on those
   of the release runs rxfe_release_1 and rxfe_release_2 bank 8's core clock
   took two rising edges at the slow corner in the cycle where `A_BIST_EN`
   falls after each run. In the
@@ -245,7 +245,7 @@ outline is held at that of release 1.4 (rxfe Floorplan, section 2.1).
   Liberty checks against the clocks, and the negative timing checks shift
   the two copies apart, so other delays can bring it back. No memory
   enable is active then, and every result was right (runs/rxfe_mbist_1.rst
-  to runs/rxfe_mbist_5.rst). The cure would be an RTL change after freeze
+  to runs/rxfe_mbist_6.rst). The cure would be an RTL change after freeze
   and was not made.
 - The EM check holds a segment on cell pin shapes to the cells' own
   power in sign-off's power table, so a fault in that table would hide
