@@ -112,16 +112,17 @@ power-table             PASS        every figure within its limit
 The drain's output registers sit behind the drain's output clock gate,
 under which the tree builder put three levels of buffers for 33
 registers (one buf_8, four buffers and eight leaf buffers), 0.66 ns of
-latency after the gate at the slow corner on the flow's extraction. In a
-trial on the routed database, taking out the middle level left the
-gate's buffer driving the eight leaf buffers. With the whole design then
-estimated from placement the registers read 2.22 to 2.24 ns against 2.91
-to 2.93 ns on the extraction, which compares two models; the middle
-level's own delay is about 0.24 ns, and the setup slack into the
-registers read +1.978 ns. The trial was not taken into the flow. The
-eight clock nets that the width check names are among the 265 whose
-double-width rule the global router dropped to relieve congestion
-(``GRT-0273``).
+latency after the gate at the slow corner on the flow's extraction. A
+trial took out the middle level in the last ECO pass of a copy of the
+working build (the buf_8 then drove the eight leaf buffers), and the
+layout was taken to GDS and through sign-off's timing, electrical, ir and
+LVS items, which passed (setup +0.039 ns and hold +0.091 ns in the flow's
+final report). check-skew then found 17 registers over, worst
+u_drain.out_data[5] at 0.366 ns: the buf_8 drove 0.306 pF over the
+registers' spread, and the wire delay to the leaf buffers took up what
+the level had cost. The trial was not kept. The eight clock nets that
+the width check names are among the 265 whose double-width rule the
+global router dropped to relieve congestion (``GRT-0273``).
 
 4 Memory BIST corners
 =====================

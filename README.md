@@ -173,7 +173,9 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 - Port register skew of the top in func and mbist at the slow corner: the
   drain's 33 output registers stand up to 0.334 ns from the mean against
   0.300 ns (`make check-skew`), behind three levels of buffers under the
-  drain's output clock gate.
+  drain's output clock gate. Taking out the middle level in the ECO stage
+  made it worse (0.366 ns), since the one buffer left then drove the
+  registers' whole spread ([runs/rxfe_release_6.rst](runs/rxfe_release_6.rst)).
 - The cut budget finds 33 of 44 cuts over 70% of their tracks, the collar
   channels at up to 184% (rxfe Floorplan, section 4.3).
 
