@@ -42,8 +42,9 @@ check-handoff and power-table pass; check-clock-width (22 of 908 nets)
 and check-skew (the drain's 33 output registers in func and mbist at the
 slow corner, up to 0.334 ns against 0.300 ns) fail and stand in
 signoff/pending, as does the cut budget (33 of 44 cuts).
-check-mbist-corners ran on the working build of the same layout
-([runs/rxfe_mbist_6.rst](runs/rxfe_mbist_6.rst)).
+check-mbist-corners passes at both corners on the working build of the
+same layout ([runs/rxfe_mbist_6.rst](runs/rxfe_mbist_6.rst)). The commits
+after fd63257 change records and documents only.
 
 **The design as a whole is not signed off**, because two of the
 project's own checks fail. Each row below names the run that gave its
